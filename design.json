@@ -10,6 +10,7 @@
     "rtl/lane_align.sv",
     "rtl/pattern_check.sv",
     "rtl/gain_b.sv",
+    "rtl/carry_save_multiply.sv",
     "rtl/frac_delay.sv",
     "rtl/coef_bank.sv",
     "rtl/a_match.sv",

@@ -26,7 +26,6 @@ module frac_delay #(
   localparam int CF         = CW - 2;
   localparam int INT_MAX    = 16;
   localparam int LINE       = INT_MAX + N_TAPS + 1;
-  localparam int PART_WIDTH = CW + 5;
   localparam int PRODUCT    = CW + 16;
   localparam int SUM        = PRODUCT + 4;
   localparam int SHIFTED    = SUM - CF;
@@ -96,42 +95,58 @@ module frac_delay #(
   end
 
   // ==========================================================================
-  // Partial products
+  // Multiplier compression
   // ==========================================================================
-  // Each 16 x CW multiply is split on the sample nibbles. The three low
-  // nibbles are taken unsigned and the high nibble signed.
+  // Each product is held as a sum and carry word for one cycle, so the
+  // compression and the final add sit in separate cycles.
 
-  logic signed [CW-1:0]         tap_e  [N_TAPS];
-  logic signed [CW-1:0]         tap_o  [N_TAPS];
-  logic signed [PART_WIDTH-1:0] part_e [N_TAPS][4];
-  logic signed [PART_WIDTH-1:0] part_o [N_TAPS][4];
+  logic signed [CW-1:0]   tap_e         [N_TAPS];
+  logic signed [CW-1:0]   tap_o         [N_TAPS];
+  logic [PRODUCT-1:0]     partial_sum_e [N_TAPS];
+  logic [PRODUCT-1:0]     partial_sum_o [N_TAPS];
+  logic [PRODUCT-1:0]     partial_cy_e  [N_TAPS];
+  logic [PRODUCT-1:0]     partial_cy_o  [N_TAPS];
 
   for (genvar j = 0; j < N_TAPS; j++) begin : taps
-    logic signed [4:0] nibble_e [4];
-    logic signed [4:0] nibble_o [4];
+    logic [PRODUCT-1:0] sum_e;
+    logic [PRODUCT-1:0] sum_o;
+    logic [PRODUCT-1:0] carry_e;
+    logic [PRODUCT-1:0] carry_o;
 
     assign tap_e[j] = coef_e[CW*j +: CW];
     assign tap_o[j] = coef_o[CW*j +: CW];
 
-    for (genvar k = 0; k < 3; k++) begin : low_nibbles
-      assign nibble_o[k] = $signed({1'b0, window[j][4*k +: 4]});
-      assign nibble_e[k] = $signed({1'b0, window[j+1][4*k +: 4]});
-    end
+    carry_save_multiply #(
+      .A_WIDTH (CW),
+      .B_WIDTH (16)
+    ) multiply_e (
+      .a     (tap_e[j]),
+      .b     (window[j+1]),
+      .sum   (sum_e),
+      .carry (carry_e)
+    );
 
-    assign nibble_o[3] = 5'($signed(window[j][15:12]));
-    assign nibble_e[3] = 5'($signed(window[j+1][15:12]));
+    carry_save_multiply #(
+      .A_WIDTH (CW),
+      .B_WIDTH (16)
+    ) multiply_o (
+      .a     (tap_o[j]),
+      .b     (window[j]),
+      .sum   (sum_o),
+      .carry (carry_o)
+    );
 
     always_ff @(posedge clk) begin
       if (rst_leaf) begin
-        for (int k = 0; k < 4; k++) begin
-          part_e[j][k] <= '0;
-          part_o[j][k] <= '0;
-        end
+        partial_sum_e[j] <= '0;
+        partial_sum_o[j] <= '0;
+        partial_cy_e[j] <= '0;
+        partial_cy_o[j] <= '0;
       end else begin
-        for (int k = 0; k < 4; k++) begin
-          part_e[j][k] <= tap_e[j] * nibble_e[k];
-          part_o[j][k] <= tap_o[j] * nibble_o[k];
-        end
+        partial_sum_e[j] <= sum_e;
+        partial_sum_o[j] <= sum_o;
+        partial_cy_e[j] <= carry_e;
+        partial_cy_o[j] <= carry_o;
       end
     end
   end
@@ -151,8 +166,8 @@ module frac_delay #(
       end
     end else begin
       for (int j = 0; j < N_TAPS; j++) begin
-        product_e[j] <= (PRODUCT'(part_e[j][3]) <<< 12) + (PRODUCT'(part_e[j][2]) <<< 8) + (PRODUCT'(part_e[j][1]) <<< 4) + PRODUCT'(part_e[j][0]);
-        product_o[j] <= (PRODUCT'(part_o[j][3]) <<< 12) + (PRODUCT'(part_o[j][2]) <<< 8) + (PRODUCT'(part_o[j][1]) <<< 4) + PRODUCT'(part_o[j][0]);
+        product_e[j] <= partial_sum_e[j] + partial_cy_e[j];
+        product_o[j] <= partial_sum_o[j] + partial_cy_o[j];
       end
     end
   end
