@@ -21,6 +21,7 @@ BUILD       := build/flow
 STAGES      := $(BUILD)/stages
 REPORTS     := $(BUILD)/stages/reports
 HASHES      := $(BUILD)/stages/hashes
+FINAL       := $(BUILD)/final
 
 # The platform sets DONT_USE_CELLS itself, so the whole list is given here.
 # DFFHQx4 has no scan twin.
@@ -53,13 +54,16 @@ $(eval $(call content_hash,floorplan,flow/floorplan.tcl flow/settings.tcl flow/c
 $(eval $(call content_hash,scan,flow/scan_swap.tcl $(STAGES)/2_floorplan.odb,,$(STAGES)/2_floorplan.odb))
 $(eval $(call content_hash,pdn,flow/pdn.tcl flow/settings.tcl $(STAGES)/3_scan.odb,,$(STAGES)/3_scan.odb))
 $(eval $(call content_hash,place,flow/place.tcl flow/picture.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) $(STAGES)/4_pdn.odb,$(THREADS),$(STAGES)/4_pdn.odb))
+$(eval $(call content_hash,cts,flow/cts.tcl flow/corners.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) constraints/shift.sdc $(STAGES)/5_place.odb,$(THREADS),$(STAGES)/5_place.odb))
+$(eval $(call content_hash,route,flow/route.tcl flow/corners.tcl flow/settings.tcl $(FLOW_SDC) constraints/shift.sdc $(STAGES)/6_cts.odb,$(THREADS),$(STAGES)/6_cts.odb))
+$(eval $(call content_hash,final,flow/final.tcl $(STAGES)/7_route.odb,,$(STAGES)/7_route.odb))
 
 .PHONY: FORCE
 FORCE:
 
 # ---------------------------------------------------------------- stages
 
-.PHONY: all synth floorplan scan pdn place check-floorplan ci
+.PHONY: all synth floorplan scan pdn place cts route final power-sources check-floorplan ci
 
 all: place check-floorplan
 
@@ -68,13 +72,20 @@ floorplan: $(STAGES)/2_floorplan.odb
 scan: $(STAGES)/3_scan.odb
 pdn: $(STAGES)/4_pdn.odb
 place: $(STAGES)/5_place.odb
+cts: $(STAGES)/6_cts.odb
+route: $(STAGES)/7_route.odb
+final: $(FINAL)/alvinella_lnc.gds
 
 $(SYNTH_ODB): $(HASHES)/synth.sha256
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
+MACRO_LIBS = $(call ORFS_VAR,ADDITIONAL_LIBS)
 STAGE_ENV = TAP_CELL_NAME='$(call ORFS_VAR,TAP_CELL_NAME)' MAKE_TRACKS='$(call ORFS_VAR,MAKE_TRACKS)' \
-            LIB_FILES='$(call ORFS_VAR,LIB_FILES)' SET_RC_TCL='$(call ORFS_VAR,SET_RC_TCL)' FLOW_SDC=$(FLOW_SDC)
+            LIB_FILES='$(call ORFS_VAR,LIB_FILES)' SET_RC_TCL='$(call ORFS_VAR,SET_RC_TCL)' FLOW_SDC=$(FLOW_SDC) \
+            SLOW_LIB_FILES='$(call ORFS_VAR,WC_NLDM_LIB_FILES) $(MACRO_LIBS)' \
+            FAST_LIB_FILES='$(call ORFS_VAR,BC_NLDM_LIB_FILES) $(MACRO_LIBS)' \
+            FILL_CELLS='$(call ORFS_VAR,FILL_CELLS)' DONT_USE_CELLS='$(DONT_USE)'
 
 define stage
 	@mkdir -p $(STAGES) $(REPORTS)
@@ -97,6 +108,33 @@ $(STAGES)/5_place.odb: $(HASHES)/place.sha256
 	$(call stage,$(STAGES)/4_pdn.odb,flow/place.tcl)
 	QT_QPA_PLATFORM=offscreen STAGE_IN=$@ STAGE_REPORT=$(REPORTS)/5_place.png $(OPENROAD) flow/picture.tcl
 
+$(STAGES)/6_cts.odb: $(HASHES)/cts.sha256
+	$(call stage,$(STAGES)/5_place.odb,flow/cts.tcl)
+
+$(STAGES)/7_route.odb: $(HASHES)/route.sha256
+	$(call stage,$(STAGES)/6_cts.odb,flow/route.tcl)
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$@ STAGE_REPORT=$(REPORTS)/7_route.png $(OPENROAD) flow/picture.tcl
+
+# ---------------------------------------------------------------- final views
+# The GDS is merged by the flow's own KLayout step from the final DEF. The
+# fakeram macros have no layout in the kit, so their cells stay empty.
+
+$(FINAL)/alvinella_lnc.gds: $(HASHES)/final.sha256
+	@mkdir -p $(FINAL) $(SYNTH_DIR)
+	FINAL_ODB=$(FINAL)/alvinella_lnc.odb.tmp FINAL_DEF=$(SYNTH_DIR)/6_final.def FINAL_NETLIST=$(FINAL)/alvinella_lnc.v \
+	  STAGE_IN=$(STAGES)/7_route.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(REPORTS)/8_final.log
+	mv $(FINAL)/alvinella_lnc.odb.tmp $(FINAL)/alvinella_lnc.odb
+	$(ORFS) GDS_ALLOW_EMPTY='fakeram.*' do-klayout_tech do-klayout do-gds-merged
+	cp $(SYNTH_DIR)/6_1_merged.gds $@
+
+# ---------------------------------------------------------------- power feed points
+# The feed points follow the final M7 straps and stand at the end of the
+# sign-off configuration, after its [power] line.
+
+power-sources: $(FINAL)/alvinella_lnc.gds
+	DB=$(FINAL)/alvinella_lnc.odb OUT=$(FINAL)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
+	python3 scripts/splice_sources.py signoff/alvinella_lnc.toml $(FINAL)/power_sources.toml
+
 # ---------------------------------------------------------------- checks
 # The floorplan check must also fail on a copy whose first coefficient
 # macro is turned over.
@@ -116,7 +154,7 @@ check-floorplan: $(STAGES)/5_place.odb
 
 CI_STEPS := check-cases reset-sim ci-bench place ci-early check-floorplan
 
-.PHONY: ci-bench ci-early check-cases reset-sim cases
+.PHONY: ci-bench ci-early check-cases reset-sim cases scan-shift
 
 # ---------------------------------------------------------------- model cases and four-state simulation
 # The committed cases must equal what the model generates now.
@@ -133,8 +171,19 @@ reset-sim:
 	RESET_SIM_BUILD=build/reset_sim scripts/reset_sim.sh
 	! RESET_SIM_BUILD=build/reset_sim_bad scripts/reset_sim.sh --no-core-reset
 
+# Every chain is shifted on the final netlist. The run must also fail when
+# chain 0 is taken one flop longer than it is.
+
+SCAN_NETLIST ?= $(FINAL)/alvinella_lnc.v
+
+scan-shift:
+	@mkdir -p build/scan_shift
+	scripts/scan_shift.sh $(SCAN_NETLIST) build/scan_shift | tee build/scan_shift/shift.txt
+	! scripts/scan_shift.sh --long-chain $(SCAN_NETLIST) build/scan_shift > build/scan_shift/long_chain.txt
+	grep -q '^chain  0 .*FAIL' build/scan_shift/long_chain.txt
+
 ci-bench:
-	signoff run -j $(THREADS) signoff/alvinella_lnc.toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run -j $(THREADS) signoff/alvinella_lnc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci-early: $(STAGES)/5_place.odb
 	signoff run -j $(THREADS) signoff/alvinella_lnc.toml --early $(STAGES)/5_place.odb

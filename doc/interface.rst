@@ -123,6 +123,10 @@ Writing a one clears a bit. A set in the same cycle wins.
 COMMAND bits, written as ones: [0] swap coefficient sets, [1] arm snapshot,
 [2] clear lane A counters, [3] clear lane B counters.
 
+SNAP_DATA0 and SNAP_DATA1 are held on the register side. They clear at the
+cfg reset and keep the last word read through a core reset, although their
+reads answer SLVERR while the core is in reset.
+
 4 Collisions
 ============
 

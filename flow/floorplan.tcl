@@ -23,9 +23,9 @@ proc snap_down {value grid} {
 }
 
 # ---------------------------------------------------------------- outline
-# The core follows the synthesized cell and macro area at the target
-# utilization, with a 3:2 outline. The height is kept on the row grid and the
-# width on the site grid.
+# The outline is fixed at RTL freeze. It came from the frozen netlist's
+# cell and macro area at 53% utilization with a 3:2 outline, on the row and
+# site grids. The utilization that the current netlist gives is printed.
 
 set cell_area  0.0
 set macro_area 0.0
@@ -47,9 +47,8 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height  [um [$site getHeight]]
 set site_width  [um [$site getWidth]]
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [snap [expr {sqrt($core_area / $core_aspect)}] $row_height]
-set core_width  [snap [expr {$core_area / $core_height}] $site_width]
+set core_width  $frozen_core_width
+set core_height $frozen_core_height
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
@@ -58,8 +57,9 @@ set core_bottom $core_margin
 set core_right  [expr {$core_margin + $core_width}]
 set core_top    [expr {$core_margin + $core_height}]
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f %%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -83,6 +83,29 @@ foreach port [array names domain_flops] {
   }
 }
 
+# Synthesis drives each scan_out from a tie cell through a buffer. Once the
+# port leaves that net, the buffer and tie cell drive nothing, so they go
+# with their nets.
+proc remove_tie_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+  }
+  set driver [driver_of $net]
+  odb::dbNet_destroy $net
+  if {$driver eq "NULL"} {
+    return
+  }
+  set inst  [$driver getInst]
+  set input [$inst findITerm A]
+  set feed  [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  odb::dbInst_destroy $inst
+  if {$feed ne "NULL" && [llength [$feed getITerms]] == 1 && [llength [$feed getBTerms]] == 0} {
+    remove_tie_driver $feed
+  }
+}
+
 set band [expr {round(5.0 * $dbu)}]
 set chain_index 0
 set chain_report {}
@@ -144,8 +167,12 @@ foreach {port count} $scan_chains {
         $qn connect $net
       }
     }
+    set tied [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $net
+    if {$tied ne "NULL"} {
+      remove_tie_driver $tied
+    }
     lappend chain_report [format "chain %2d  %-8s  %5d flops" $chain_index $port [llength $chain]]
     incr chain_index
   }
@@ -164,9 +191,14 @@ odb::dbNet_destroy $tie_net
 estimate_parasitics -placement
 repair_design
 
-# Setup repair on half of the failing endpoints keeps the run short while the
-# RTL still owns the long paths.
-repair_timing -setup -repair_tns 50 -max_passes 4 -max_utilization 70
+repair_timing -setup -repair_tns 100 -max_passes 6 -max_utilization 70
+global_connect
+detailed_placement
+
+# Legalization moves cells up to 60 um out of the crowded coefficient
+# channels, so setup repair runs once more on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 6 -max_utilization 70
 global_connect
 detailed_placement
 check_placement -verbose

@@ -8,10 +8,12 @@
 # (0.054) and the M4 and M5 track pitches (0.048), so the core origin sits on
 # every grid.
 
-set core_utilization  0.53
-set core_aspect       1.5
-set core_margin       2.16
-set site_name         asap7sc7p5t
+set core_utilization   0.53
+set core_aspect        1.5
+set frozen_core_width  219.564
+set frozen_core_height 146.61
+set core_margin        2.16
+set site_name          asap7sc7p5t
 
 # ---------------------------------------------------------------- macros
 
@@ -57,3 +59,33 @@ set scan_chains {
   fclk_b    1
 }
 set sync_module_pattern  sync_2ff*
+
+# ---------------------------------------------------------------- clock trees
+# SLVT buffers keep the clk_core tree inside the east bank's 80 ps window.
+
+set clock_wire_layer       M5
+set clock_buffers          {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer      BUFx16f_ASAP7_75t_SL
+set clock_cluster_size     30
+set clock_cluster_diameter 60
+set bank_pattern           u_east_port/*
+set bank_buffer_master     BUFx12f_ASAP7_75t_SL
+set cfg_balance_ps         20
+set cfg_delay_buffer       BUFx4f_ASAP7_75t_SL
+set hold_margin_ps         10
+set clock_port_buffer      BUFx24_ASAP7_75t_SL
+set macro_buffer_master    BUFx16f_ASAP7_75t_SL
+set bank_window_ps         70
+set clock_library        asap7sc7p5t_INVBUF_SLVT_SS_nldm_211120
+set bank_buffer_ps        30
+set bank_output_margin_ps  10
+set bank_output_flop       SDFHx1_ASAP7_75t_SL
+set bank_output_inverter   INVx4_ASAP7_75t_SL
+
+# ---------------------------------------------------------------- routing
+
+set route_adjustment       0.25
+set route_end_iteration    64
+set bank_delay_buffer      BUFx2_ASAP7_75t_SL
+set bank_delay_step_ps     8
+set slvt_recovery_slack_ps 80

@@ -78,6 +78,7 @@ module alvinella_lnc_tb;
   localparam int LANE_RAMP  = 2;
   localparam int LANE_FIXED = 3;
   localparam int LANE_NOISE = 4;
+  localparam int LANE_RANDOM = 5;
 
   // ==========================================================================
   // Ports and design
@@ -212,6 +213,8 @@ module alvinella_lnc_tb;
   longint      lane_low_end [0:1];
   bit          fclk_run [0:1];
   longint      fclk_edge [0:1];
+  int          fclk_burst [0:1];
+  longint      fclk_extra [0:1];
   longint      inject_first [0:1];
   int          inject_count [0:1];
   int          inject_stride [0:1];
@@ -349,7 +352,8 @@ module alvinella_lnc_tb;
 
   // Forwarded clocks run at the core period with a fixed phase, so rising
   // edge k of either lane follows core edge k. Data and reset change on the
-  // falling edge, centered between rising edges.
+  // falling edge, centered between rising edges. A burst cycle adds a second
+  // edge in the low half, which moves the lane's stream one word ahead.
   initial begin : lane_a_clock
     wait (clocks_ready);
     @(posedge clk_core);
@@ -359,11 +363,26 @@ module alvinella_lnc_tb;
       if (fclk_run[0]) begin
         fclk_a = 1'b1;
       end
-      #(half_ns);
-      fclk_a = 1'b0;
-      {adc_a_frame, adc_a_data} = lane_word(0, fclk_edge[0] + 1);
-      rst_fclk_a_n = lane_reset_n(0, fclk_edge[0] + 1);
-      #(half_ns);
+      if (fclk_burst[0] > 0) begin
+        fclk_burst[0]--;
+        #(half_ns / 2.0);
+        fclk_a = 1'b0;
+        fclk_extra[0]++;
+        {adc_a_frame, adc_a_data} = lane_word(0, fclk_edge[0] + fclk_extra[0]);
+        #(half_ns / 2.0);
+        fclk_a = 1'b1;
+        #(half_ns / 2.0);
+        fclk_a = 1'b0;
+        {adc_a_frame, adc_a_data} = lane_word(0, fclk_edge[0] + 1 + fclk_extra[0]);
+        rst_fclk_a_n = lane_reset_n(0, fclk_edge[0] + 1);
+        #(half_ns / 2.0);
+      end else begin
+        #(half_ns);
+        fclk_a = 1'b0;
+        {adc_a_frame, adc_a_data} = lane_word(0, fclk_edge[0] + 1 + fclk_extra[0]);
+        rst_fclk_a_n = lane_reset_n(0, fclk_edge[0] + 1);
+        #(half_ns);
+      end
     end
   end
 
@@ -376,11 +395,26 @@ module alvinella_lnc_tb;
       if (fclk_run[1]) begin
         fclk_b = 1'b1;
       end
-      #(half_ns);
-      fclk_b = 1'b0;
-      {adc_b_frame, adc_b_data} = lane_word(1, fclk_edge[1] + 1);
-      rst_fclk_b_n = lane_reset_n(1, fclk_edge[1] + 1);
-      #(half_ns);
+      if (fclk_burst[1] > 0) begin
+        fclk_burst[1]--;
+        #(half_ns / 2.0);
+        fclk_b = 1'b0;
+        fclk_extra[1]++;
+        {adc_b_frame, adc_b_data} = lane_word(1, fclk_edge[1] + fclk_extra[1]);
+        #(half_ns / 2.0);
+        fclk_b = 1'b1;
+        #(half_ns / 2.0);
+        fclk_b = 1'b0;
+        {adc_b_frame, adc_b_data} = lane_word(1, fclk_edge[1] + 1 + fclk_extra[1]);
+        rst_fclk_b_n = lane_reset_n(1, fclk_edge[1] + 1);
+        #(half_ns / 2.0);
+      end else begin
+        #(half_ns);
+        fclk_b = 1'b0;
+        {adc_b_frame, adc_b_data} = lane_word(1, fclk_edge[1] + 1 + fclk_extra[1]);
+        rst_fclk_b_n = lane_reset_n(1, fclk_edge[1] + 1);
+        #(half_ns);
+      end
     end
   end
 
@@ -461,6 +495,9 @@ module alvinella_lnc_tb;
       LANE_NOISE: begin
         value = lane_dc[0] + int'(mix32(n, seed) & 32'h3F) - 32;
         return 10'(value >>> lane_shift[lane]);
+      end
+      LANE_RANDOM: begin
+        return 10'(mix32(n, seed + 7 * lane + 1));
       end
       default: begin
         return 10'd0;
@@ -773,7 +810,7 @@ module alvinella_lnc_tb;
 
     // word index that lane A presents at a core cycle in the future
     static function automatic longint lane_a_word_at(input longint cycle);
-      return cycle - lane_base[0];
+      return cycle - lane_base[0] + fclk_extra[0];
     endfunction
 
     // ==========================================================================
@@ -1188,6 +1225,25 @@ module alvinella_lnc_tb;
       return word;
     endfunction
 
+    // Odd taps whose alternating sum is 0.5, or -0.5 when negated
+    static function automatic logic [127:0] rounding_word(input bit negated);
+      logic [127:0] word;
+      int value;
+      int rest;
+      word = '0;
+      rest = 0;
+      for (int j = 1; j < n_taps; j++) begin
+        value = 2 * (j / 2) + 1;
+        rest += (j % 2 == 0) ? value : -value;
+        if (negated) value = -value;
+        for (int b = 0; b < coef_width; b++) word[coef_width * j + b] = value[b];
+      end
+      value = (1 << (coef_frac - 1)) - rest;
+      if (negated) value = -value;
+      for (int b = 0; b < coef_width; b++) word[b] = value[b];
+      return word;
+    endfunction
+
     // ------------------------------------------------------------------ counters and snapshot
 
     static task automatic read_counters(input int lane);
@@ -1271,14 +1327,15 @@ module alvinella_lnc_tb;
     endfunction
 
     // Raw A and B of every fetched word must be samples n0 + i of their lane
-    // streams for one n0, and the residual must match them.
-    static task automatic snap_check_pairing(input int b_scale, input string what);
+    // streams for one n0. Ramps repeat every 1024 samples, so the last match
+    // is taken.
+    static task automatic snap_origin(input string what, output longint n0, output bit found);
       longint newest;
-      longint n0;
-      int match_count;
       bit good;
       int first;
       first = -1;
+      n0 = 0;
+      found = 1'b0;
       for (int i = 0; i < 512 && first < 0; i++) begin
         if (snap_read_ok[i]) first = i;
       end
@@ -1286,8 +1343,7 @@ module alvinella_lnc_tb;
         fail($sformatf("%s: no snapshot word read", what));
         return;
       end
-      newest = 2 * (core_cycle - lane_base[0]) + 2;
-      match_count = 0;
+      newest = 2 * (core_cycle - lane_base[0] + fclk_extra[0]) + 2;
       for (longint n = 0; n <= newest; n++) begin
         good = (lane_sample(0, n) == snap_word[first][9:0]) && (lane_sample(1, n) == snap_word[first][19:10]);
         for (int i = first + 1; i < 512 && good; i++) begin
@@ -1297,14 +1353,21 @@ module alvinella_lnc_tb;
           end
         end
         if (good) begin
-          match_count++;
+          found = 1'b1;
           n0 = n - first;
         end
       end
-      if (match_count == 0) begin
+      if (!found) begin
         fail($sformatf("%s: raw A and raw B of the snapshot are not samples of one index (word %0d A %0d B %0d)",
                        what, first, snap_word[first][9:0], snap_word[first][19:10]));
       end
+    endtask
+
+    // the residual must also match raw A and B
+    static task automatic snap_check_pairing(input int b_scale, input string what);
+      longint n0;
+      bit found;
+      snap_origin(what, n0, found);
       for (int i = 0; i < 512; i++) begin
         if (snap_read_ok[i] && !snap_relation(snap_word[i], b_scale)) begin
           fail($sformatf("%s: snapshot word %0d = 0x%016h, residual %0d is not 16 A - %0d B for A %0d B %0d",
@@ -1333,6 +1396,9 @@ module alvinella_lnc_tb;
       for (int i = 0; i < 4; i++) begin
         rd_check(REG_COEF_DATA0 + 12'(4 * i), 32'h0, 32'hFFFFFFFF, what);
       end
+      // SNAP_DATA holds the last word read until the register reset.
+      rd_check(REG_SNAP_DATA0, 32'h0, 32'hFFFFFFFF, what);
+      rd_check(REG_SNAP_DATA1, 32'h0, 32'hFFFFFFFF, what);
     endtask
 
     // Lock, alignment, adaptation and skew may already be back when lanes run.
@@ -1343,8 +1409,6 @@ module alvinella_lnc_tb;
       rd_check(REG_STICKY, 32'h0, 32'hFFFFFFFF, what);
       rd_check(REG_GAIN, ACC_RESET, 32'hFFFFFFFF, what);
       rd_check(REG_DELAY, ACC_RESET, 32'hFFFFFFFF, what);
-      rd_check(REG_SNAP_DATA0, 32'h0, 32'hFFFFFFFF, what);
-      rd_check(REG_SNAP_DATA1, 32'h0, 32'hFFFFFFFF, what);
       for (int lane = 0; lane < 2; lane++) begin
         read_counters(lane);
         for (int b = 0; b < 21; b++) begin
@@ -2237,13 +2301,36 @@ module alvinella_lnc_tb;
         same_cycle_write_read(REG_GAIN, 32'h00444444, REG_GAIN, read_delay, write_result, read_result, data, delta);
         if (delta >= 0 && data != 32'h00444444) fail($sformatf("GAIN read %0d cycles after its load got 0x%08h", delta, data));
 
-        staging_write(mark);
-        same_cycle_write_read(REG_COEF_ACCESS, coef_access_word(1, 0, 37, 1'b1), REG_COEF_DATA0, read_delay,
-                              write_result, read_result, data, delta);
-        if (write_result != OKAY) fail($sformatf("coefficient read answered %s", resp_name(write_result)));
-        if (delta >= 0 && data != word37[31:0]) begin
-          fail($sformatf("COEF_DATA0 read %0d cycles after a coefficient read got 0x%08h, expected 0x%08h", delta,
-                         data, word37[31:0]));
+        for (int k = 0; k < 4; k++) begin
+          logic [11:0] address;
+          logic [31:0] first;
+          logic [31:0] second;
+          case (k)
+            0: begin address = REG_CONTROL;       first = CTL_FREEZE;   second = CTL_FREEZE | CTL_NCO_STROBE; end
+            1: begin address = REG_LMS_CFG;       first = 32'h00050607; second = 32'h000A0B03; end
+            2: begin address = REG_PATTERN_CFG;   first = 32'h00000012; second = 32'h00000021; end
+            default: begin address = REG_PATTERN_FIXED; first = 32'h000A5A5A; second = 32'h00012345; end
+          endcase
+          wr(address, first);
+          same_cycle_write_read(address, second, address, read_delay, write_result, read_result, data, delta);
+          if (delta >= 0 && data != second) begin
+            fail($sformatf("0x%03h read %0d cycles after its write got 0x%08h, expected 0x%08h", address, delta, data,
+                           second));
+          end
+        end
+        wr(REG_CONTROL, 32'h0);
+        wr(REG_LMS_CFG, LMS_CFG_RESET);
+        wr(REG_PATTERN_CFG, 32'h0);
+
+        for (int k = 0; k < 4; k++) begin
+          staging_write(mark);
+          same_cycle_write_read(REG_COEF_ACCESS, coef_access_word(1, 0, 37, 1'b1), REG_COEF_DATA0 + 12'(4 * k),
+                                read_delay, write_result, read_result, data, delta);
+          if (write_result != OKAY) fail($sformatf("coefficient read answered %s", resp_name(write_result)));
+          if (delta >= 0 && data != word37[32 * k +: 32]) begin
+            fail($sformatf("COEF_DATA%0d read %0d cycles after a coefficient read got 0x%08h, expected 0x%08h", k,
+                           delta, data, word37[32 * k +: 32]));
+          end
         end
       end
 
@@ -2399,6 +2486,7 @@ module alvinella_lnc_tb;
       logic [31:0] status;
       logic [31:0] sticky;
       longint valid_before;
+      bit lock_b_seen;
       power_up();
       wr(REG_CONTROL, CTL_FREEZE);
       coef_load_uniform(1, center_tap_word(1 << coef_frac));
@@ -2433,6 +2521,29 @@ module alvinella_lnc_tb;
       wr(REG_STICKY, 32'h4);
       if (valid_total != valid_before) fail("east_iq_valid rose at a skew of 4 words");
 
+      // A marker error in every frame of lane A keeps it from locking, since
+      // no 16 words after a rising edge are all correct. Lane B locks alone.
+      lanes_restart(LANE_RAMP, LANE_RAMP, 0, 20);
+      inject(0, 2, 40, 8, 21'h100000);
+      core_wait(10);
+      wr(REG_STICKY, 32'h1F);
+      valid_before = valid_total;
+      lock_b_seen = 1'b0;
+      while (core_cycle < lane_base[0] + 300) begin
+        rd(REG_STATUS, status);
+        if (status[ST_LOCK_A] || status[ST_ALIGNED]) begin
+          fail($sformatf("lane A locked with a marker error in every frame, STATUS 0x%03h", status));
+          break;
+        end
+        if (status[ST_LOCK_B]) lock_b_seen = 1'b1;
+      end
+      if (!lock_b_seen) fail("lane B did not lock while lane A could not");
+      if (valid_total != valid_before) fail("east_iq_valid rose while lane A could not lock");
+      wait_aligned("alignment after the marker errors stopped");
+      rd(REG_STICKY, sticky);
+      if (sticky[0]) fail($sformatf("lock of lane A reported lost although it never locked, STICKY 0x%02h", sticky));
+      inject(0, 0, 0, 1, '0);
+
       // lane B reset alone while its offset moves from +3 to -3
       lanes_restart(LANE_RAMP, LANE_RAMP, 3, 20);
       core_wait(24);
@@ -2448,6 +2559,229 @@ module alvinella_lnc_tb;
       snap_clear();
       snap_fetch(0, 8, 73);
       snap_check_pairing(16, "lane B reset from +3 to -3");
+    endtask
+
+    // ==========================================================================
+    // Fractional-delay filter model
+    // ==========================================================================
+
+    static function automatic longint saturate_16(input longint value);
+      if (value > 32767) return 32767;
+      if (value < -32768) return -32768;
+      return value;
+    endfunction
+
+    // Bg of lane B sample n
+    static function automatic longint gain_corrected(input longint n, input logic [23:0] gain_acc);
+      longint b;
+      b = longint'($signed(lane_sample(1, n)));
+      return saturate_16((b * longint'(gain_acc[23:8])) >>> 10);
+    endfunction
+
+    static function automatic longint coefficient(input logic [127:0] word, input int tap);
+      logic [15:0] bits;
+      bits = '0;
+      for (int b = 0; b < coef_width; b++) bits[b] = word[coef_width * tap + b];
+      for (int b = coef_width; b < 16; b++) bits[b] = bits[coef_width - 1];
+      return longint'($signed(bits));
+    endfunction
+
+    // Residual of the snapshot word that holds raw samples m. B' of sample
+    // n = m + K sums c[j] x Bg(n - dint - j), with the odd lane's word for odd n.
+    static function automatic longint filter_residual(input longint m, input logic [127:0] word_even,
+                                                      input logic [127:0] word_odd, input int dint,
+                                                      input logic [23:0] gain_acc, output bit saturated);
+      longint n;
+      longint sum;
+      longint shifted;
+      logic [127:0] word;
+      n = m + 8 + (n_taps - 1) / 2;
+      word = n[0] ? word_odd : word_even;
+      sum = 0;
+      for (int j = 0; j < n_taps; j++) begin
+        sum += coefficient(word, j) * gain_corrected(n - dint - j, gain_acc);
+      end
+      shifted = (sum + (longint'(1) <<< (coef_frac - 1))) >>> coef_frac;
+      saturated = (shifted != saturate_16(shifted));
+      return 16 * longint'($signed(lane_sample(0, m))) - saturate_16(shifted);
+    endfunction
+
+    // ==========================================================================
+    // Taps, phases and a DELAY load against the filter model
+    // ==========================================================================
+
+    // 0 neither, 1 the old setting, 2 the new one, 3 both
+    static function automatic int tap_fit(input int index, input longint n0, input logic [127:0] words [0:3],
+                                          input int dint [0:1], input logic [23:0] gain_acc, inout int saturated);
+      longint r;
+      bit sat_old;
+      bit sat_new;
+      int fit;
+      r = longint'($signed(snap_word[index][43:20]));
+      fit = 0;
+      if (snap_word[index][63:44] == 0) begin
+        if (r == filter_residual(n0 + index, words[0], words[1], dint[0], gain_acc, sat_old)) fit |= 1;
+        if (r == filter_residual(n0 + index, words[2], words[3], dint[1], gain_acc, sat_new)) fit |= 2;
+        if (fit[0] && sat_old || fit[1] && sat_new) saturated++;
+      end
+      return fit;
+    endfunction
+
+    // The set must be inactive and the LMS frozen. Words 0 and 1 (even and
+    // odd lane) go into one phase and words 2 and 3 into another. The set is
+    // made active at the first phase, and DELAY is loaded with the second
+    // phase and another integer delay while the snapshot captures. Every
+    // captured residual must fit one setting, and the change must come once,
+    // at a pair boundary.
+    static task automatic tap_check(input int set, input logic [127:0] words [0:3], input logic [23:0] gain_acc,
+                                    input int new_dint, input string what);
+      logic [31:0] delay_word [0:1];
+      int dint [0:1];
+      int phase [0:1];
+      int fit [0:511];
+      int last_old;
+      int first_new;
+      int saturated;
+      int old_count;
+      int new_count;
+      longint n0;
+      bit found;
+      bit ignored;
+      int index;
+      phase[0] = $urandom_range(0, 255);
+      phase[1] = (phase[0] + $urandom_range(1, 255)) % 256;
+      dint[0] = 8;
+      dint[1] = new_dint;
+      for (int k = 0; k < 2; k++) begin
+        delay_word[k] = {8'd0, 5'(dint[k]), 8'(phase[k]), 11'($urandom)};
+        coef_write(set, 0, phase[k], words[2 * k], OKAY);
+        coef_write(set, 1, phase[k], words[2 * k + 1], OKAY);
+      end
+      wr(REG_GAIN, {8'd0, gain_acc});
+      wr(REG_DELAY, delay_word[0]);
+      wr(REG_COMMAND, CMD_SWAP);
+      wait_status(32'h30, 32'(set) << 4, 10, {what, ": swap"});
+      core_wait(30);
+
+      // DELAY load inside the capture
+      wr(REG_COMMAND, CMD_ARM);
+      cfg_wait(40);
+      wr(REG_DELAY, delay_word[1]);
+      wait_status(32'h1C0, 32'h100, 80, {what, ": capture"});
+      rd_check(REG_DELAY, delay_word[1], 32'hFFFFFFFF, {what, ": DELAY"});
+
+      // coarse pass over both parities, then every word around the change
+      snap_clear();
+      for (int k = 0; k < 64; k++) snap_fetch(8 * k + (k % 2), 1, 1);
+      snap_origin(what, n0, found);
+      if (!found) return;
+      saturated = 0;
+      last_old = -1;
+      first_new = 512;
+      for (int k = 0; k < 64; k++) begin
+        index = 8 * k + (k % 2);
+        fit[index] = tap_fit(index, n0, words, dint, gain_acc, saturated);
+        if (fit[index] == 1) last_old = index;
+        if (fit[index] == 2 && first_new == 512) first_new = index;
+      end
+      if (last_old < 0 || first_new == 512 || last_old > first_new) begin
+        fail($sformatf("%s: no single change from the first setting to the second (last old word %0d, first new %0d)",
+                       what, last_old, first_new));
+        return;
+      end
+      for (int i = last_old + 1; i < first_new; i++) snap_fetch(i, 1, 1);
+
+      // Words that fit both settings (both saturated alike) leave the change
+      // anywhere between the last old and the first new word.
+      saturated = 0;
+      last_old = -1;
+      first_new = 512;
+      old_count = 0;
+      new_count = 0;
+      for (int i = 0; i < 512; i++) begin
+        if (!snap_read_ok[i]) continue;
+        fit[i] = tap_fit(i, n0, words, dint, gain_acc, saturated);
+        if (fit[i] == 0) begin
+          fail($sformatf("%s: snapshot word %0d = 0x%016h fits neither setting (old r %0d, new r %0d)", what, i,
+                         snap_word[i], filter_residual(n0 + i, words[0], words[1], dint[0], gain_acc, ignored),
+                         filter_residual(n0 + i, words[2], words[3], dint[1], gain_acc, ignored)));
+          return;
+        end
+        if (fit[i] == 1) begin
+          old_count++;
+          last_old = i;
+        end
+        if (fit[i] == 2) begin
+          new_count++;
+          if (first_new == 512) first_new = i;
+        end
+      end
+      note($sformatf("%s: DELAY load reaches the residual after sample %0d, by sample %0d (%0d old, %0d new, %0d saturated)",
+                     what, last_old, first_new, old_count, new_count, saturated));
+      if (last_old > first_new) begin
+        fail($sformatf("%s: word %0d fits the old setting after the change at %0d", what, last_old, first_new));
+      end else if (last_old + 1 == first_new && first_new % 2 != 0) begin
+        fail($sformatf("%s: change at odd sample %0d, so the lanes took the new window or phase apart", what,
+                       first_new));
+      end
+    endtask
+
+    // Every integer delay in turn, at one phase, within one capture. The
+    // loads follow each other about 12 core cycles apart, so each setting
+    // covers about 24 samples. Read in index order, the words must step
+    // through the settings without going back, and each must be seen.
+    static task automatic integer_sweep(input int set, input string what);
+      logic [127:0] words [0:1];
+      int phase;
+      int current;
+      int index;
+      int single;
+      bit [16:0] fits;
+      bit [16:0] seen;
+      longint n0;
+      bit found;
+      bit ignored;
+      longint r;
+      phase = $urandom_range(0, 255);
+      words[0] = {$urandom, $urandom, $urandom, $urandom};
+      words[1] = {$urandom, $urandom, $urandom, $urandom};
+      coef_write(set, 0, phase, words[0], OKAY);
+      coef_write(set, 1, phase, words[1], OKAY);
+      wr(REG_GAIN, 32'h00400000);
+      wr(REG_DELAY, {13'd0, 8'(phase), 11'd0});
+      wr(REG_COMMAND, CMD_SWAP);
+      wait_status(32'h30, 32'(set) << 4, 10, {what, ": swap"});
+      core_wait(30);
+      wr(REG_COMMAND, CMD_ARM);
+      for (int k = 1; k <= 16; k++) wr(REG_DELAY, {8'd0, 5'(k), 8'(phase), 11'd0});
+      wait_status(32'h1C0, 32'h100, 80, {what, ": capture"});
+
+      snap_clear();
+      for (int k = 0; k < 128; k++) snap_fetch(4 * k + (k % 2), 1, 1);
+      snap_origin(what, n0, found);
+      if (!found) return;
+      current = 0;
+      seen = '0;
+      for (int k = 0; k < 128; k++) begin
+        index = 4 * k + (k % 2);
+        r = longint'($signed(snap_word[index][43:20]));
+        fits = '0;
+        for (int d = 0; d <= 16; d++) begin
+          if (snap_word[index][63:44] == 0
+              && r == filter_residual(n0 + index, words[0], words[1], d, 24'h400000, ignored)) fits[d] = 1'b1;
+        end
+        while (current <= 16 && !fits[current]) current++;
+        if (current > 16) begin
+          fail($sformatf("%s: snapshot word %0d = 0x%016h fits no integer delay at or after the last one seen",
+                         what, index, snap_word[index]));
+          return;
+        end
+        single = -1;
+        for (int d = 0; d <= 16; d++) if (fits == 17'(1) << d) single = d;
+        if (single >= 0) seen[single] = 1'b1;
+      end
+      note($sformatf("%s: integer delays seen alone 0x%05h", what, seen));
+      if (seen != '1) fail($sformatf("%s: not every integer delay 0 to 16 was seen (0x%05h)", what, seen));
     endtask
 
     // ==========================================================================
@@ -2484,6 +2818,10 @@ module alvinella_lnc_tb;
 
     static task automatic test_swap_snapshot();
       logic [31:0] status;
+      logic [63:0] snap_data;
+      logic [127:0] taps [0:3];
+      int rounding_level;
+      int result;
       bit ok;
       int frame;
       int outputs;
@@ -2583,6 +2921,51 @@ module alvinella_lnc_tb;
       if (transition > 0 && transition % 2 != 0) fail($sformatf("set change at odd sample %0d, so the lanes swapped apart", transition));
       for (int i = 0; i < 512; i++) snap_read_ok[i] = (i < 48 && i >= transition + 2);
       snap_check_pairing(16, "capture at strobe");
+
+      // Every tap of both sets, and a DELAY load, against the filter model.
+      // Random words and their complements make every coefficient bit one in
+      // one setting.
+      wr(REG_CONTROL, CTL_FREEZE);
+      rounding_level = 2 * $urandom_range(0, 255) + 1;
+      for (int set = 1; set >= 0; set--) begin
+        taps[0] = {$urandom, $urandom, $urandom, $urandom};
+        taps[1] = {$urandom, $urandom, $urandom, $urandom};
+        taps[2] = ~taps[0];
+        taps[3] = ~taps[1];
+        tap_check(set, taps, (set == 1) ? 24'hA00000 : 24'h2D5A00, (set == 1) ? 10 : 7,
+                  $sformatf("set %0d taps", set));
+      end
+
+      // Lane B alternates +v and -v with v odd, and the gain passes it
+      // unchanged. Odd taps whose alternating sum is +0.5 (then -0.5) put
+      // every y exactly on the rounding point with bit 0 of every product
+      // set.
+      lane_fixed[1] = {10'(-rounding_level), 10'(rounding_level)};
+      lane_kind[1] = LANE_FIXED;
+      taps[0] = rounding_word(1'b0);
+      taps[1] = taps[0];
+      taps[2] = rounding_word(1'b1);
+      taps[3] = taps[2];
+      tap_check(1, taps, 24'h040000, 6, "rounding point");
+      lane_kind[1] = LANE_RANDOM;
+      integer_sweep(0, "integer delay sweep");
+
+      // A refused read leaves SNAP_DATA as it was. After a cfg reset it no
+      // longer holds the word last read, so a refused read that loaded
+      // anything would show.
+      snap_read(3, result, snap_data);
+      if (result != OKAY || snap_data == 0) fail($sformatf("snapshot word 3 read %s, 0x%016h", resp_name(result), snap_data));
+      cfg_reset_pulse(cfg_cycle + 2, CFG_RESET_MIN);
+      wait_cfg_reset_end();
+      rd(REG_SNAP_DATA0, snap_data[31:0]);
+      rd(REG_SNAP_DATA1, snap_data[63:32]);
+      wr(REG_CONTROL, CTL_FREEZE | CTL_SNAP_AT);
+      wr(REG_COMMAND, CMD_ARM);
+      wr_expect(REG_SNAP_INDEX, 32'd5, SLVERR);
+      rd_check(REG_SNAP_DATA0, snap_data[31:0], 32'hFFFFFFFF, "SNAP_DATA0 after a refused snapshot read");
+      rd_check(REG_SNAP_DATA1, snap_data[63:32], 32'hFFFFFFFF, "SNAP_DATA1 after a refused snapshot read");
+      strobe_at = core_cycle + 3;
+      wait_status(32'h1C0, 32'h100, 80, "capture after the refused read");
     endtask
 
     // ==========================================================================
@@ -2640,6 +3023,10 @@ module alvinella_lnc_tb;
       rd_check(REG_DELAY, DELAY_MAX, 32'hFFFFFFFF, "DELAY maximum");
       wr(REG_DELAY, 32'h0012C396);
       rd_check(REG_DELAY, 32'h0012C396, 32'hFFFFFFFF, "DELAY pattern");
+      wr(REG_DELAY, 32'h00880000);
+      rd_check(REG_DELAY, DELAY_MAX, 32'hFFFFFFFF, "DELAY load just above DMAX");
+      wr(REG_DELAY, 32'hFFFFFFFF);
+      rd_check(REG_DELAY, DELAY_MAX, 32'hFFFFFFFF, "DELAY load of all ones");
       ro_check(REG_ID, "ID");
       ro_check(REG_PARAMS, "PARAMS");
       ro_check(REG_STATUS, "STATUS");
@@ -2670,6 +3057,23 @@ module alvinella_lnc_tb;
       rd_check(REG_SCRATCH, 32'h13579BDF, 32'hFFFFFFFF, "delayed ready");
       bready_delay = 0;
       rready_delay = 0;
+
+      // Whole words through each macro of both sets, and their complements
+      // at the complement phase
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          logic [127:0] pattern;
+          int phase;
+          pattern = {$urandom, $urandom, $urandom, $urandom};
+          phase = $urandom_range(0, 255);
+          coef_write(1 - pass, lane, phase, pattern, OKAY);
+          coef_write(1 - pass, lane, 255 - phase, ~pattern, OKAY);
+          coef_check(1 - pass, lane, phase, pattern, "word through the macro");
+          coef_check(1 - pass, lane, 255 - phase, ~pattern, "complement word through the macro");
+        end
+        wr(REG_COMMAND, CMD_SWAP);
+        wait_status(32'h30, 32'(1 - pass) << 4, 10, "swap for the word test");
+      end
 
       // SLVERR on the active set, and while the core is in reset
       word = {4{32'h0F0F1234}};
@@ -2812,6 +3216,17 @@ module alvinella_lnc_tb;
       rd(REG_STICKY, data);
       if (data[4] != 1'b0) fail($sformatf("STICKY 0x%02h after clearing bit 4", data));
 
+      // FIFO overflow of lane A by 16 words at twice the rate
+      wr(REG_STICKY, 32'h1F);
+      fclk_burst[0] = 16;
+      core_wait(40);
+      rd(REG_STICKY, data);
+      if (data[3] != 1'b1) fail($sformatf("lane A clock at twice the rate for 16 words: STICKY 0x%02h has no FIFO error", data));
+      wait_aligned("relock after FIFO overflow");
+      wr(REG_STICKY, 32'h08);
+      rd(REG_STICKY, data);
+      if (data[3] != 1'b0) fail($sformatf("STICKY 0x%02h after clearing bit 3", data));
+
       // adapting flag follows both freezes
       wr(REG_CONTROL, 32'h0);
       freeze_level = 1'b0;
@@ -2886,6 +3301,8 @@ module alvinella_lnc_tb;
       lane_low_end[lane] = NEVER;
       fclk_run[lane] = 1'b1;
       fclk_edge[lane] = 0;
+      fclk_burst[lane] = 0;
+      fclk_extra[lane] = 0;
       inject_first[lane] = 0;
       inject_count[lane] = 0;
       inject_stride[lane] = 1;

@@ -1,0 +1,478 @@
+# ============================================================================
+# cts.tcl
+# Clock trees, east bank tap, clk_cfg balance and repair
+# ============================================================================
+
+source flow/settings.tcl
+source flow/common.tcl
+
+read_db $::env(STAGE_IN)
+source flow/corners.tcl
+read_sdc $::env(FLOW_SDC)
+source $::env(SET_RC_TCL)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The platform takes clock wires at 51 ohm/um, while the tree runs on M5
+# and above.
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+proc location_of {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_pin_of {inst} {
+  foreach name {CLK clk} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# ---------------------------------------------------------------- sinks held off the tree
+# The macros' clock pins and the east bank are taken off their nets, so the
+# tree builder neither puts the macros on a tree of their own nor balances
+# the bank to the rest. Both are hung back on below.
+
+set macro_sinks {}
+set bank_sinks  {}
+foreach inst [$block getInsts] {
+  set iterm [clock_pin_of $inst]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_sinks [list $inst [[$iterm getNet] getName]]
+    $iterm disconnect
+  } elseif {[string match $bank_pattern [$inst getName]]} {
+    lappend bank_sinks [list $inst [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_sinks] macro clock pins and [llength $bank_sinks] east bank flops held off the tree"
+
+# ---------------------------------------------------------------- trees
+
+clock_tree_synthesis \
+  -buf_list                     $clock_buffers \
+  -root_buf                     $clock_root_buffer \
+  -sink_clustering_enable \
+  -sink_clustering_size         $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -library                      $clock_library \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# ---------------------------------------------------------------- root buffer
+# A strong buffer at the clk_core pin drives the trunk to the tree's root,
+# which the port's own driver would take 90 ps to reach.
+
+set core_port [$block findBTerm clk_core]
+set core_root [$core_port getNet]
+set port_box  [lindex [[lindex [$core_port getBPins] 0] getBoxes] 0]
+set core_box  [$block getCoreArea]
+set root_x    [expr {([$core_box xMax] - round(2.0 * $dbu)) / double($dbu)}]
+set root_y    [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+insert_buffer -net [get_nets [$core_root getName]] -buffer_cell $clock_port_buffer \
+  -location [list $root_x $root_y] -buffer_name clkbuf_core_port -net_name clk_core_trunk
+set port_buffer [[lindex [$core_root getITerms] 0] getInst]
+set core_trunk  [[$port_buffer findITerm Y] getNet]
+$core_trunk setSigType CLOCK
+repair_clock_nets
+
+# ---------------------------------------------------------------- macro clocks
+# Each macro gets its own buffer beside its clock pin, fed from the net above
+# the nearest leaf, since the 25 fF pin would slow a leaf net by 50 ps.
+
+proc clock_leaf_drivers {root_port} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm SI] ne "NULL"} {
+        if {[clock_port_of [$iterm getInst]] eq $root_port} {
+          lappend leaves [list [$driver getInst] {*}[location_of $driver]]
+        }
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set core_leaves [clock_leaf_drivers clk_core]
+foreach sink $macro_sinks {
+  lassign $sink inst original
+  set iterm [clock_pin_of $inst]
+  lassign [pin_location $iterm] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $core_leaves {
+    lassign $leaf buffer lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  set feed [[$best findITerm A] getNet]
+  regsub -all {[^A-Za-z0-9]+} [$inst getName] _ name
+  set net [odb::dbNet_create $block clk_core_$name]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer_master] clkbuf_$name]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set macro_box [$inst getBBox]
+  set outward [expr {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? round(3.0 * $dbu) : -round(4.0 * $dbu)}]
+  $buffer setLocation [expr {$x + $outward}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clock buffered from %s, %.1f um away" [$inst getName] [$feed getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# ---------------------------------------------------------------- fence members
+# Clock buffers whose loads all lie in one lane fence join that fence, so
+# legalization keeps them beside their flops.
+
+foreach group [$block getGroups] {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set inside 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {[$sink getGroup] eq "NULL" || [[$sink getGroup] getName] ne [$group getName]} {
+        set inside 0
+        break
+      }
+    }
+    if {$inside} {
+      $group addInst $inst
+    }
+  }
+}
+
+global_connect
+detailed_placement
+
+# ---------------------------------------------------------------- propagated clocks
+# The SDC is read again, so the port budgets count from the built tree.
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Sink latencies are read as sign-off reads them, midway between early and
+# late, macro clock pins included, at the slow corner.
+proc clock_latency_ps {clock} {
+  set all [::clock_arrival::latencies {}]
+  if {![dict exists $all $clock]} {
+    error "cts: no register sinks on $clock"
+  }
+  set times {}
+  dict for {pin corners} [dict get $all $clock] {
+    dict set times [get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+  }
+  return $times
+}
+
+proc sink_arrivals {clock} {
+  return [dict values [clock_latency_ps $clock]]
+}
+
+# ---------------------------------------------------------------- east bank
+# The bank gets its own buffer at its centre. Its feed is the tree net that
+# brings the bank nearest the rest of clk_core less the bank window, without
+# passing the east port's limit, tried net by net on the slow corner.
+
+set bank_net [odb::dbNet_create $block clk_core_east_bank]
+$bank_net setSigType CLOCK
+set bank_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $bank_buffer_master] clkbuf_east_bank]
+[$bank_buffer findITerm Y] connect $bank_net
+set sum_x 0
+set sum_y 0
+foreach sink $bank_sinks {
+  set iterm [clock_pin_of [lindex $sink 0]]
+  $iterm connect $bank_net
+  lassign [pin_location $iterm] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+$bank_buffer setLocation [expr {$sum_x / [llength $bank_sinks]}] [expr {$sum_y / [llength $bank_sinks]}]
+$bank_buffer setPlacementStatus PLACED
+
+# Each east output is driven by its flop's QN through an inverter, since
+# the scan flop has no Q. Both take SLVT for the shortest clock to output.
+set output_flop     [[ord::get_db] findMaster $bank_output_flop]
+set output_inverter [[ord::get_db] findMaster $bank_output_inverter]
+foreach port [get_ports {east_iq[*] east_iq_valid}] {
+  set inverter [[driver_of [[$block findBTerm [get_full_name $port]] getNet]] getInst]
+  set flop [[driver_of [[$inverter findITerm A] getNet]] getInst]
+  if {![string match INV* [[$inverter getMaster] getName]] || [$flop findITerm SI] eq "NULL"} {
+    error "cts: [get_full_name $port] is not driven by a flop through an inverter"
+  }
+  $inverter swapMaster $output_inverter
+  $flop swapMaster $output_flop
+}
+
+set leaf_names {}
+foreach leaf $core_leaves {
+  lappend leaf_names [[lindex $leaf 0] getName]
+}
+set feeds {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  set input  [$inst findITerm A]
+  if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || $inst eq $bank_buffer} {
+    continue
+  }
+  if {[[$output getNet] getSigType] ne "CLOCK" || [lsearch -exact $leaf_names [$inst getName]] >= 0} {
+    continue
+  }
+  if {![string match BUF* [[$inst getMaster] getName]] || [string match *clk_core_regs* [$inst getName]] == 0 && ![string match wire* [$inst getName]] && ![string match clkbuf_regs_*_clk_core [$inst getName]]} {
+    continue
+  }
+  lappend feeds [$output getNet]
+}
+lappend feeds $core_trunk
+
+[$bank_buffer findITerm A] connect $core_trunk
+estimate_parasitics -placement
+set latest 0.0
+dict for {pin time} [clock_latency_ps clk_core] {
+  if {![string match $bank_pattern $pin] && $time > $latest} {
+    set latest $time
+  }
+}
+set target [expr {$latest - $bank_window_ps}]
+puts [format "cts: latest clk_core sink %.1f ps, east bank target %.1f ps, %d feeds" $latest $target [llength $feeds]]
+
+proc east_output_slack {} {
+  set paths [find_timing_paths -to [get_ports {east_iq[*] east_iq_valid}] -path_delay max]
+  if {[llength $paths] == 0} {
+    error "cts: no timed path to the east outputs"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Feeds are ranked by their own arrival plus the bank buffer's delay, and
+# the nearest few are tried. A feed counts only while the east outputs keep
+# their margin at the slow corner.
+set ranked {}
+foreach net $feeds {
+  set driver [driver_of $net]
+  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set arrival [get_property $pin arrival_max_rise]
+  lappend ranked [list [expr {abs($arrival + $bank_buffer_ps - $target)}] $net]
+}
+
+set best ""
+set best_error 0
+foreach item [lrange [lsort -real -index 0 $ranked] 0 4] {
+  set net [lindex $item 1]
+  [$bank_buffer findITerm A] disconnect
+  [$bank_buffer findITerm A] connect $net
+  estimate_parasitics -placement
+  set bank {}
+  dict for {pin time} [clock_latency_ps clk_core] {
+    if {[string match $bank_pattern $pin]} {
+      lappend bank $time
+    }
+  }
+  set insertion [tcl::mathfunc::max {*}$bank]
+  set slack [east_output_slack]
+  puts [format "cts: east bank from %s, insertion %.1f ps, east output slack %.1f ps" [$net getName] $insertion $slack]
+  if {$slack < $bank_output_margin_ps} {
+    continue
+  }
+  set error [expr {abs($insertion - $target)}]
+  if {$best eq "" || $error < $best_error} {
+    set best $net
+    set best_error $error
+    set best_insertion $insertion
+  }
+}
+if {$best eq ""} {
+  set best $core_trunk
+  set best_insertion 0.0
+  puts "cts: no feed keeps the east output margin, bank on the trunk"
+}
+[$bank_buffer findITerm A] disconnect
+[$bank_buffer findITerm A] connect $best
+
+# Delay buffers between the feed and the bank buffer close the rest of the
+# gap, while the east outputs keep their margin.
+estimate_parasitics -placement
+for {set step 0} {$step < 8 && $best_insertion + $bank_delay_step_ps < $target} {incr step} {
+  set delayed [odb::dbNet_create $block clk_core_east_delay_$step]
+  $delayed setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $bank_delay_buffer] clkbuf_east_delay_$step]
+  [$bank_buffer findITerm A] disconnect
+  [$bank_buffer findITerm A] connect $delayed
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $delayed
+  $buffer setLocation {*}[$bank_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set bank {}
+  dict for {pin time} [clock_latency_ps clk_core] {
+    if {[string match $bank_pattern $pin]} {
+      lappend bank $time
+    }
+  }
+  set insertion [tcl::mathfunc::max {*}$bank]
+  set slack [east_output_slack]
+  puts [format "cts: east bank with %d delay buffers, insertion %.1f ps, east output slack %.1f ps" [expr {$step + 1}] $insertion $slack]
+  if {$slack < $bank_output_margin_ps} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    [$bank_buffer findITerm A] disconnect
+    [$bank_buffer findITerm A] connect $best
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delayed
+    break
+  }
+  set best $delayed
+  set best_insertion $insertion
+}
+puts [format "cts: east bank fed from %s, insertion %.1f ps" [$best getName] $best_insertion]
+
+# ---------------------------------------------------------------- clk_cfg balance
+# clk_cfg has the smaller tree. Delay buffers go in at its root until its
+# mean arrival is within half the allowed 40 ps of clk_core's.
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set cfg_port [$block findBTerm clk_cfg]
+set cfg_root [$cfg_port getNet]
+set cfg_box  [lindex [[lindex [$cfg_port getBPins] 0] getBoxes] 0]
+set cfg_y    [expr {([$cfg_box yMin] + [$cfg_box yMax]) / 2.0 / $dbu}]
+for {set step 0} {$step < 12} {incr step} {
+  set core_mean [mean [sink_arrivals clk_core]]
+  set cfg_mean  [mean [sink_arrivals clk_cfg]]
+  puts [format "cts: clk_core mean %.1f ps, clk_cfg mean %.1f ps" $core_mean $cfg_mean]
+  if {$core_mean - $cfg_mean < $cfg_balance_ps} {
+    break
+  }
+  set delayed [odb::dbNet_create $block clk_cfg_delay_$step]
+  $delayed setSigType CLOCK
+  foreach iterm [$cfg_root getITerms] {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cfg_delay_buffer] clkbuf_cfg_delay_$step]
+  [$buffer findITerm A] connect $cfg_root
+  [$buffer findITerm Y] connect $delayed
+  $buffer setLocation [expr {[$core_box xMax] - round((3.0 + $step) * $dbu)}] [expr {round($cfg_y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- clock report
+
+foreach clock {clk_core clk_cfg fclk_a fclk_b} {
+  set times [sink_arrivals $clock]
+  puts [format "cts: %-8s %5d sinks, insertion %.1f to %.1f ps, mean %.1f ps" $clock [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
+}
+
+# ---------------------------------------------------------------- repair
+# Shift paths get their hold repair from the shift SDC, in which the scan
+# enable is free. The functional SDC is then read again for the rest.
+
+# SLVT cells whose paths keep a wide setup margin go back to LVT of the
+# same footprint, since synthesis and placement repair leave SLVT above its
+# 28% share. Setup repair then takes back only what the paths need.
+set swapped 0
+foreach cell [get_cells -hierarchical *] {
+  set master [get_property $cell ref_name]
+  if {![string match *_ASAP7_75t_SL $master] || [string match clk* [get_name $cell]]} {
+    continue
+  }
+  set lvt [get_lib_cells -quiet */[string range $master 0 end-2]L]
+  if {[llength $lvt] == 0} {
+    continue
+  }
+  set slack 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [expr {min($slack, [get_property $pin slack_max])}]
+  }
+  if {$slack > $slvt_recovery_slack_ps} {
+    replace_cell $cell [lindex $lvt 0]
+    incr swapped
+  }
+}
+puts "cts: $swapped SLVT cells taken back to LVT"
+estimate_parasitics -placement
+
+repair_timing -setup -repair_tns 100 -max_passes 6 -max_utilization 70
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 70
+read_sdc constraints/shift.sdc
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 70
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- reports
+
+set report [open $::env(STAGE_REPORT) w]
+foreach clock {clk_core clk_cfg fclk_a fclk_b} {
+  set times [sink_arrivals $clock]
+  puts $report [format "%-8s %5d sinks, insertion %.1f to %.1f ps, mean %.1f ps" $clock [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
+}
+set cells 0
+set slvt  0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL $name]} {
+    incr slvt
+  }
+}
+puts $report [format "cells           %d" $cells]
+puts $report [format "slvt share      %.1f %%" [expr {100.0 * $slvt / $cells}]]
+puts $report [format "setup wns       %.1f ps" [sta::worst_slack -max]]
+puts $report [format "setup tns       %.1f ps" [sta::total_negative_slack -max]]
+puts $report [format "hold wns        %.1f ps" [sta::worst_slack -min]]
+close $report
+
+write_db $::env(STAGE_OUT)
