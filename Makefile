@@ -63,7 +63,7 @@ FORCE:
 
 # ---------------------------------------------------------------- stages
 
-.PHONY: all synth floorplan scan pdn place cts route final power-sources check-floorplan ci
+.PHONY: all synth floorplan scan pdn place cts route final power-sources check-floorplan ci signoff clock-report capture-table vt-share
 
 all: place check-floorplan
 
@@ -149,6 +149,39 @@ check-floorplan: $(STAGES)/5_place.odb
 	$(OPENROAD) $(STAGES)/perturb.tcl
 	! $(call FLOORPLAN_CHECK,$(STAGES)/perturbed.odb) > $(REPORTS)/check_floorplan_perturbed.txt
 	grep -q 'is R180, expected' $(REPORTS)/check_floorplan_perturbed.txt
+
+# ---------------------------------------------------------------- sign-off
+# The whole sign-off run, then the project's own scripts for what it does
+# not measure. Each script runs even when an earlier one fails, and the
+# target fails if any did.
+
+SIGNOFF_OUT := build/signoff/alvinella_lnc
+SIGNOFF_JOBS ?= 8
+OWN_STEPS   := clock-report capture-table vt-share scan-shift reset-sim check-floorplan
+
+clock-report: $(FINAL)/alvinella_lnc.gds
+	@status=0; for corner in slow fast; do \
+	  case $$corner in slow) spef=SS ;; fast) spef=FF ;; esac; \
+	  mkdir -p build/clock_report/spef; \
+	  ln -sfn $(abspath $(SIGNOFF_OUT))/parasitics/$$spef.spef build/clock_report/spef/$$corner.spef; \
+	  $(STAGE_ENV) DB=$(FINAL)/alvinella_lnc.odb SPEF_DIR=build/clock_report/spef CORNER=$$corner \
+	    REPORT=build/clock_report/$$corner.txt $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	done; exit $$status
+
+capture-table:
+	@mkdir -p build/capture_table
+	python3 scripts/capture_table.py $(SIGNOFF_OUT) build/capture_table/capture_table.rst
+
+vt-share: $(FINAL)/alvinella_lnc.gds
+	DB=$(FINAL)/alvinella_lnc.odb SLVT_LIMIT_PCT=28 $(OPENROAD) scripts/vt_share.tcl | tee build/vt_share.txt
+
+signoff: power-sources
+	-signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc.toml --out $(SIGNOFF_OUT) | tee build/signoff.txt
+	@failed=0; for step in $(OWN_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FINAL)/alvinella_lnc.v; then echo "OWN PASS $$step"; \
+	  else failed=$$((failed + 1)); echo "OWN FAIL $$step"; fi; \
+	done; \
+	grep -q '^SIGNOFF PASS' build/signoff.txt && test $$failed -eq 0
 
 # ---------------------------------------------------------------- continuous integration
 

@@ -444,7 +444,7 @@ Edge       Stage                                           Unit          Region
 =========  ==============================================  ============  ======================
 e          window and coefficient registers                frac_delay,   coefficient channels
                                                            coef_bank
-e+1, e+2   multiply, Booth compression then final add      frac_delay    coefficient channels
+e+1, e+2   multiply to a carry-save pair, then final add   frac_delay    coefficient channels
 e+3, e+4   adder tree, then round and saturate to B'       frac_delay    band above the row
 e+5        r, s and the pair sums rp, sp                   balance       band above the row
 e+6        low-pass step on each pair sum                  lms           band above the row
@@ -495,8 +495,20 @@ two lanes.
 -----------
 
 The outline is a 3:2 rectangle, wider than tall. Until RTL freeze the core
-follows 53% utilization, taken as cell and macro area over core area. At RTL
-freeze the die and core become fixed.
+followed 53% utilization, taken as cell and macro area over core area. At
+RTL freeze the die and core became fixed. The frozen netlist has 10,037.1
+um2 of cells and 7,022.4 um2 of macros, which at 53% and 3:2 on the row and
+site grids gives the fixed outline below.
+
+==================================  =======================================
+Item                                Value
+==================================  =======================================
+Core                                219.564 x 146.61 um
+Die                                 223.884 x 150.93 um, 33,791 um2
+Utilization at the floorplan        53.0%
+==================================  =======================================
+
+The derivation at the planned size follows.
 
 The core size at the planned 50,000 cells of 0.14 um2 average is derived in
 the following table.
@@ -540,9 +552,9 @@ condition by 1.8 um. The width condition is not met at the planned size. A
 core of 199.2 um leaves the snapshot pair 5.1 um short of clearing the
 coefficient row in x, and the floorplan stage stops with an error in that
 case. The 3:2 outline at 53% meets the height condition from about 47,300
-cells of 0.14 um2 and the width condition from about 55,300. A core sized
-from 43,500 synthesized cells misses both, with a band of 42.4 um. The
-outline must be settled against both conditions before RTL freeze.
+cells of 0.14 um2 and the width condition from about 55,300. The frozen core
+meets both, with a band of 60.6 um above the row and 15.3 um to spare in
+width.
 
 9.3 Regions
 -----------
@@ -691,11 +703,25 @@ included. The latest sink must therefore arrive by B + 80 ps, about 230 ps at
 the target. This is a ceiling checked after clock tree synthesis, not a value
 to balance to.
 
-From the east pins a trunk on M6 and M7, at double width and double spacing,
-runs west along the middle of the die and feeds local clusters. The macro
-clock pins are driven by the register tree, not by a tree of their own, so
-the path from a macro to its coefficient register sees the register tree's
-skew only.
+The tree is built as follows. The macro clock pins and the bank are taken
+off the clock net, and the tree builder makes a tree over the remaining
+sinks, with SLVT buffers, clusters of at most 30 sinks within 60 um, and
+its own rule of double spacing on the root nets. A BUFx24 at the clk_core
+pin then drives the trunk to the tree's root. Each macro gets a BUFx16f
+beside its clock pin, fed from the net above the nearest leaf, because the
+25 fF macro pin would slow a leaf net by about 50 ps. The macro clock pins
+are therefore on the register tree, not on a tree of their own, so the path
+from a macro to its coefficient register sees the register tree's skew
+only.
+
+The bank gets a buffer of its own at its centre, fed from the trunk, and
+delay buffers are added between the two until the bank reaches the latest
+other sink less 70 ps or the east outputs would keep less than 10 ps of
+setup margin. The measured clock to output leaves the bank about 171 ps, so
+the limit of 166 ps above, which rests on the 106 ps estimate, is replaced
+by the east output slack itself. The trunk is not drawn at double width on
+M6 and M7 as first planned. The tree builder's rule and the clock layers M4
+to M7 serve instead.
 
 10.3 clk_cfg
 ------------
@@ -762,9 +788,9 @@ default cut array breaks the V6 spacing rule of the kit.
 
 The chip's M8 straps feed the block where they cross its M7 straps. Their
 pitch is taken as 24 um per rail, which is an assumption for the block's own
-analysis and is stated in the integration notes. Over the 199.2 x 132.8 um
-core this gives 18 M7 straps and 5 or 6 M8 straps of each rail, about 90 to
-110 feed points per rail.
+analysis and is stated in the integration notes. Over the frozen core this gives 21 M7 straps and 6 M8 straps of each rail,
+126 feed points per rail. They are generated from the final database by
+``make power-sources`` into the sign-off configuration.
 
 The limit is 3% static drop on each rail, 18.9 mV at 0.63 V. In the chip the
 drops of the levels add, so the 3% is the block's share of the chip's IR
@@ -897,15 +923,14 @@ Stage  Work                                                Database
 4      power grid                                          4_pdn.odb
 5      global placement, chain stitch, repair,             5_place.odb
        legalization
-6      clock tree synthesis                                to follow
-7      repair after clock tree                             to follow
-8      global and detailed routing                         to follow
-9      ECO                                                 to follow
-10     final views                                         to follow
+6      clock trees, macro and bank clocks, clk_cfg         6_cts.odb
+       balance, SLVT recovery, setup and hold repair in
+       both modes
+7      global route, repair, detailed route, fill          7_route.odb
+8      final database, DEF, netlist and GDS                final/
 =====  ==================================================  ================
 
-Stages 1 to 5 are in place. The stages from clock tree synthesis on are not
-yet written.
+No ECO stage is written yet.
 
 14.2 Sign-off
 -------------
@@ -940,5 +965,21 @@ flow has run in full on the design.
 15 RTL freeze
 =============
 
-RTL freeze has not been declared, so the outline still follows 53%
-utilization.
+RTL freeze is declared on the RTL of commit 4b404fe. The die and core are
+fixed in the flow (section 9.1). A later RTL change needs a reason from a
+timing or sign-off report, a review finding or a failing test, and is listed
+here with it.
+
+The last changes before the freeze are listed in the following table.
+
+=====================================  ========================================
+Change                                 Reason
+=====================================  ========================================
+frac_delay holds each product as a     placed setup missed by 180 ps on the
+carry-save pair at e+1 and adds it     16 x 4 partial products with their own
+at e+2                                 final add (run R02B)
+SNAP_DATA0 and SNAP_DATA1 documented   the bench found the register-side hold
+as register-side registers that keep   through a core reset, which the map did
+their word through a core reset        not state (interface section 3); no RTL
+                                       change
+=====================================  ========================================

@@ -413,14 +413,17 @@ foreach clock {clk_core clk_cfg fclk_a fclk_b} {
 # SLVT cells whose paths keep a wide setup margin go back to LVT of the
 # same footprint, since synthesis and placement repair leave SLVT above its
 # 28% share. Setup repair then takes back only what the paths need.
-set swapped 0
+set recovered {}
 foreach cell [get_cells -hierarchical *] {
   set master [get_property $cell ref_name]
   if {![string match *_ASAP7_75t_SL $master] || [string match clk* [get_name $cell]]} {
     continue
   }
-  set lvt [get_lib_cells -quiet */[string range $master 0 end-2]L]
-  if {[llength $lvt] == 0} {
+  if {![info exists lvt_of($master)]} {
+    set lvt_of($master) [lindex [get_lib_cells -quiet */[string range $master 0 end-2]L] 0]
+  }
+  set lvt $lvt_of($master)
+  if {$lvt eq ""} {
     continue
   }
   set slack 1e9
@@ -428,11 +431,16 @@ foreach cell [get_cells -hierarchical *] {
     set slack [expr {min($slack, [get_property $pin slack_max])}]
   }
   if {$slack > $slvt_recovery_slack_ps} {
-    replace_cell $cell [lindex $lvt 0]
-    incr swapped
+    lappend recovered [list $cell $lvt]
   }
 }
-puts "cts: $swapped SLVT cells taken back to LVT"
+
+# Cells are swapped only after all slacks are read, so timing is not
+# brought up to date after every swap.
+foreach item $recovered {
+  replace_cell {*}$item
+}
+puts "cts: [llength $recovered] SLVT cells taken back to LVT"
 estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100 -max_passes 6 -max_utilization 70

@@ -17,8 +17,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ---------------------------------------------------------------- global route
 set_global_routing_layer_adjustment M2-M7 $route_adjustment
 
+# Long nets of critical paths are promoted to the upper layers, whose
+# resistance is a fraction of M2 and M3's.
 pin_access
 global_route \
+  -resistance_aware \
   -congestion_iterations 50 \
   -congestion_report_file $::env(STAGE_REPORT).congestion.rpt \
   -verbose
@@ -29,7 +32,7 @@ estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -resistance_aware
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 6 -max_utilization 72
@@ -42,13 +45,14 @@ read_sdc $::env(FLOW_SDC)
 global_route -start_incremental
 detailed_placement
 global_connect
-global_route -end_incremental
+global_route -end_incremental -resistance_aware
 
 estimate_parasitics -global_routing
 set report [open $::env(STAGE_REPORT) w]
 puts $report [format "global route setup wns  %.1f ps" [sta::worst_slack -max]]
 puts $report [format "global route setup tns  %.1f ps" [sta::total_negative_slack -max]]
 puts $report [format "global route hold wns   %.1f ps" [sta::worst_slack -min]]
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $::env(STAGE_REPORT).paths
 
 # ---------------------------------------------------------------- detailed route
 # ASAP7's technology LEF has no antenna rules, so check_antennas only

@@ -125,6 +125,17 @@ foreach clock $clocks {
   dict set means $clock [mean $times]
   say [format "%-10s %6d %9.1f %9.1f %9.1f %9.1f" $clock [llength $times] $minimum [mean $times] $maximum \
     [expr {$maximum - $minimum}]]
+  dict set extremes $clock [list $minimum $maximum]
+}
+say ""
+
+# Every clock is held to 80 ps of skew over all its sinks and 350 ps of
+# insertion.
+say "skew and insertion"
+foreach clock $clocks {
+  lassign [dict get $extremes $clock] minimum maximum
+  limit "$clock skew" [expr {$maximum - $minimum}] 80
+  limit "$clock insertion max" $maximum 350
 }
 say ""
 
