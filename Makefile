@@ -185,9 +185,9 @@ signoff: power-sources
 
 # ---------------------------------------------------------------- continuous integration
 
-CI_STEPS := check-cases reset-sim ci-bench place ci-early check-floorplan
+CI_STEPS := check-cases reset-sim ci-bench place ci-early check-floorplan scan-shift-placed
 
-.PHONY: ci-bench ci-early check-cases reset-sim cases scan-shift
+.PHONY: ci-bench ci-early check-cases reset-sim cases scan-shift scan-shift-placed
 
 # ---------------------------------------------------------------- model cases and four-state simulation
 # The committed cases must equal what the model generates now.
@@ -214,6 +214,14 @@ scan-shift:
 	scripts/scan_shift.sh $(SCAN_NETLIST) build/scan_shift | tee build/scan_shift/shift.txt
 	! scripts/scan_shift.sh --long-chain $(SCAN_NETLIST) build/scan_shift > build/scan_shift/long_chain.txt
 	grep -q '^chain  0 .*FAIL' build/scan_shift/long_chain.txt
+
+# In CI the chains are shifted on the netlist of the placed database.
+
+scan-shift-placed: $(STAGES)/5_place.odb
+	@mkdir -p build/scan_shift_placed
+	echo 'read_db $<; write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} build/scan_shift_placed/netlist.v' > build/scan_shift_placed/netlist.tcl
+	$(OPENROAD) build/scan_shift_placed/netlist.tcl
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/scan_shift_placed/netlist.v
 
 ci-bench:
 	signoff run -j $(THREADS) signoff/alvinella_lnc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci

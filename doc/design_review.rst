@@ -46,9 +46,9 @@ named by their ``+test=`` argument.
      - The loop runs on pair sums at the cycle rate, one recursion step a
        cycle, and lp(ds) is the difference of successive lp(s). The loop is
        12 of 13 cycles.
-     - placed timing of the low-pass stage at the slow corner; the
-       loop latency is fixed by the bit-exact runs ``workload``,
-       ``lms_late`` and ``lms_early``
+     - placed timing of the low-pass stage at the slow corner (runs R04
+       and R05, within the -45 ps placed target); the loop latency is fixed
+       by the bit-exact runs ``workload``, ``lms_late`` and ``lms_early``
    * - DR-3
      - The east bank at 130 ps and a tree target of 210 ps leave no room for
        the 80 ps skew.
@@ -56,8 +56,9 @@ named by their ``+test=`` argument.
      - The east output budget is taken from slow-corner Liberty with an
        SLVT flop and driver (106 ps), so bank insertion is at most 166 ps.
        Every other clk_core sink must arrive within bank + 80 ps.
-     - clock script after clock tree synthesis and the east output slack
-       (first full pass, not yet run)
+     - clock report after clock tree synthesis and the east output slack
+       (run R05: bank 174 ps, latest other sink 91 ps later, a miss of
+       11 ps that stays open)
    * - DR-4
      - The coefficient row and the snapshot pair overlap in x in a 133 um
        core, leaving 3 um between halos.
@@ -104,8 +105,8 @@ named by their ``+test=`` argument.
      - moderate
      - Insertion to the capture column is at most 150 ps at the slow
        corner, with the column on the first branch of the lane tree.
-     - per-lane capture table and clock script (first full pass, not yet
-       run)
+     - per-lane capture table from sign-off timing and the clock report
+       (run R05: capture columns at 89 and 91 ps)
    * - DR-10
      - Throughput goals of 1.998 and 0.999 pass a design that drops one word
        in a thousand. The west maximum input delay is 0.09 ps short.
@@ -145,7 +146,15 @@ named by their ``+test=`` argument.
      - All three fields of a word belong to one input sample index. The raw
        pair is delayed to match the residual.
      - ``swap_snapshot`` with a non-repeating input
+   * - DR-15
+     - A core reset alone leaves SNAP_DATA0 and SNAP_DATA1 holding the
+       last word read, while the register map gave them as core-side with
+       reset value 0.
+     - moderate
+     - The interface states that they are held on the register side and
+       clear only at the cfg reset. No RTL change.
+     - ``resets_alone``, ``resets_min`` and ``registers`` (SNAP_DATA read
+       after each cfg reset)
 
-At commit 1073d20 every bench run named above passes. The rows that name a
-clock script, a capture table or placed timing wait for the clock tree and
-for a placement that meets timing.
+At commit 51ea703 every bench run named above passes. DR-3 is not met
+after the clock tree and stays open.

@@ -407,9 +407,6 @@ foreach clock {clk_core clk_cfg fclk_a fclk_b} {
 }
 
 # ---------------------------------------------------------------- repair
-# Shift paths get their hold repair from the shift SDC, in which the scan
-# enable is free. The functional SDC is then read again for the rest.
-
 # SLVT cells whose paths keep a wide setup margin go back to LVT of the
 # same footprint, since synthesis and placement repair leave SLVT above its
 # 28% share. Setup repair then takes back only what the paths need.
@@ -445,8 +442,14 @@ estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100 -max_passes 6 -max_utilization 70
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 70
+
+# Shift paths get their hold repair from the shift SDC, in which the scan
+# enable is free, and the scan enable gets its buffer tree there, since the
+# functional SDC holds it constant. The functional SDC is then read again
+# for the rest.
 read_sdc constraints/shift.sdc
 estimate_parasitics -placement
+repair_design
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 70
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
