@@ -63,7 +63,7 @@ FORCE:
 
 # ---------------------------------------------------------------- stages
 
-.PHONY: all synth floorplan scan pdn place cts route final power-sources check-floorplan ci signoff clock-report capture-table vt-share
+.PHONY: all synth floorplan scan pdn place cts route final views power-sources check-floorplan ci signoff clock-report capture-table vt-share
 
 all: place check-floorplan
 
@@ -127,6 +127,14 @@ $(FINAL)/alvinella_lnc.gds: $(HASHES)/final.sha256
 	$(ORFS) GDS_ALLOW_EMPTY='fakeram.*' do-klayout_tech do-klayout do-gds-merged
 	cp $(SYNTH_DIR)/6_1_merged.gds $@
 
+# Hand-off views beside the GDS and netlist. The SPEF of each corner is the
+# one that sign-off extracted.
+
+views: $(FINAL)/alvinella_lnc.gds
+	STAGE_IN=$(FINAL)/alvinella_lnc.odb FINAL_LEF=$(FINAL)/alvinella_lnc.lef $(OPENROAD) flow/abstract.tcl
+	cp constraints/func.sdc constraints/shift.sdc $(FINAL)/
+	for corner in SS TT FF; do cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(FINAL)/alvinella_lnc_$$corner.spef; done
+
 # ---------------------------------------------------------------- power feed points
 # The feed points follow the final M7 straps and stand at the end of the
 # sign-off configuration, after its [power] line.
@@ -157,7 +165,7 @@ check-floorplan: $(STAGES)/5_place.odb
 
 SIGNOFF_OUT := build/signoff/alvinella_lnc
 SIGNOFF_JOBS ?= 8
-OWN_STEPS   := clock-report capture-table vt-share scan-shift reset-sim check-floorplan
+OWN_STEPS   := clock-report capture-table vt-share scan-shift reset-sim check-floorplan views
 
 clock-report: $(FINAL)/alvinella_lnc.gds
 	@status=0; for corner in slow fast; do \

@@ -105,11 +105,9 @@ alvinella_lnc specification, section 3.2.
 5.1 Outline
 -----------
 
-The outline is a 3:2 rectangle. Until RTL freeze it follows 53% cell and
-macro utilization. At the planned 50,000 cells the die is about
-203.5 x 137.1 um, with the core 2.16 um inside it on every side. The
-outline is still open against the macro row width (alvinella_lnc
-specification, section 9.2), and it becomes fixed at RTL freeze.
+The outline is a 3:2 rectangle, fixed at RTL freeze. The die is 223.884 x
+150.93 um (33,791 um2), with the core 2.16 um inside it on every side
+(219.564 x 146.61 um).
 
 5.2 Layers
 ----------

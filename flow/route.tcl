@@ -42,10 +42,16 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 72
 read_sdc $::env(FLOW_SDC)
 
-global_route -start_incremental
+# The incremental router stopped on congestion after the hold repair
+# (GRT-0116) where a full route of the same database finds no overflow, so
+# the repaired design is routed again whole.
 detailed_placement
 global_connect
-global_route -end_incremental -resistance_aware
+global_route \
+  -resistance_aware \
+  -congestion_iterations 50 \
+  -congestion_report_file $::env(STAGE_REPORT).congestion.rpt \
+  -verbose
 
 estimate_parasitics -global_routing
 set report [open $::env(STAGE_REPORT) w]

@@ -17,4 +17,7 @@ Run    Commit      Stage  WNS (ps)   TNS (ns)  Hold      Overflow  DRC    Area (
 R01    07e9168     synth  -          -         -         -         -      9,809       r01_trial_synthesis
 R02A   f00eb99     place  -288       -46.4     -         -         -      11,019      r02_first_placement
 R02B   69fff77     place  -180.5     -4.33     -         -         -      10,912      r02_first_placement
+R03    4b404fe     place  -154.7     -1.74     -         -         -      10,432      r03_carry_save_placement
+R04    a43719c     place  -11.6      -0.023    -         -         -      10,433      r03_carry_save_placement
+R05    51ea703     cts    -32.8      -0.15     7.7       -         -      -           r05_clock_trees
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
