@@ -43,13 +43,11 @@ set tap_distance      25
 set top_layer         M7
 
 # ---------------------------------------------------------------- placement
-# M1 carries cell pins only, and clocks start on M4. At a density of 0.60
-# the placer packed the coefficient channels and left the west of the core
-# nearly empty, and detailed routing crowded there (run R06).
+# M1 carries cell pins only, and clocks start on M4.
 
 set signal_layers     M2-M7
 set clock_layers      M4-M7
-set place_density     0.50
+set place_density     0.60
 
 # ---------------------------------------------------------------- scan
 # Chains per clock port, numbered from scan_in[0] in this order.

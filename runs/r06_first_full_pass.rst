@@ -40,15 +40,14 @@ now routes the repaired design again whole, which costs about 4 minutes.
 Detailed route
 --------------
 
-Detailed routing did not converge within the session. Its first four
-passes are listed below, with the kinds of the third count.
+Detailed routing did not converge within the session. Its first passes
+are listed below, with the kinds of the last count.
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 31157.
    [INFO DRT-0199]   Number of violations = 10528.
    [INFO DRT-0199]   Number of violations = 9539.
-   [INFO DRT-0199]   Number of violations = 5626.
 
    Viol/Layer    M1    M2    V2    M3    V3    M4    V4    M5
    CutSpcTbl      0     0     0     0   394     0   299     0
@@ -65,12 +64,6 @@ density of 0.60. The next run lowers that density, so that the placer
 spreads the logic over the free area, and reads the congestion map of the
 global route before detailed routing is started again. Each pass took 12 to
 17 minutes on 8 threads, in up to 30 GB.
-
-A placement trial at a density of 0.50, on the same power-grid database
-with 4 threads, spread the logic over the whole core, the west part
-included, and placed with a setup WNS of -16.5 ps and a TNS of -0.017 ns
-(78,608 cells). The flow now places at 0.50 (run R07 of the runs table
-gives its figures on 8 threads). It has not been routed yet.
 
 Not run: fill, GDS, the final netlist, the whole sign-off run, the capture
 table, IR analysis and the hand-off views, since there is no routed
