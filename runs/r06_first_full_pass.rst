@@ -40,14 +40,15 @@ now routes the repaired design again whole, which costs about 4 minutes.
 Detailed route
 --------------
 
-Detailed routing did not converge within the session. Its first passes
-are listed below, with the kinds of the last count.
+Detailed routing did not converge within the session. Its first four
+passes are listed below, with the kinds of the third count.
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 31157.
    [INFO DRT-0199]   Number of violations = 10528.
    [INFO DRT-0199]   Number of violations = 9539.
+   [INFO DRT-0199]   Number of violations = 5626.
 
    Viol/Layer    M1    M2    V2    M3    V3    M4    V4    M5
    CutSpcTbl      0     0     0     0   394     0   299     0
@@ -64,6 +65,23 @@ density of 0.60. The next run lowers that density, so that the placer
 spreads the logic over the free area, and reads the congestion map of the
 global route before detailed routing is started again. Each pass took 12 to
 17 minutes on 8 threads, in up to 30 GB.
+
+A placement trial at a density of 0.50, on the same power-grid database,
+spread the logic over the whole core, the west part included, and placed
+with a setup WNS of -16.5 ps and a TNS of -0.017 ns (78,608 cells, the same
+on 4 and 8 threads). Its floorplan check and early sign-off run passed, but
+the netlist written from it failed the scan shift build:
+
+.. code-block:: text
+
+   %Error: netlist.v:361097:23: Wire inputs its own output, creating circular logic (wire x=x)
+
+   assign s_axi_arready = s_axi_arready1321;
+
+Placement repair had buffered the s_axi_arready output, which cfg also
+reads, so the port moved to a new net while an inner net kept the port's
+name, and the netlist writer joined the two. The flow therefore stays at a
+density of 0.60 until the stage renames such nets after repair.
 
 Not run: fill, GDS, the final netlist, the whole sign-off run, the capture
 table, IR analysis and the hand-off views, since there is no routed

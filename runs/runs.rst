@@ -10,7 +10,7 @@ Every run that decided something is listed below with its record. Figures
 are at the slow corner in mode ``func`` unless stated, and area is
 standard-cell area without the macros. A dash means that the stage was not
 reached or the figure not read. R06's timing is at global route and its
-DRC count is the detailed router's after its third pass, which had not
+DRC count is the detailed router's after its fourth pass, which had not
 converged.
 
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
@@ -22,5 +22,5 @@ R02B   69fff77     place  -180.5     -4.33     -         -         -      10,912
 R03    4b404fe     place  -154.7     -1.74     -         -         -      10,432      r03_carry_save_placement
 R04    a43719c     place  -11.6      -0.023    -         -         -      10,433      r03_carry_save_placement
 R05    51ea703     cts    -32.8      -0.15     7.7       -         -      -           r05_clock_trees
-R06    4084287     drt    -36.0      -0.18     9.9       0         9,539  -           r06_first_full_pass
+R06    4084287     drt    -36.0      -0.18     9.9       0         5,626  -           r06_first_full_pass
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
