@@ -55,15 +55,17 @@ $(eval $(call content_hash,scan,flow/scan_swap.tcl $(STAGES)/2_floorplan.odb,,$(
 $(eval $(call content_hash,pdn,flow/pdn.tcl flow/settings.tcl $(STAGES)/3_scan.odb,,$(STAGES)/3_scan.odb))
 $(eval $(call content_hash,place,flow/place.tcl flow/picture.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) $(STAGES)/4_pdn.odb,$(THREADS),$(STAGES)/4_pdn.odb))
 $(eval $(call content_hash,cts,flow/cts.tcl flow/corners.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) constraints/shift.sdc $(STAGES)/5_place.odb,$(THREADS),$(STAGES)/5_place.odb))
-$(eval $(call content_hash,route,flow/route.tcl flow/corners.tcl flow/settings.tcl $(FLOW_SDC) constraints/shift.sdc $(STAGES)/6_cts.odb,$(THREADS),$(STAGES)/6_cts.odb))
-$(eval $(call content_hash,final,flow/final.tcl $(STAGES)/7_route.odb,,$(STAGES)/7_route.odb))
+$(eval $(call content_hash,grt,flow/grt.tcl flow/corners.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) constraints/shift.sdc $(STAGES)/6_cts.odb,$(THREADS),$(STAGES)/6_cts.odb))
+$(eval $(call content_hash,route,flow/route.tcl flow/corners.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) $(STAGES)/7_grt.odb,$(THREADS),$(STAGES)/7_grt.odb))
+$(eval $(call content_hash,eco,flow/eco.tcl flow/corners.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) constraints/shift.sdc $(STAGES)/7_route.odb,$(THREADS),$(STAGES)/7_route.odb))
+$(eval $(call content_hash,final,flow/final.tcl $(STAGES)/8_eco.odb,,$(STAGES)/8_eco.odb))
 
 .PHONY: FORCE
 FORCE:
 
 # ---------------------------------------------------------------- stages
 
-.PHONY: all synth floorplan scan pdn place cts route final views power-sources check-floorplan ci signoff clock-report capture-table vt-share
+.PHONY: all synth floorplan scan pdn place cts grt route eco final views power-sources check-floorplan ci signoff clock-report capture-table vt-share
 
 all: place check-floorplan
 
@@ -73,7 +75,9 @@ scan: $(STAGES)/3_scan.odb
 pdn: $(STAGES)/4_pdn.odb
 place: $(STAGES)/5_place.odb
 cts: $(STAGES)/6_cts.odb
+grt: $(STAGES)/7_grt.odb
 route: $(STAGES)/7_route.odb
+eco: $(STAGES)/8_eco.odb
 final: $(FINAL)/alvinella_lnc.gds
 
 $(SYNTH_ODB): $(HASHES)/synth.sha256
@@ -85,7 +89,7 @@ STAGE_ENV = TAP_CELL_NAME='$(call ORFS_VAR,TAP_CELL_NAME)' MAKE_TRACKS='$(call O
             LIB_FILES='$(call ORFS_VAR,LIB_FILES)' SET_RC_TCL='$(call ORFS_VAR,SET_RC_TCL)' FLOW_SDC=$(FLOW_SDC) \
             SLOW_LIB_FILES='$(call ORFS_VAR,WC_NLDM_LIB_FILES) $(MACRO_LIBS)' \
             FAST_LIB_FILES='$(call ORFS_VAR,BC_NLDM_LIB_FILES) $(MACRO_LIBS)' \
-            FILL_CELLS='$(call ORFS_VAR,FILL_CELLS)' DONT_USE_CELLS='$(DONT_USE)'
+            FILL_CELLS='$(call ORFS_VAR,FILL_CELLS)' DONT_USE_CELLS='$(DONT_USE)' RCX_RULES='$(call ORFS_VAR,RCX_RULES)'
 
 define stage
 	@mkdir -p $(STAGES) $(REPORTS)
@@ -111,9 +115,16 @@ $(STAGES)/5_place.odb: $(HASHES)/place.sha256
 $(STAGES)/6_cts.odb: $(HASHES)/cts.sha256
 	$(call stage,$(STAGES)/5_place.odb,flow/cts.tcl)
 
+$(STAGES)/7_grt.odb: $(HASHES)/grt.sha256
+	$(call stage,$(STAGES)/6_cts.odb,flow/grt.tcl)
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$@ STAGE_REPORT=$(REPORTS)/7_grt.png $(OPENROAD) flow/picture.tcl
+
 $(STAGES)/7_route.odb: $(HASHES)/route.sha256
-	$(call stage,$(STAGES)/6_cts.odb,flow/route.tcl)
+	$(call stage,$(STAGES)/7_grt.odb,flow/route.tcl)
 	QT_QPA_PLATFORM=offscreen STAGE_IN=$@ STAGE_REPORT=$(REPORTS)/7_route.png $(OPENROAD) flow/picture.tcl
+
+$(STAGES)/8_eco.odb: $(HASHES)/eco.sha256
+	$(call stage,$(STAGES)/7_route.odb,flow/eco.tcl)
 
 # ---------------------------------------------------------------- final views
 # The GDS is merged by the flow's own KLayout step from the final DEF. The
@@ -122,18 +133,32 @@ $(STAGES)/7_route.odb: $(HASHES)/route.sha256
 $(FINAL)/alvinella_lnc.gds: $(HASHES)/final.sha256
 	@mkdir -p $(FINAL) $(SYNTH_DIR)
 	FINAL_ODB=$(FINAL)/alvinella_lnc.odb.tmp FINAL_DEF=$(SYNTH_DIR)/6_final.def FINAL_NETLIST=$(FINAL)/alvinella_lnc.v \
-	  STAGE_IN=$(STAGES)/7_route.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(REPORTS)/8_final.log
+	  STAGE_IN=$(STAGES)/8_eco.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(REPORTS)/8_final.log
 	mv $(FINAL)/alvinella_lnc.odb.tmp $(FINAL)/alvinella_lnc.odb
 	$(ORFS) GDS_ALLOW_EMPTY='fakeram.*' do-klayout_tech do-klayout do-gds-merged
 	cp $(SYNTH_DIR)/6_1_merged.gds $@
 
 # Hand-off views beside the GDS and netlist. The SPEF of each corner is the
-# one that sign-off extracted.
+# one that sign-off extracted. Each Liberty view is written in a session with
+# only its own corner loaded, since with several the fast view takes the slow
+# clock-to-output. The view's SDC leaves out set_driving_cell, which the
+# model writer would count into every arc from the clock port.
+
+VIEW_LIBS_SS = $(call ORFS_VAR,WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+VIEW_LIBS_TT = $(call ORFS_VAR,TC_NLDM_LIB_FILES) $(MACRO_LIBS)
+VIEW_LIBS_FF = $(call ORFS_VAR,BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 views: $(FINAL)/alvinella_lnc.gds
 	STAGE_IN=$(FINAL)/alvinella_lnc.odb FINAL_LEF=$(FINAL)/alvinella_lnc.lef $(OPENROAD) flow/abstract.tcl
 	cp constraints/func.sdc constraints/shift.sdc $(FINAL)/
+	grep -v '^set_driving_cell' constraints/func.sdc > $(FINAL)/model.sdc
 	for corner in SS TT FF; do cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(FINAL)/alvinella_lnc_$$corner.spef; done
+	STAGE_IN=$(FINAL)/alvinella_lnc.odb CORNER=SS CORNER_LIB_FILES='$(VIEW_LIBS_SS)' MODEL_SDC=$(FINAL)/model.sdc \
+	  SPEF=$(FINAL)/alvinella_lnc_SS.spef MODEL_OUT=$(FINAL)/alvinella_lnc_SS.lib $(OPENROAD) flow/timing_model.tcl
+	STAGE_IN=$(FINAL)/alvinella_lnc.odb CORNER=TT CORNER_LIB_FILES='$(VIEW_LIBS_TT)' MODEL_SDC=$(FINAL)/model.sdc \
+	  SPEF=$(FINAL)/alvinella_lnc_TT.spef MODEL_OUT=$(FINAL)/alvinella_lnc_TT.lib $(OPENROAD) flow/timing_model.tcl
+	STAGE_IN=$(FINAL)/alvinella_lnc.odb CORNER=FF CORNER_LIB_FILES='$(VIEW_LIBS_FF)' MODEL_SDC=$(FINAL)/model.sdc \
+	  SPEF=$(FINAL)/alvinella_lnc_FF.spef MODEL_OUT=$(FINAL)/alvinella_lnc_FF.lib $(OPENROAD) flow/timing_model.tcl
 
 # ---------------------------------------------------------------- power feed points
 # The feed points follow the final M7 straps and stand at the end of the

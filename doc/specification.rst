@@ -926,11 +926,21 @@ Stage  Work                                                Database
 6      clock trees, macro and bank clocks, clk_cfg         6_cts.odb
        balance, SLVT recovery, setup and hold repair in
        both modes
-7      global route, repair, detailed route, fill          7_route.odb
-8      final database, DEF, netlist and GDS                final/
+7      global route, repair on routed parasitics,          7_grt.odb
+       second global route
+8      detailed route, fill                                7_route.odb
+9      timing ECO on extracted parasitics, incremental     8_eco.odb
+       route of the touched nets, fill
+10     final database, DEF, netlist and GDS                final/
 =====  ==================================================  ================
 
-No ECO stage is written yet.
+Placement aims at a density of 0.50, and legalization keeps one free site on
+each side of every cell outside the lane fences, for pin access on M1 and M2.
+Global routing reserves 45% of M2, 35% of M3 and 20% of M4 to M7 for the
+detailed router. The ECO stage repairs setup and hold in both modes on
+parasitics extracted from the routed layout and routes again only the nets
+of cells that it added, resized or moved. It leaves the database unchanged
+when nothing fails.
 
 14.2 Sign-off
 -------------

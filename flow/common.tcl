@@ -89,3 +89,43 @@ proc coef_set_lane {name} {
   }
   return [list [expr {$index / 2}] [expr {$index % 2 ? "odd" : "even"}]]
 }
+
+# Legalization keeps padding_sites free sites on either side of each cell,
+# except for lane fence members, whose fences are sized for 60% fill.
+# Instance padding takes precedence over the global padding in the placer.
+proc set_cell_padding {} {
+  global padding_sites
+  set_placement_padding -global -left $padding_sites -right $padding_sites
+  foreach group [[ord::get_db_block] getGroups] {
+    foreach inst [$group getInsts] {
+      dpl::set_padding_inst $inst 0 0
+    }
+  }
+}
+
+# Repair can leave a port on a new net while an inner net keeps the port's
+# name; the netlist writer then joins the two (wire x = x). Each port's net
+# takes the port's name, and an inner net holding that name is renamed.
+proc name_port_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach bterm [$block getBTerms] {
+    set net  [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name} {
+      continue
+    }
+    set other [$block findNet $name]
+    if {$other ne "NULL"} {
+      set base "[string map {[ _ ] {}} $name]_inner"
+      set n 0
+      while {[$block findNet "$base$n"] ne "NULL"} {
+        incr n
+      }
+      $other rename "$base$n"
+    }
+    $net rename $name
+    incr renamed
+  }
+  puts "name_port_nets: $renamed port nets renamed"
+}

@@ -8,6 +8,7 @@ source flow/common.tcl
 
 read_db $::env(STAGE_IN)
 source flow/corners.tcl
+set_cell_padding
 read_sdc $::env(FLOW_SDC)
 source $::env(SET_RC_TCL)
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -486,4 +487,5 @@ puts $report [format "setup tns       %.1f ps" [sta::total_negative_slack -max]]
 puts $report [format "hold wns        %.1f ps" [sta::worst_slack -min]]
 close $report
 
+name_port_nets
 write_db $::env(STAGE_OUT)

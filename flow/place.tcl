@@ -193,6 +193,7 @@ repair_design
 
 repair_timing -setup -repair_tns 100 -max_passes 6 -max_utilization 70
 global_connect
+set_cell_padding
 detailed_placement
 
 # Legalization moves cells up to 60 um out of the crowded coefficient
@@ -238,4 +239,5 @@ foreach line $chain_report {
 }
 close $report
 
+name_port_nets
 write_db $::env(STAGE_OUT)

@@ -43,11 +43,18 @@ set tap_distance      25
 set top_layer         M7
 
 # ---------------------------------------------------------------- placement
-# M1 carries cell pins only, and clocks start on M4.
+# M1 carries cell pins only, and clocks start on M4. At a density of 0.60 the
+# placer packed the coefficient channels and left the west empty, and
+# detailed routing did not converge there (record R06); at 0.50 the logic
+# spreads evenly. Each cell outside the lane fences keeps one free site on
+# either side in legalization, for pin access on M1 and M2, where most of
+# R06's router violations stood. Fence members have none, since the fences
+# are sized for 60% fill.
 
 set signal_layers     M2-M7
 set clock_layers      M4-M7
-set place_density     0.60
+set place_density     0.50
+set padding_sites     1
 
 # ---------------------------------------------------------------- scan
 # Chains per clock port, numbered from scan_in[0] in this order.
@@ -84,7 +91,9 @@ set bank_output_inverter   INVx4_ASAP7_75t_SL
 
 # ---------------------------------------------------------------- routing
 
-set route_adjustment       0.25
+# Per-layer global route adjustments. R06's router violations stood mostly on
+# M2 and M3, which carried 60% of the wire at a flat 0.25.
+set route_adjustment       {M2 0.45 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_end_iteration    64
 set bank_delay_buffer      BUFx2_ASAP7_75t_SL
 set bank_delay_step_ps     8
