@@ -568,7 +568,8 @@ Region                                 Contents
 west edge, upper half                  lane A pins, lane A capture and FIFO storage
                                        in its fence beside the pins
 west edge, lower half                  lane B, placed as lane A
-west strip                             lane_align, pattern_check, gain_b, a_match
+west strip, above the coefficient      lane_align, pattern_check, gain_b, a_match
+row
 south edge, from 16 um east of the     the four coefficient macros on the south core
 lane fences                            edge in two facing pairs, with each lane's
                                        delay line, window select, multipliers and
@@ -624,6 +625,16 @@ about 12 x 25 um, 1.08 um from the west core edge and centred on the lane's
 pin group. A lane holds about 380 scan flops of 0.36 um2 (about 140 um2) and
 its read multiplexer, which fills about 60% of the 300 um2 fence. The
 floorplan stage widens a fence whose cells exceed 60% of it.
+
+Global placement runs without the fences. Before legalization each lane's
+cells are mapped from their own bounding box onto the fence, so that they
+keep their order and fill it evenly. Legalized from their global positions
+alone, they were packed solid against the fence's nearer edge, and the
+global router detoured their nets out of it (record R07).
+
+West of the first coefficient macro and below its top edge, the core is a
+dead end. Soft placement blockages cover it beside the lane B fence, so that
+global placement leaves it to the fence and its pins.
 
 9.6 Pins
 --------
@@ -841,7 +852,10 @@ stage.
 
 Shift runs at 100 MHz on every clock, forwarded clocks included. In the
 ``shift`` mode ``scan_en`` is timed as an input with 50% of the period, so
-the scan enable tree and every scan path are checked at 10 ns.
+the scan enable tree and every scan path are checked at 10 ns. The clock
+tree stage puts one buffer beside the ``scan_en`` pin and builds the enable
+tree from it in a repair with the shift constraints loaded, since repair
+buffers no net that a port drives.
 
 13 Timing budgets
 =================
@@ -926,8 +940,8 @@ Stage  Work                                                Database
 6      clock trees, macro and bank clocks, clk_cfg         6_cts.odb
        balance, SLVT recovery, setup and hold repair in
        both modes
-7      global route, repair on routed parasitics,          7_grt.odb
-       second global route
+7      global route, then repair of design rules, setup,   7_grt.odb
+       hold and setup again, each in an incremental route
 8      detailed route, fill                                7_route.odb
 9      timing ECO on extracted parasitics, incremental     8_eco.odb
        route of the touched nets, fill
@@ -936,8 +950,8 @@ Stage  Work                                                Database
 
 Placement aims at a density of 0.50, and legalization keeps one free site on
 each side of every cell outside the lane fences, for pin access on M1 and M2.
-Global routing reserves 45% of M2, 35% of M3 and 20% of M4 to M7 for the
-detailed router. The ECO stage repairs setup and hold in both modes on
+Global routing reserves a quarter of each layer's tracks for the detailed
+router. The ECO stage repairs setup and hold in both modes on
 parasitics extracted from the routed layout and routes again only the nets
 of cells that it added, resized or moved. It leaves the database unchanged
 when nothing fails.

@@ -448,6 +448,23 @@ repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 70
 # enable is free, and the scan enable gets its buffer tree there, since the
 # functional SDC holds it constant. The functional SDC is then read again
 # for the rest.
+# The repair buffers no net that a port drives, so scan_en first gets one
+# buffer beside its pin, and repair then builds its tree from there.
+set scan_port   [$block findBTerm scan_en]
+set scan_net    [$scan_port getNet]
+set scan_loads  [odb::dbNet_create $block scan_en_loads]
+set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer_master] scan_en_buffer]
+foreach iterm [$scan_net getITerms] {
+  $iterm disconnect
+  $iterm connect $scan_loads
+}
+[$scan_buffer findITerm A] connect $scan_net
+[$scan_buffer findITerm Y] connect $scan_loads
+lassign [pin_location [lindex [$scan_port getBPins] 0]] scan_x scan_y
+$scan_buffer setLocation $scan_x [expr {$scan_y + round(2.0 * $dbu)}]
+$scan_buffer setPlacementStatus PLACED
+detailed_placement
+
 read_sdc constraints/shift.sdc
 estimate_parasitics -placement
 repair_design

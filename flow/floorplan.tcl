@@ -276,6 +276,44 @@ foreach lane {a b} {
     $lane $width [expr {$top - $bottom}] [llength $members] $area]
 }
 
+# ---------------------------------------------------------------- west pocket
+# West of the first coefficient macro the core is a dead end below the
+# macro's top edge. At a density of 0.50 the placer filled it with datapath
+# logic whose nets then left it over the macro, some detoured by 200 um.
+# Soft blockages keep global placement out of it, beside the lane fences.
+
+set west_macro ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $coef_master} {
+    continue
+  }
+  if {$west_macro eq "" || [[$inst getBBox] xMin] < [[$west_macro getBBox] xMin]} {
+    set west_macro $inst
+  }
+}
+set macro_box    [$west_macro getBBox]
+set core_box     [$block getCoreArea]
+set pocket_right [expr {[$macro_box xMin] - round($macro_halo * $dbu)}]
+set pocket_top   [expr {[$macro_box yMax] + round($macro_halo * $dbu)}]
+
+set bands {}
+foreach group [$block getGroups] {
+  set fence [lindex [[$group getRegion] getBoundaries] 0]
+  if {[$fence yMin] < $pocket_top} {
+    lappend bands [list [$fence yMin] [$fence yMax]]
+  }
+}
+set low [$core_box yMin]
+foreach band [concat [lsort -integer -index 0 $bands] [list [list $pocket_top $pocket_top]]] {
+  lassign $band band_low band_high
+  if {$band_low > $low} {
+    set blockage [odb::dbBlockage_create $block [$core_box xMin] $low $pocket_right $band_low]
+    $blockage setSoft
+    puts [format "floorplan: west pocket blockage %.2f %.2f %.2f %.2f" [um [$core_box xMin]] [um $low] [um $pocket_right] [um $band_low]]
+  }
+  set low [expr {max($low, $band_high)}]
+}
+
 # ---------------------------------------------------------------- taps
 # Rows are cut around every macro by its halo before the taps go in.
 

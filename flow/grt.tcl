@@ -30,31 +30,41 @@ global_route \
   -verbose
 
 # ---------------------------------------------------------------- repair on routed parasitics
+# Each repair runs inside an incremental route, so that only the nets that
+# it touched are routed again and the final guides are the ones repaired
+# on. A full second route had detoured nets that the repair had already
+# left, and setup fell from -15 ps to -223 ps (record R07). Where the
+# incremental route stops on congestion (GRT-0116), the design is routed
+# whole and the last round repairs setup on that route.
 
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -resistance_aware
+proc repair_round {body} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  uplevel 1 $body
+  detailed_placement
+  if {[catch {global_route -end_incremental -resistance_aware} message]} {
+    puts "grt: incremental route failed ($message), routing again whole"
+    global_route -resistance_aware -congestion_iterations 50 -verbose
+  }
+}
 
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_passes 6 -max_utilization 72
-repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 72
-read_sdc constraints/shift.sdc
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 72
-read_sdc $::env(FLOW_SDC)
-
-# The incremental router stopped on congestion after the hold repair
-# (GRT-0116) where a full route of the same database finds no overflow, so
-# the repaired design is routed again whole.
-detailed_placement
+repair_round {
+  repair_design
+}
+repair_round {
+  repair_timing -setup -repair_tns 100 -max_passes 6 -max_utilization 72
+}
+repair_round {
+  repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 72
+  read_sdc constraints/shift.sdc
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 72
+  read_sdc $::env(FLOW_SDC)
+}
+repair_round {
+  repair_timing -setup -repair_tns 100 -max_passes 6 -max_utilization 72
+}
 global_connect
-global_route \
-  -resistance_aware \
-  -congestion_iterations 50 \
-  -congestion_report_file $::env(STAGE_REPORT).congestion.rpt \
-  -verbose
 
 estimate_parasitics -global_routing
 set report [open $::env(STAGE_REPORT) w]

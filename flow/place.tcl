@@ -64,6 +64,42 @@ foreach fence $fences {
   }
 }
 
+# Legalization alone would pile each lane's cells against the fence edge
+# nearest their global positions, fully packed, and the global router then
+# detoured the lane nets out of that pile. Members are first mapped from
+# their own bounding box onto the fence, which keeps their relative order
+# and spreads them over its whole area.
+foreach fence $fences {
+  lassign $fence name type box members
+  lassign $box fence_x0 fence_y0 fence_x1 fence_y1
+  set insts {}
+  foreach member $members {
+    set inst [$block findInst $member]
+    if {$inst ne "NULL"} {
+      lappend insts $inst
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach inst $insts x $xs y $ys {
+    set master [$inst getMaster]
+    set span_x [expr {$fence_x1 - $fence_x0 - [$master getWidth]}]
+    set span_y [expr {$fence_y1 - $fence_y0 - [$master getHeight]}]
+    set new_x [expr {$fence_x0 + round(($x - $x0) * double($span_x) / max(1, $x1 - $x0))}]
+    set new_y [expr {$fence_y0 + round(($y - $y0) * double($span_y) / max(1, $y1 - $y0))}]
+    $inst setLocation $new_x $new_y
+  }
+}
+
 # ---------------------------------------------------------------- scan stitching
 # Each flop joins the chains of the clock port that drives it, traced back
 # through buffers, inverters and clock gates. The flops of one domain are

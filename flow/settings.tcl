@@ -81,6 +81,7 @@ set cfg_balance_ps         20
 set cfg_delay_buffer       BUFx4f_ASAP7_75t_SL
 set hold_margin_ps         10
 set clock_port_buffer      BUFx24_ASAP7_75t_SL
+set scan_buffer_master     BUFx16f_ASAP7_75t_L
 set macro_buffer_master    BUFx16f_ASAP7_75t_SL
 set bank_window_ps         70
 set clock_library        asap7sc7p5t_INVBUF_SLVT_SS_nldm_211120
@@ -91,9 +92,10 @@ set bank_output_inverter   INVx4_ASAP7_75t_SL
 
 # ---------------------------------------------------------------- routing
 
-# Per-layer global route adjustments. R06's router violations stood mostly on
-# M2 and M3, which carried 60% of the wire at a flat 0.25.
-set route_adjustment       {M2 0.45 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+# Global route adjustments per layer. With 0.45 on M2 and 0.35 on M3 the
+# router detoured nets in the lane fences by up to 200 um to clear overflow
+# there, and setup fell to -383 ps (record R07), so every layer keeps 0.25.
+set route_adjustment       {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_end_iteration    64
 set bank_delay_buffer      BUFx2_ASAP7_75t_SL
 set bank_delay_step_ps     8

@@ -9,9 +9,10 @@ Runs
 Every run that decided something is listed below with its record. Figures
 are at the slow corner in mode ``func`` unless stated, and area is
 standard-cell area without the macros. A dash means that the stage was not
-reached or the figure not read. R06's timing is at global route and its
-DRC count is the detailed router's after its fourth pass, which had not
-converged.
+reached or the figure not read. R06's and R07's timing is at global route,
+and their DRC counts are the detailed router's after the fourth and the
+sixth pass, neither of which had converged. R07's placement reached +0.3 ps
+of setup WNS before the clock tree.
 
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
 Run    Commit      Stage  WNS (ps)   TNS (ns)  Hold      Overflow  DRC    Area (um2)  Record
@@ -23,4 +24,5 @@ R03    4b404fe     place  -154.7     -1.74     -         -         -      10,432
 R04    a43719c     place  -11.6      -0.023    -         -         -      10,433      r03_carry_save_placement
 R05    51ea703     cts    -32.8      -0.15     7.7       -         -      -           r05_clock_trees
 R06    4084287     drt    -36.0      -0.18     9.9       0         5,626  -           r06_first_full_pass
+R07    27ce68b     drt    -229.7     -12.1     9.9       0         2,568  -           r07_spread_placement
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
