@@ -855,7 +855,9 @@ Shift runs at 100 MHz on every clock, forwarded clocks included. In the
 the scan enable tree and every scan path are checked at 10 ns. The clock
 tree stage puts one buffer beside the ``scan_en`` pin and builds the enable
 tree from it in a repair with the shift constraints loaded, since repair
-buffers no net that a port drives.
+buffers no net that a port drives. OpenROAD's read_sdc adds to the loaded
+constraints, so each stage takes the functional case analysis on
+``scan_en`` off before it reads the shift constraints.
 
 13 Timing budgets
 =================

@@ -465,6 +465,9 @@ $scan_buffer setLocation $scan_x [expr {$scan_y + round(2.0 * $dbu)}]
 $scan_buffer setPlacementStatus PLACED
 detailed_placement
 
+# read_sdc adds to the loaded constraints, so the functional case
+# analysis on scan_en is taken off before the shift constraints.
+unset_case_analysis [get_ports scan_en]
 read_sdc constraints/shift.sdc
 estimate_parasitics -placement
 repair_design

@@ -28,6 +28,9 @@ proc extract {} {
 }
 
 proc shift_hold_slack {} {
+  # read_sdc adds to the loaded constraints, so the functional case
+  # analysis on scan_en is taken off before the shift constraints.
+  unset_case_analysis [get_ports scan_en]
   read_sdc constraints/shift.sdc
   set slack [sta::worst_slack -min]
   read_sdc $::env(FLOW_SDC)
@@ -64,6 +67,7 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_passes 6 -max_utilization 72
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 72
+unset_case_analysis [get_ports scan_en]
 read_sdc constraints/shift.sdc
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 72
 read_sdc $::env(FLOW_SDC)

@@ -56,6 +56,9 @@ repair_round {
 }
 repair_round {
   repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 72
+  # read_sdc adds to the loaded constraints, so the functional case
+  # analysis on scan_en is taken off before the shift constraints.
+  unset_case_analysis [get_ports scan_en]
   read_sdc constraints/shift.sdc
   estimate_parasitics -global_routing
   repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 72
