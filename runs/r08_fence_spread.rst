@@ -82,22 +82,31 @@ Detailed route
 --------------
 
 Detailed routing started from the R08 global route and was still running
-when the session ended, so R08 has no routed database. Its first two passes
-went as below, against R07's 28,224 and 7,832, in about 16 minutes each on
-8 threads and up to 29 GB. M2 still held most of the first pass's
-end-of-line keep-out misses (7,152).
+when the session ended, so R08 has no routed database. Its first four
+passes went as below, against R07's 28,224, 7,832, 7,330 and 3,724, in 14 to
+18 minutes each on 8 threads and up to 29 GB. M2 still held most of the
+first pass's end-of-line keep-out misses (7,152).
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 25077.
    [INFO DRT-0199]   Number of violations = 6131.
+   [INFO DRT-0199]   Number of violations = 5159.
+   [INFO DRT-0199]   Number of violations = 3111.
 
 A trial of the clock tree stage with the case analysis taken off (3
 threads, same placement) built the scan_en tree (104 buffers in 5 nets),
 and its shift-mode hold repair then started from 565 misses at scan enable
 pins, WNS -163.6 ps, since the functional input delays of ``scan_en`` also
-stay loaded. That repair had not ended when the session's figures were
-taken, and the stage's constraints for the shift repairs are open.
+stay loaded. The repair resized 266 cells and added one buffer, which
+lowered the TNS from -30.5 ns to -3.39 ns but left the WNS, and stopped:
+
+.. code-block:: text
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The trial ended with 81,013 cells, setup -8.2 ps and functional hold
+9.8 ps. The constraints of the shift repairs are open.
 
 Not run: the rest of detailed routing, the ECO stage, fill, GDS, the final
 netlist, the whole sign-off run, the capture table, IR analysis and the

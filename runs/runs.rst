@@ -11,8 +11,8 @@ are at the slow corner in mode ``func`` unless stated, and area is
 standard-cell area without the macros. A dash means that the stage was not
 reached or the figure not read. From R06 on, timing is at global route and
 the DRC count is the detailed router's after its last finished pass (the
-fourth, sixth and second), none of which had converged. R07's placement reached +0.3 ps
-of setup WNS before the clock tree.
+fourth, sixth and fourth), none of which had converged. R07's placement
+reached +0.3 ps of setup WNS before the clock tree.
 
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
 Run    Commit      Stage  WNS (ps)   TNS (ns)  Hold      Overflow  DRC    Area (um2)  Record
@@ -25,5 +25,5 @@ R04    a43719c     place  -11.6      -0.023    -         -         -      10,433
 R05    51ea703     cts    -32.8      -0.15     7.7       -         -      -           r05_clock_trees
 R06    4084287     drt    -36.0      -0.18     9.9       0         5,626  -           r06_first_full_pass
 R07    27ce68b     drt    -229.7     -12.1     9.9       0         2,568  -           r07_spread_placement
-R08    2372912     drt    -10.5      -0.020    10.0      0         6,131  -           r08_fence_spread
+R08    2372912     drt    -10.5      -0.020    10.0      0         3,111  -           r08_fence_spread
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
