@@ -471,6 +471,37 @@ unset_case_analysis [get_ports scan_en]
 read_sdc constraints/shift.sdc
 estimate_parasitics -placement
 repair_design
+estimate_parasitics -placement
+
+# The shift SDC lets scan_en change from the mean clock arrival of each
+# domain on, the forwarded clocks' columns (about 85 ps) included, while the
+# clk_core registers are clocked up to about 280 ps. Hold repair through
+# the enable's tree left 565 SE pins at -163.6 ps (RSZ-0064) in a trial, so
+# the delay goes in once, between the pin's buffer and the pin, one buffer
+# at a time until the enable's worst hold slack has the flow's margin.
+set scan_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set scan_delay_limit  24
+set scan_delays 0
+set scan_slack [get_property [get_pins scan_en_buffer/A] slack_min]
+puts [format "cts: scan_en hold slack %.1f ps before delay cells" $scan_slack]
+while {$scan_slack < $hold_margin_ps && $scan_delays < $scan_delay_limit} {
+  set input_net [[$scan_buffer findITerm A] getNet]
+  set delay_net [odb::dbNet_create $block scan_en_delay_net_$scan_delays]
+  set delay     [odb::dbInst_create $block $scan_delay_master scan_en_delay_$scan_delays]
+  [$scan_buffer findITerm A] disconnect
+  [$delay findITerm A] connect $input_net
+  [$delay findITerm Y] connect $delay_net
+  [$scan_buffer findITerm A] connect $delay_net
+  $delay setLocation [expr {$scan_x + round((1.0 + $scan_delays) * $dbu)}] [expr {$scan_y + round(3.0 * $dbu)}]
+  $delay setPlacementStatus PLACED
+  incr scan_delays
+  estimate_parasitics -placement
+  set scan_slack [get_property [get_pins scan_en_buffer/A] slack_min]
+}
+puts [format "cts: scan_en hold slack %.1f ps after %d delay cells" $scan_slack $scan_delays]
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 70
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement

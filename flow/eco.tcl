@@ -47,6 +47,27 @@ puts $report [format "routed setup tns        %.1f ps" [sta::total_negative_slac
 puts $report [format "routed hold wns         %.1f ps" $hold_before]
 puts $report [format "routed shift hold wns   %.1f ps" $shift_before]
 
+# A timing ECO reroutes the nets that it touches, which on a route with
+# violations left would rerun the router over all of them: the database then
+# passes through unchanged, with the route's violation count in the report.
+set route_report [file join [file dirname $::env(STAGE_REPORT)] 7_route.txt]
+set route_violations ""
+set route_file [open $route_report r]
+foreach line [split [read $route_file] "\n"] {
+  regexp {^router violations\s+(\d+)$} $line -> route_violations
+}
+close $route_file
+if {$route_violations eq ""} {
+  error "eco: no router violation count in $route_report"
+}
+puts $report [format "route violations        %d" $route_violations]
+if {$route_violations > 0} {
+  puts $report "no repair on a route with violations left"
+  close $report
+  write_db $::env(STAGE_OUT)
+  return
+}
+
 if {$setup_before >= 0 && $hold_before >= 0 && $shift_before >= 0} {
   puts $report "no repair needed"
   close $report

@@ -14,6 +14,12 @@ source $::env(SET_RC_TCL)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ---------------------------------------------------------------- detailed route
+# Detailed routing has not converged on this placement: after five passes
+# about 2,750 violations remained (record R08), and each later pass took 12
+# to 20 minutes for about a tenth fewer. The route stops after five passes,
+# and what is left stands as a listed miss of the sign-off DRC.
+
+set route_end_iteration 5
 # ASAP7's technology LEF has no antenna rules, so check_antennas only
 # confirms that nothing is reported.
 
