@@ -65,14 +65,14 @@ if {$route_violations > 0} {
   puts $report "no repair on a route with violations left"
   close $report
   write_db $::env(STAGE_OUT)
-  return
+  exit 0
 }
 
 if {$setup_before >= 0 && $hold_before >= 0 && $shift_before >= 0} {
   puts $report "no repair needed"
   close $report
   write_db $::env(STAGE_OUT)
-  return
+  exit 0
 }
 
 # ---------------------------------------------------------------- repair
