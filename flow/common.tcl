@@ -38,22 +38,12 @@ proc clock_port_of {flop} {
   return ""
 }
 
-# A synchronizer's first stage is a flop of a synchronizer module (a data
-# synchronizer or a reset chain) whose D is not driven, through buffers and
-# inverters, by a flop of the same module.
+# A synchronizer's first stage is a flop of a synchronizer module whose D is
+# not driven, through buffers and inverters, by a flop of the same module.
 proc first_stage {flop} {
   global sync_module_pattern
   set module [$flop getModule]
-  if {$module eq "NULL"} {
-    return 0
-  }
-  set synchronizer 0
-  foreach pattern $sync_module_pattern {
-    if {[string match $pattern [$module getName]]} {
-      set synchronizer 1
-    }
-  }
-  if {!$synchronizer} {
+  if {$module eq "NULL" || ![string match $sync_module_pattern [$module getName]]} {
     return 0
   }
   set net [[$flop findITerm D] getNet]

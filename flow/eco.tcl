@@ -47,9 +47,9 @@ puts $report [format "routed setup tns        %.1f ps" [sta::total_negative_slac
 puts $report [format "routed hold wns         %.1f ps" $hold_before]
 puts $report [format "routed shift hold wns   %.1f ps" $shift_before]
 
-# The route's violation count is carried into the report. On a route with
-# violations left, the router's passes after the repair also work on those,
-# so they stop after as many passes as the route stage's.
+# A timing ECO reroutes the nets that it touches, which on a route with
+# violations left would rerun the router over all of them: the database then
+# passes through unchanged, with the route's violation count in the report.
 set route_report [file join [file dirname $::env(STAGE_REPORT)] 7_route.txt]
 set route_violations ""
 set route_file [open $route_report r]
@@ -61,7 +61,12 @@ if {$route_violations eq ""} {
   error "eco: no router violation count in $route_report"
 }
 puts $report [format "route violations        %d" $route_violations]
-set route_end_iteration 5
+if {$route_violations > 0} {
+  puts $report "no repair on a route with violations left"
+  close $report
+  write_db $::env(STAGE_OUT)
+  exit 0
+}
 
 if {$setup_before >= 0 && $hold_before >= 0 && $shift_before >= 0} {
   puts $report "no repair needed"
@@ -81,7 +86,6 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design
 repair_timing -setup -repair_tns 100 -max_passes 6 -max_utilization 72
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 72
 unset_case_analysis [get_ports scan_en]

@@ -303,26 +303,6 @@ foreach group [$block getGroups] {
     lappend bands [list [$fence yMin] [$fence yMax]]
   }
 }
-# Beside each fence, within its rows, the strips west and east of it are
-# kept free as well. Left open, they took multiplier cells of
-# u_frac_delay, whose nets then crossed the lane B fence, which carried
-# 2,474 nets against lane A's 2,102 and every detailed route violation of
-# run R09.
-foreach group [$block getGroups] {
-  set fence [lindex [[$group getRegion] getBoundaries] 0]
-  if {[$fence yMin] >= $pocket_top} {
-    continue
-  }
-  set strip_top [expr {min([$fence yMax], $pocket_top)}]
-  foreach {strip_left strip_right} [list [$core_box xMin] [$fence xMin] [$fence xMax] $pocket_right] {
-    if {$strip_right > $strip_left} {
-      set blockage [odb::dbBlockage_create $block $strip_left [$fence yMin] $strip_right $strip_top]
-      $blockage setSoft
-      puts [format "floorplan: west pocket blockage %.2f %.2f %.2f %.2f" [um $strip_left] [um [$fence yMin]] [um $strip_right] [um $strip_top]]
-    }
-  }
-}
-
 set low [$core_box yMin]
 foreach band [concat [lsort -integer -index 0 $bands] [list [list $pocket_top $pocket_top]]] {
   lassign $band band_low band_high

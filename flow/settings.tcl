@@ -65,10 +65,7 @@ set scan_chains {
   fclk_a    1
   fclk_b    1
 }
-# No chain ends on a synchronizer's first stage, a reset chain's included:
-# in run R09 chain 15 ended on u_reset_chain_fclk_b's first stage, which
-# sign-off's crossings check fails.
-set sync_module_pattern  {sync_2ff* reset_chain*}
+set sync_module_pattern  sync_2ff*
 
 # ---------------------------------------------------------------- clock trees
 # SLVT buffers keep the clk_core tree inside the east bank's 80 ps window.
