@@ -859,6 +859,15 @@ buffers no net that a port drives. OpenROAD's read_sdc adds to the loaded
 constraints, so each stage takes the functional case analysis on
 ``scan_en`` off before it reads the shift constraints.
 
+The shift constraints let ``scan_en`` change from each domain's mean clock
+arrival on, the forwarded clocks' columns (about 85 ps) included, while the
+clk_core registers are clocked up to about 280 ps. The clock tree stage
+therefore puts BUFx2 delay cells between the pin and its buffer, one at a
+time, until the enable's worst hold slack in shift has the flow's 10 ps
+margin (11 cells in run R09). The synchronizers that the stitcher keeps off
+a chain's end are those of the ``sync_2ff`` modules; the reset chains'
+first stages are not yet among them, and chain 15 ends on one (record R09).
+
 13 Timing budgets
 =================
 

@@ -9,9 +9,10 @@ Runs
 Every run that decided something is listed below with its record. Figures
 are at the slow corner in mode ``func`` unless stated, and area is
 standard-cell area without the macros. A dash means that the stage was not
-reached or the figure not read. From R06 on, timing is at global route and
-the DRC count is the detailed router's after its last finished pass (the
-fourth, sixth and fourth), none of which had converged. R07's placement
+reached or the figure not read. From R06 to R08, timing is at global
+route, and R09's is sign-off's on the routed database. The DRC count is the
+detailed router's after its last finished pass (the fourth, sixth, fourth
+and sixth), none of which had converged. R07's placement
 reached +0.3 ps of setup WNS before the clock tree.
 
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
@@ -26,4 +27,6 @@ R05    51ea703     cts    -32.8      -0.15     7.7       -         -      -     
 R06    4084287     drt    -36.0      -0.18     9.9       0         5,626  -           r06_first_full_pass
 R07    27ce68b     drt    -229.7     -12.1     9.9       0         2,568  -           r07_spread_placement
 R08    2372912     drt    -10.5      -0.020    10.0      0         3,111  -           r08_fence_spread
+R09    e714130     final  -86.4      -0.97     -1.4      0         2,228  10,783      r09_whole_signoff
+R10    2fbf18b     place  -          -         -         -         -      -           r09_whole_signoff
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
