@@ -72,7 +72,7 @@ drc          open    23,021 judged markers; 8 database wires missing from the GD
 lvs          open    84 shorts in the lane B fence
 crossings    open    chain 15 ends on u_reset_chain_fclk_b's first stage
 rtl          open    979 of 7,414 registers' next states differ from the RTL
-record       open    runs/signoff.csv not recorded
+record       open    no runs/signoff.csv yet; a second run with --record wrote it
 ir           pass    1.04% on VDD, 1.26% on VSS (8.8 mV), at 126 points a rail
 power        pass    67.8 mW, of which the macros 45.0 mW
 bench        pass    18 of 18 items
