@@ -150,30 +150,37 @@ foreach {clock chains} {
 # Every crossing between a forwarded clock and clk_core is bounded to one
 # core period without clock latency, and has no hold check since the clocks
 # have no fixed phase. A synchronizer's first stage takes nothing but the
-# foreign signal, so its paths are named by the launching clock, which holds
-# where synthesis merges a Gray bit with its binary twin.
+# foreign signal at D, so its paths are named by the launching clock and end
+# at D, which holds where synthesis merges a Gray bit with its binary twin.
+# Bounds that end on whole cells also took in scan_en at the SE pins in
+# shift mode, since scan_en is timed from clk_core (run R09, -6.62 ns).
 
 foreach {lane clock} {a fclk_a b fclk_b} {
   set capture u_lane_capture_$lane
   set align   u_lane_align
 
   # Gray write pointer into its clk_core synchronizer
-  set_max_delay -ignore_clock_latency $core_period -from [get_clocks $clock] -to [get_cells $align/pointer_sync_$lane/stage1*]
-  set_false_path -hold -from [get_clocks $clock] -to [get_cells $align/pointer_sync_$lane/stage1*]
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks $clock] -to [get_pins $align/pointer_sync_$lane/stage1*/D]
+  set_false_path -hold -from [get_clocks $clock] -to [get_pins $align/pointer_sync_$lane/stage1*/D]
 
   # Reset port level, write side idle flag and overflow flag into clk_core
-  set_max_delay -ignore_clock_latency $core_period -from [get_clocks $clock] -to [get_cells $align/flag_sync_$lane/stage1*]
-  set_false_path -hold -from [get_clocks $clock] -to [get_cells $align/flag_sync_$lane/stage1*]
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks $clock] -to [get_pins $align/flag_sync_$lane/stage1*/D]
+  set_false_path -hold -from [get_clocks $clock] -to [get_pins $align/flag_sync_$lane/stage1*/D]
+
+  # The reset port's shift input delay of half a period counts into that
+  # bound, so the port's own bound is longer by the same half period.
+  set reset_bound [expr {0.5 * $shift_period + $core_period}]
+  set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_fclk_${lane}_n] -to [get_pins $align/flag_sync_$lane/stage1*/D]
 
   # FIFO words, read under the synchronized write pointer
   set_max_delay -ignore_clock_latency $core_period -from [get_cells $capture/storage*] -to [get_clocks clk_core]
   set_false_path -hold -from [get_cells $capture/storage*] -to [get_clocks clk_core]
 
   # Gray read pointer back into the forwarded clock
-  set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_cells $capture/read_pointer_sync/stage1*]
-  set_false_path -hold -from [get_clocks clk_core] -to [get_cells $capture/read_pointer_sync/stage1*]
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_pins $capture/read_pointer_sync/stage1*/D]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_pins $capture/read_pointer_sync/stage1*/D]
 
   # Core reset state into the write side
-  set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_cells $capture/core_reset_sync/stage1*]
-  set_false_path -hold -from [get_clocks clk_core] -to [get_cells $capture/core_reset_sync/stage1*]
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_pins $capture/core_reset_sync/stage1*/D]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_pins $capture/core_reset_sync/stage1*/D]
 }

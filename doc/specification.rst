@@ -536,25 +536,22 @@ of 192.6 x 128.4 um.
 --------------------
 
 The core must meet two conditions. Its height must hold a coefficient macro,
-its halo and the logic band above the row, and its width must hold the lane
-fence, the coefficient row and the snapshot pair side by side:
+its halo and the two lane fences stacked above the row, and its width must
+hold the coefficient row and the snapshot pair side by side:
 
-- height: 84.0 + 2.0 + 45 = 131.0 um
-- width: lane fence 12 + offset 16 + coefficient row 126.9 + two halos 4.0
-  + snapshot pair 45.4 = 204.3 um
+- height: 84.0 + 2.0 + 2 x (25.11 + 2 x 1.08) = 140.5 um
+- width: coefficient row 126.9 + two halos 4.0 + snapshot pair 45.4
+  = 176.3 um
 
 The coefficient row is 4 x 16.72 + 2 x 24 + 12 = 126.9 um wide and the
 snapshot pair 2 x 16.72 + 12 = 45.4 um. The bottom halo of the row lies
 outside the core, since the macros stand on the south core edge.
 
-At 132.8 um the band above the row is 46.8 um, which meets the height
-condition by 1.8 um. The width condition is not met at the planned size. A
-core of 199.2 um leaves the snapshot pair 5.1 um short of clearing the
-coefficient row in x, and the floorplan stage stops with an error in that
-case. The 3:2 outline at 53% meets the height condition from about 47,300
-cells of 0.14 um2 and the width condition from about 55,300. The frozen core
-meets both, with a band of 60.6 um above the row and 15.3 um to spare in
-width.
+At 132.8 um the band above the row is 46.8 um, which does not hold the two
+fences, and the floorplan stage stops with an error in that case. The width
+condition is met at the planned size. The frozen core meets both, with a
+band of 60.6 um above the row, which leaves 8.1 um between the fences, and
+43.3 um to spare in width.
 
 9.3 Regions
 -----------
@@ -565,17 +562,17 @@ following table.
 =====================================  ==============================================
 Region                                 Contents
 =====================================  ==============================================
-west edge, upper half                  lane A pins, lane A capture and FIFO storage
+west edge, top                         lane A pins, lane A capture and FIFO storage
                                        in its fence beside the pins
-west edge, lower half                  lane B, placed as lane A
-west strip, above the coefficient      lane_align, pattern_check, gain_b, a_match
-row
-south edge, from 16 um east of the     the four coefficient macros on the south core
-lane fences                            edge in two facing pairs, with each lane's
+west edge, above the coefficient row   lane B, placed as lane A, below it
+band above the coefficient row,        lane_align, pattern_check, gain_b, a_match
+east of the lane fences
+south edge, from the west core edge    the four coefficient macros on the south core
+                                       edge in two facing pairs, with each lane's
                                        delay line, window select, multipliers and
                                        set mux in its channel
 band above the coefficient row         frac_delay adder trees, balance, lms
-(about 45 um)
+(about 60 um)
 north edge, east end                   the two snapshot macros on the north core
                                        edge, facing their own channel, clear of the
                                        coefficient row in x
@@ -609,8 +606,8 @@ snapshot odd     256x64        R0           12 um east of it, pins west
 The sizes are 16.72 x 84.0 um for fakeram_256x128 and 16.72 x 42.0 um for
 fakeram_256x64. Each pair faces across a channel that holds the logic between
 the two macros, 24 um for a coefficient lane and 12 um for the snapshot. The
-coefficient row is 126.9 um wide in all and starts 16 um east of the lane
-fences.
+coefficient row is 126.9 um wide in all and starts at the west core edge, so
+that no dead end is left west of it. The first macro's pins face east.
 
 Every macro has a halo of 2 um, and the rows are cut around it. A soft
 placement blockage covers the open end of each channel, from 6 um inside it
@@ -621,8 +618,11 @@ leave the channel.
 ---------------
 
 Each lane's capture register and FIFO storage stand in an exclusive fence of
-about 12 x 25 um, 1.08 um from the west core edge and centred on the lane's
-pin group. A lane holds about 380 scan flops of 0.36 um2 (about 140 um2) and
+about 17 x 25 um, 1.08 um from the west core edge, with the lane's pin group
+centred on it. Both fences stand above the coefficient row: lane B's starts
+1.08 um above the row's halo and lane A's ends 1.08 um below the north core
+edge, with 8.1 um between them. Each lane input has one buffer of equal
+size in its fence, kept from repair, ahead of the capture flop. A lane holds about 380 scan flops of 0.36 um2 (about 140 um2) and
 its read multiplexer, which fills about 60% of the 300 um2 fence. The
 floorplan stage widens a fence whose cells exceed 60% of it.
 
@@ -632,9 +632,10 @@ keep their order and fill it evenly. Legalized from their global positions
 alone, they were packed solid against the fence's nearer edge, and the
 global router detoured their nets out of it (record R07).
 
-West of the first coefficient macro and below its top edge, the core is a
-dead end. Soft placement blockages cover it beside the lane B fence, so that
-global placement leaves it to the fence and its pins.
+Until run R10 the coefficient row started 16 um east of the lane fences and
+lane B stood in the dead end west of it, below the row's top edge. Its read
+path ran about 60 um north through that pocket, and every router violation
+of run R09 lay in its fence.
 
 9.6 Pins
 --------
@@ -645,8 +646,8 @@ sides and layers are given in the following table.
 ======  =====  =======  ====================================================
 Edge    Layer  Pins     Order and position
 ======  =====  =======  ====================================================
-west    M4     2 x 23   lane A centred at 3/4 of the core height and lane B
-                        at 1/4, each from north to south the lane reset,
+west    M4     2 x 23   lane A and lane B, each centred on its fence, lane A
+                        above lane B, each from north to south the lane reset,
                         data bits 19 to 10, the forwarded clock, the frame
                         marker and data bits 9 to 0, 8.4 um per group
 east    M4     39       from the middle southward clk_core, clk_cfg,

@@ -38,12 +38,22 @@ proc clock_port_of {flop} {
   return ""
 }
 
-# A synchronizer's first stage is a flop of a synchronizer module whose D is
-# not driven, through buffers and inverters, by a flop of the same module.
+# A synchronizer's first stage is a flop of a synchronizer module (a data
+# synchronizer or a reset chain) whose D is not driven, through buffers and
+# inverters, by a flop of the same module.
 proc first_stage {flop} {
   global sync_module_pattern
   set module [$flop getModule]
-  if {$module eq "NULL" || ![string match $sync_module_pattern [$module getName]]} {
+  if {$module eq "NULL"} {
+    return 0
+  }
+  set synchronizer 0
+  foreach pattern $sync_module_pattern {
+    if {[string match $pattern [$module getName]]} {
+      set synchronizer 1
+    }
+  }
+  if {!$synchronizer} {
     return 0
   }
   set net [[$flop findITerm D] getNet]
@@ -63,6 +73,29 @@ proc first_stage {flop} {
     set net [$input getNet]
   }
   return 1
+}
+
+# An east output flop drives its port through one inverter. Ended on one, a
+# chain's scan output joins that net, and repair then buffers the inverter's
+# input across the die (run R10).
+proc drives_output_port {flop} {
+  set net [[$flop findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {[[$iterm getMTerm] getName] ne "A" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach bterm [[$output getNet] getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 proc second_stage_of {flop} {

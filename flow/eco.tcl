@@ -17,63 +17,36 @@ set_cell_padding
 
 set block [ord::get_db_block]
 
-# ---------------------------------------------------------------- extraction
+# ---------------------------------------------------------------- routed timing
+# The route stage's figures and parasitics are read, since extracting here
+# would drop the router's patch wires from the database to be repaired.
 
-proc extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(STAGE_REPORT).spef
-  read_spef -corner slow $::env(STAGE_REPORT).spef
-  read_spef -corner fast $::env(STAGE_REPORT).spef
-}
-
-proc shift_hold_slack {} {
-  # read_sdc adds to the loaded constraints, so the functional case
-  # analysis on scan_en is taken off before the shift constraints.
-  unset_case_analysis [get_ports scan_en]
-  read_sdc constraints/shift.sdc
-  set slack [sta::worst_slack -min]
-  read_sdc $::env(FLOW_SDC)
-  return $slack
-}
-
-extract
-set report [open $::env(STAGE_REPORT) w]
-set setup_before [sta::worst_slack -max]
-set hold_before  [sta::worst_slack -min]
-set shift_before [shift_hold_slack]
-puts $report [format "routed setup wns        %.1f ps" $setup_before]
-puts $report [format "routed setup tns        %.1f ps" [sta::total_negative_slack -max]]
-puts $report [format "routed hold wns         %.1f ps" $hold_before]
-puts $report [format "routed shift hold wns   %.1f ps" $shift_before]
-
-# A timing ECO reroutes the nets that it touches, which on a route with
-# violations left would rerun the router over all of them: the database then
-# passes through unchanged, with the route's violation count in the report.
 set route_report [file join [file dirname $::env(STAGE_REPORT)] 7_route.txt]
-set route_violations ""
+set figures {}
 set route_file [open $route_report r]
 foreach line [split [read $route_file] "\n"] {
-  regexp {^router violations\s+(\d+)$} $line -> route_violations
+  if {[regexp {^(router violations|routed setup wns|routed hold wns|routed shift hold wns)\s+(-?[0-9.]+)} $line -> key value]} {
+    dict set figures $key $value
+  }
 }
 close $route_file
-if {$route_violations eq ""} {
-  error "eco: no router violation count in $route_report"
-}
-puts $report [format "route violations        %d" $route_violations]
-if {$route_violations > 0} {
-  puts $report "no repair on a route with violations left"
-  close $report
-  write_db $::env(STAGE_OUT)
-  exit 0
+if {[dict size $figures] != 4} {
+  error "eco: [dict size $figures] of 4 figures in $route_report"
 }
 
-if {$setup_before >= 0 && $hold_before >= 0 && $shift_before >= 0} {
+set report [open $::env(STAGE_REPORT) w]
+dict for {key value} $figures {
+  puts $report [format "%-23s %s" $key $value]
+}
+if {[dict get $figures {routed setup wns}] >= 0 && [dict get $figures {routed hold wns}] >= 0
+    && [dict get $figures {routed shift hold wns}] >= 0 && [dict get $figures {router violations}] == 0} {
   puts $report "no repair needed"
   close $report
-  write_db $::env(STAGE_OUT)
+  file copy -force $::env(STAGE_IN) $::env(STAGE_OUT)
   exit 0
 }
+read_spef -corner slow $route_report.spef
+read_spef -corner fast $route_report.spef
 
 # ---------------------------------------------------------------- repair
 # Cells that the repair adds, resizes or moves lose their nets' wires, and
@@ -86,6 +59,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns 100 -max_passes 6 -max_utilization 72
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 72
 unset_case_analysis [get_ports scan_en]
@@ -126,12 +100,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract
+set violations [detailed_route_num_drvs]
+write_db $::env(STAGE_OUT)
+
+extract_routed $::env(STAGE_REPORT).spef
 puts $report [format "eco setup wns           %.1f ps" [sta::worst_slack -max]]
 puts $report [format "eco setup tns           %.1f ps" [sta::total_negative_slack -max]]
 puts $report [format "eco hold wns            %.1f ps" [sta::worst_slack -min]]
 puts $report [format "eco shift hold wns      %.1f ps" [shift_hold_slack]]
-puts $report [format "router violations       %d" [detailed_route_num_drvs]]
+puts $report [format "router violations       %d" $violations]
 close $report
-
-write_db $::env(STAGE_OUT)

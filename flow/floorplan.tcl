@@ -104,9 +104,10 @@ set snap_width  [um [[$snap(even) getMaster] getWidth]]
 set snap_height [um [[$snap(even) getMaster] getHeight]]
 
 # ---------------------------------------------------------------- macros
-# The coefficient row stands on the south core edge, east of the lane B
-# fence. Even set 0 is mirrored so that its pins face even set 1 across the
-# even channel, then the odd pair repeats the pattern after a gap. The
+# The coefficient row stands on the south core edge from the west core
+# edge, so that no dead end is left west of it, and the lane fences stand
+# above it. Even set 0 is mirrored so that its pins face even set 1 across
+# the even channel, then the odd pair repeats the pattern after a gap. The
 # snapshot pair stands on the north edge at the east end, facing its own
 # channel, clear of the coefficient row in x. Positions snap to 0.432 um, a
 # common multiple of the site and the M5 track pitch, and to 0.048 um in y,
@@ -123,9 +124,7 @@ proc place_on_grid {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-set fence_right [expr {$core_left + $lane_fence_width}]
-set x           [snap [expr {$fence_right + $coef_west_offset}] $macro_grid_x]
-set coef_row_west $x
+set x [snap $core_left $macro_grid_x]
 foreach lane {even odd} {
   place_on_grid $coef($lane,0) $x $core_bottom MY
   set x [expr {$x + $coef_width + $coef_channel}]
@@ -202,15 +201,26 @@ proc place_pin_row {names edge layer first pitch} {
   }
 }
 
-# Lane pins run from north to south with the forwarded clock in the middle of
-# its 21 data bits, so that the capture column sees even clock wires.
-foreach lane {a b} center [list [expr {$core_bottom + 0.75 * $core_height}] \
-                                [expr {$core_bottom + 0.25 * $core_height}]] {
+# Both lanes stand on the west edge above the coefficient row, lane A at the
+# top and lane B below it, each group centred on its fence. Lane pins run
+# from north to south with the forwarded clock in the middle of its 21 data
+# bits, so that the capture column sees even clock wires.
+set coef_top     [um [[$coef(even,0) getBBox] yMax]]
+set fence_height [snap $lane_fence_height $row_height]
+set lane_b_low   [expr {$core_bottom + ceil(($coef_top + $macro_halo + $lane_fence_margin - $core_bottom) / $row_height - 1e-6) * $row_height}]
+set lane_a_high  [expr {$core_bottom + floor(($core_top - $lane_fence_margin - $core_bottom) / $row_height + 1e-6) * $row_height}]
+set fence_bottom(b) $lane_b_low
+set fence_bottom(a) [expr {$lane_a_high - $fence_height}]
+if {$fence_bottom(a) < $fence_bottom(b) + $fence_height + 2 * $lane_fence_margin} {
+  error [format "floorplan: the lane fences do not fit above the coefficient row, %.2f um short" \
+    [expr {$fence_bottom(b) + $fence_height + 2 * $lane_fence_margin - $fence_bottom(a)}]]
+}
+foreach lane {a b} {
+  set center [expr {$fence_bottom($lane) + $fence_height / 2.0}]
   set data  [lreverse [ports "adc_${lane}_data*"]]
   set group [concat [list rst_fclk_${lane}_n] [lrange $data 0 9] [list fclk_$lane adc_${lane}_frame] [lrange $data 10 19]]
   set first [expr {$center - ([llength $group] - 1) * $pin_pitch_m4 / 2.0}]
   place_pin_row [lreverse $group] west M4 $first $pin_pitch_m4
-  set lane_center($lane) $center
 }
 
 # Clocks and resets sit at the middle of the east edge, the east port below.
@@ -259,8 +269,8 @@ foreach lane {a b} {
   }
   set width  [expr {max($lane_fence_width, $area / 0.6 / $lane_fence_height)}]
   set width  [snap [expr {$width + 0.5 * $site_width}] $site_width]
-  set bottom [snap [expr {$lane_center($lane) - $lane_fence_height / 2.0}] $row_height]
-  set top    [expr {$bottom + [snap $lane_fence_height $row_height]}]
+  set bottom $fence_bottom($lane)
+  set top    [expr {$bottom + $fence_height}]
   set left   [expr {$core_left + $lane_fence_margin}]
   set right  [expr {$left + $width}]
 
@@ -274,44 +284,6 @@ foreach lane {a b} {
   }
   puts [format "floorplan: lane %s fence %.2f x %.2f um, %d cells, %.1f um2" \
     $lane $width [expr {$top - $bottom}] [llength $members] $area]
-}
-
-# ---------------------------------------------------------------- west pocket
-# West of the first coefficient macro the core is a dead end below the
-# macro's top edge. At a density of 0.50 the placer filled it with datapath
-# logic whose nets then left it over the macro, some detoured by 200 um.
-# Soft blockages keep global placement out of it, beside the lane fences.
-
-set west_macro ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $coef_master} {
-    continue
-  }
-  if {$west_macro eq "" || [[$inst getBBox] xMin] < [[$west_macro getBBox] xMin]} {
-    set west_macro $inst
-  }
-}
-set macro_box    [$west_macro getBBox]
-set core_box     [$block getCoreArea]
-set pocket_right [expr {[$macro_box xMin] - round($macro_halo * $dbu)}]
-set pocket_top   [expr {[$macro_box yMax] + round($macro_halo * $dbu)}]
-
-set bands {}
-foreach group [$block getGroups] {
-  set fence [lindex [[$group getRegion] getBoundaries] 0]
-  if {[$fence yMin] < $pocket_top} {
-    lappend bands [list [$fence yMin] [$fence yMax]]
-  }
-}
-set low [$core_box yMin]
-foreach band [concat [lsort -integer -index 0 $bands] [list [list $pocket_top $pocket_top]]] {
-  lassign $band band_low band_high
-  if {$band_low > $low} {
-    set blockage [odb::dbBlockage_create $block [$core_box xMin] $low $pocket_right $band_low]
-    $blockage setSoft
-    puts [format "floorplan: west pocket blockage %.2f %.2f %.2f %.2f" [um [$core_box xMin]] [um $low] [um $pocket_right] [um $band_low]]
-  }
-  set low [expr {max($low, $band_high)}]
 }
 
 # ---------------------------------------------------------------- taps

@@ -175,11 +175,22 @@ foreach {port count} $scan_chains {
     set order [linsert $order [expr {$at < 0 ? 0 : $at}] $inst]
   }
 
+  # no chain ends on a first stage or an east output flop
   set total [llength $order]
+  set ends_bad {}
+  foreach inst $order {
+    lappend ends_bad [expr {[lsearch -exact $firsts $inst] >= 0 || [drives_output_port $inst]}]
+  }
+  set last [expr {$total - 1}]
+  while {$last > 0 && [lindex $ends_bad $last]} {
+    incr last -1
+  }
+  set order    [concat [lrange $order [expr {$last + 1}] end] [lrange $order 0 $last]]
+  set ends_bad [concat [lrange $ends_bad [expr {$last + 1}] end] [lrange $ends_bad 0 $last]]
   set start 0
   for {set i 0} {$i < $count} {incr i} {
     set end [expr {($total * ($i + 1)) / $count - 1}]
-    while {$end > $start && [lsearch -exact $firsts [lindex $order $end]] >= 0} {
+    while {$end < $total - 1 && [lindex $ends_bad $end]} {
       incr end
     }
     set chain [lrange $order $start $end]
@@ -221,6 +232,64 @@ if {[llength [$tie_net getITerms]] > 1} {
 }
 odb::dbInst_destroy $tie
 odb::dbNet_destroy $tie_net
+
+# ---------------------------------------------------------------- port buffers
+# Every switching port meets a buffer or an inverter ahead of any logic. Each
+# lane input takes one equal buffer in its lane's fence, kept from repair, so
+# that the lane's bits keep equal paths to the capture column. Clock ports
+# get their buffers with the trees, and scan_en with its delay cells.
+
+set port_buffer [[ord::get_db] findMaster $port_buffer_master]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net  [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in {clk_core clk_cfg fclk_a fclk_b scan_en}} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$buffered"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set inner [odb::dbNet_create $block "port_buffer_net_$buffered"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block "port_buffer_net_$buffered"]
+    $bterm connect $port_net
+    [$buffer findITerm Y] connect $port_net
+  }
+  lassign [[lindex [$bterm getBPins] 0] getBBox] pin_x0 pin_y0 pin_x1 pin_y1
+  set core [$block getCoreArea]
+  set x [expr {min(max(($pin_x0 + $pin_x1) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max(($pin_y0 + $pin_y1) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {[regexp {^adc_([ab])_(data|frame)} $name -> lane]} {
+    [$block findGroup fence_lane_$lane] addInst $buffer
+    $buffer setDoNotTouch 1
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+  incr buffered
+}
+puts "place: $buffered port buffers"
 
 # ---------------------------------------------------------------- repair and legalization
 

@@ -14,14 +14,6 @@ source $::env(SET_RC_TCL)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ---------------------------------------------------------------- detailed route
-# Detailed routing has not converged on this placement: after five passes
-# about 2,750 violations remained (record R08), and each later pass took 12
-# to 20 minutes for about a tenth fewer. The route stops after five passes,
-# and what is left stands as a listed miss of the sign-off DRC.
-
-set route_end_iteration 5
-# ASAP7's technology LEF has no antenna rules, so check_antennas only
-# confirms that nothing is reported.
 
 detailed_route \
   -output_drc $::env(STAGE_REPORT).drc.rpt \
@@ -29,6 +21,8 @@ detailed_route \
   -or_seed 1 \
   -verbose 1
 
+# ASAP7's technology LEF has no antenna rules, so check_antennas only
+# confirms that nothing is reported.
 check_antennas -report_file $::env(STAGE_REPORT).antenna.rpt
 
 # ---------------------------------------------------------------- fill
@@ -37,8 +31,17 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-set report [open $::env(STAGE_REPORT) w]
-puts $report [format "router violations       %d" [detailed_route_num_drvs]]
-close $report
-
+set violations [detailed_route_num_drvs]
 write_db $::env(STAGE_OUT)
+
+# ---------------------------------------------------------------- routed timing
+
+extract_routed $::env(STAGE_REPORT).spef
+set report [open $::env(STAGE_REPORT) w]
+puts $report [format "router violations       %d" $violations]
+puts $report [format "routed setup wns        %.1f ps" [sta::worst_slack -max]]
+puts $report [format "routed setup tns        %.1f ps" [sta::total_negative_slack -max]]
+puts $report [format "routed hold wns         %.1f ps" [sta::worst_slack -min]]
+puts $report [format "routed shift hold wns   %.1f ps" [shift_hold_slack]]
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $::env(STAGE_REPORT).paths
+close $report

@@ -20,7 +20,6 @@ set site_name          asap7sc7p5t
 set coef_master       fakeram_256x128
 set snap_master       fakeram_256x64
 set macro_halo        2.0
-set coef_west_offset  16.0
 set coef_channel      24.0
 set coef_pair_gap     12.0
 set snap_channel      12.0
@@ -51,6 +50,7 @@ set top_layer         M7
 # R06's router violations stood. Fence members have none, since the fences
 # are sized for 60% fill.
 
+set port_buffer_master BUFx2_ASAP7_75t_R
 set signal_layers     M2-M7
 set clock_layers      M4-M7
 set place_density     0.50
@@ -65,7 +65,10 @@ set scan_chains {
   fclk_a    1
   fclk_b    1
 }
-set sync_module_pattern  sync_2ff*
+# No chain ends on a synchronizer's first stage, a reset chain's included:
+# in run R09 chain 15 ended on u_reset_chain_fclk_b's first stage, which
+# sign-off's crossings check fails.
+set sync_module_pattern  {sync_2ff* reset_chain*}
 
 # ---------------------------------------------------------------- clock trees
 # SLVT buffers keep the clk_core tree inside the east bank's 80 ps window.
@@ -83,7 +86,9 @@ set hold_margin_ps         10
 set clock_port_buffer      BUFx24_ASAP7_75t_SL
 set scan_buffer_master     BUFx16f_ASAP7_75t_L
 set macro_buffer_master    BUFx16f_ASAP7_75t_SL
-set bank_window_ps         70
+# The bank stands 60 ps ahead of the latest clk_core sink. At 70 ps the
+# skew over all sinks, the bank's included, read 81.0 ps at SS (run R09).
+set bank_window_ps         60
 set clock_library        asap7sc7p5t_INVBUF_SLVT_SS_nldm_211120
 set bank_buffer_ps        30
 set bank_output_margin_ps  10

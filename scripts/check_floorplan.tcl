@@ -137,11 +137,13 @@ foreach a $macros {
 # Set 0 faces east and set 1 west in each pair, both on the south edge.
 set coef_east 0.0
 set coef_west 1e9
+set coef_top  0.0
 foreach inst $coef_insts {
   set name [$inst getName]
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
   set coef_east [expr {max($coef_east, $x1)}]
   set coef_west [expr {min($coef_west, $x0)}]
+  set coef_top  [expr {max($coef_top, $y1)}]
   if {abs($y0 - $core_bottom) > 1e-6} {
     violation "$name not on the south core edge"
   }
@@ -154,6 +156,10 @@ foreach inst $coef_insts {
     }
   }
 }
+if {$coef_west - $core_left > 0.432 + 1e-6} {
+  violation [format "coefficient row starts %.2f um east of the west core edge" [expr {$coef_west - $core_left}]]
+}
+
 set orients {}
 foreach inst $snap_insts {
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
@@ -195,6 +201,19 @@ foreach inst [$block getInsts] {
 
 # ---------------------------------------------------------------- lane fences
 
+proc lane_port_buffer {inst} {
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    if {[regexp {^adc_([ab])_(data|frame)} [$bterm getName] -> lane]} {
+      return $lane
+    }
+  }
+  return ""
+}
+
 foreach lane {a b} {
   set region [$block findRegion fence_lane_$lane]
   if {$region eq "NULL"} {
@@ -206,6 +225,7 @@ foreach lane {a b} {
   }
   set fence [box_um [lindex [$region getBoundaries] 0]]
   lassign $fence fx0 fy0 fx1 fy1
+  set fence_span($lane) [list $fy0 $fy1]
   set group [$block findGroup fence_lane_$lane]
   set members [expr {$group eq "NULL" ? {} : [$group getInsts]}]
   foreach inst $members {
@@ -215,13 +235,30 @@ foreach lane {a b} {
     }
   }
   set captured 0
+  set buffers  0
   foreach inst $members {
     if {[string match "u_lane_capture_$lane/*" [$inst getName]]} {
       incr captured
+    } elseif {[string match "port_buffer_*" [$inst getName]] && [lane_port_buffer $inst] eq $lane} {
+      incr buffers
     }
   }
-  if {$captured == 0 || $captured != [llength $members]} {
-    violation "lane $lane fence holds $captured capture cells of [llength $members] members"
+  if {$captured == 0 || $captured + $buffers != [llength $members]} {
+    violation "lane $lane fence holds $captured capture cells and $buffers port buffers of [llength $members] members"
+  }
+  if {$buffers != 21} {
+    violation "lane $lane fence holds $buffers port buffers, expected 21"
+  }
+}
+
+# Both fences stand above the coefficient row, lane A above lane B.
+if {[info exists fence_span(a)] && [info exists fence_span(b)]} {
+  if {[lindex $fence_span(b) 0] < $coef_top + $macro_halo} {
+    violation [format "lane B fence starts at %.2f, below the coefficient row's halo at %.2f" \
+      [lindex $fence_span(b) 0] [expr {$coef_top + $macro_halo}]]
+  }
+  if {[lindex $fence_span(a) 0] < [lindex $fence_span(b) 1]} {
+    violation "lane A fence is not above the lane B fence"
   }
 }
 
@@ -242,7 +279,16 @@ proc pin_side {bterm} {
   return [list none none 0]
 }
 
-set middle [expr {($core_bottom + $core_top) / 2}]
+# Lane pins lie within the height of their own fence.
+proc beside_fence {lane along} {
+  global fence_span
+  if {![info exists fence_span($lane)]} {
+    return 0
+  }
+  lassign $fence_span($lane) low high
+  return [expr {$along >= $low && $along <= $high}]
+}
+
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -250,8 +296,8 @@ foreach bterm [$block getBTerms] {
   }
   lassign [pin_side $bterm] side layer along
   switch -glob $name {
-    adc_a_* - fclk_a - rst_fclk_a_n { set want {west M4} ; set ok [expr {$along > $middle}] }
-    adc_b_* - fclk_b - rst_fclk_b_n { set want {west M4} ; set ok [expr {$along < $middle}] }
+    adc_a_* - fclk_a - rst_fclk_a_n { set want {west M4} ; set ok [beside_fence a $along] }
+    adc_b_* - fclk_b - rst_fclk_b_n { set want {west M4} ; set ok [beside_fence b $along] }
     clk_* - rst_core_n - rst_cfg_n - east_* { set want {east M4} ; set ok 1 }
     s_axi_*                         { set want {north M5} ; set ok 1 }
     scan_*                          { set want {south M5} ; set ok [expr {$along > $coef_east}] }
@@ -406,6 +452,9 @@ foreach port $domains {
   }
   if {$last ne "NULL" && [first_stage $last]} {
     violation "chain $index ends on synchronizer first stage [$last getName]"
+  }
+  if {$last ne "NULL" && [drives_output_port $last]} {
+    violation "chain $index ends on output port flop [$last getName]"
   }
   if {$length == 0} {
     violation "chain $index is empty"

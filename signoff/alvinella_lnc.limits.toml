@@ -104,3 +104,11 @@ min    = 2.0
 [[goal]]
 figure = "bench_out_samples_per_cycle"
 min    = 1.0
+
+# ---------------------------------------------------------------- outline
+# Fixed at RTL freeze: a 3:2 core at 53% utilization of the frozen netlist,
+# die 223.884 x 150.93 um.
+
+[[goal]]
+figure = "die_area_um2"
+max    = 33791.0
