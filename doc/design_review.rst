@@ -156,5 +156,42 @@ named by their ``+test=`` argument.
      - ``resets_alone``, ``resets_min`` and ``registers`` (SNAP_DATA read
        after each cfg reset)
 
+   * - DR-16
+     - The east outputs leave the bank at most about 172 ps of insertion
+       (14.7 ps of output slack at 171.8 ps in run R09), while the latest
+       other clk_core sink arrives at 245.6 ps. The skew over all sinks is
+       then at least 245.6 - 164.6 = 81.0 ps, against 80 ps.
+     - serious
+     - The bank buffer is weakened in steps after the delay buffers, for
+       the last few ps that the east outputs allow, and the latest sinks
+       are read from the clock report.
+     - clock report, clk_core skew at SS and FF (run R11)
+   * - DR-17
+     - The east_port bank has no region of its own. In run R10 scan chain
+       3 ended on an east output flop, whose QN then also drove scan_out[3]
+       across the die, and placement repair put a buffer between the flop
+       and its inverter, which stopped the clock tree stage.
+     - moderate
+     - No chain ends on a synchronizer's first stage or on an east output
+       flop. The bank stays unfenced, since the placer keeps it beside its
+       pins.
+     - floorplan check (chain ends) and the clock tree stage's driver check
+       (run R11)
+   * - DR-18
+     - The floorplan text stated a fence of 300 um2 for 17 x 25 um, a core
+       sized from the netlist after RTL freeze, and lane B's fence 1.08 um
+       above the halo where the row grid puts it 1.21 um above.
+     - moderate
+     - Text corrected. No design change.
+     - floorplan check (fence positions and pins beside their fence)
+
+DR-16 to DR-18 come from a reading of the changed floorplan (section 9 of
+the specification: coefficient row from the west core edge, both lane
+fences above it) against the requirements and the record of run R09, by a
+reader with no part in the change. It confirmed the outline, the height and
+width conditions, the macro positions, the fence positions and the pin
+groups, and did not check the power grid or the congestion east of the
+fences, which global routing of run R11 shows.
+
 At commit 51ea703 every bench run named above passes. DR-3 is not met
 after the clock tree and stays open.

@@ -528,9 +528,11 @@ Die, with a 2.16 um margin          203.5 x 137.1 um
 
 The core margin of 2.16 um is a common multiple of the row height, the site
 width and the M4 and M5 track pitches, so the core origin lies on every grid.
-The floorplan stage sizes the core from the synthesized netlist, before clock
-tree and repair. At 43,500 synthesized cells (50,000 / 1.15) it gives a core
-of 192.6 x 128.4 um.
+Until RTL freeze the floorplan stage sized the core from the synthesized
+netlist, before clock tree and repair. At 43,500 synthesized cells
+(50,000 / 1.15) that gave a core of 192.6 x 128.4 um. Since RTL freeze the
+stage takes the frozen core size and prints the utilization that the
+current netlist gives.
 
 9.2 Height and width
 --------------------
@@ -617,14 +619,18 @@ leave the channel.
 9.5 Lane fences
 ---------------
 
-Each lane's capture register and FIFO storage stand in an exclusive fence of
-about 17 x 25 um, 1.08 um from the west core edge, with the lane's pin group
-centred on it. Both fences stand above the coefficient row: lane B's starts
-1.08 um above the row's halo and lane A's ends 1.08 um below the north core
-edge, with 8.1 um between them. Each lane input has one buffer of equal
-size in its fence, kept from repair, ahead of the capture flop. A lane holds about 380 scan flops of 0.36 um2 (about 140 um2) and
-its read multiplexer, which fills about 60% of the 300 um2 fence. The
-floorplan stage widens a fence whose cells exceed 60% of it.
+Each lane's capture register and FIFO storage stand in an exclusive fence
+25.11 um tall, 1.08 um from the west core edge, with the lane's pin group
+centred on it. The fence is 12 um wide at least, and the floorplan stage
+widens it until the lane's cells fill 60% of it. The frozen netlist has
+252.4 um2 of cells in each lane (about 380 scan flops and the read
+multiplexer), which gives 16.85 x 25.11 um.
+
+Both fences stand above the coefficient row. Lane B's starts on the first
+row at least 1.08 um above the row's halo (1.21 um), and lane A's ends on
+the last row at least 1.08 um below the north core edge, with 8.1 um between
+the two fences. Each lane input has one buffer of equal size in its fence,
+kept from repair, ahead of the capture flop.
 
 Global placement runs without the fences. Before legalization each lane's
 cells are mapped from their own bounding box onto the fence, so that they
@@ -632,7 +638,7 @@ keep their order and fill it evenly. Legalized from their global positions
 alone, they were packed solid against the fence's nearer edge, and the
 global router detoured their nets out of it (record R07).
 
-Until run R10 the coefficient row started 16 um east of the lane fences and
+Through run R10 the coefficient row started 16 um east of the lane fences and
 lane B stood in the dead end west of it, below the row's top edge. Its read
 path ran about 60 um north through that pocket, and every router violation
 of run R09 lay in its fence.

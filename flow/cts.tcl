@@ -364,6 +364,31 @@ for {set step 0} {$step < 8 && $best_insertion + $bank_delay_step_ps < $target} 
 }
 puts [format "cts: east bank fed from %s, insertion %.1f ps" [$best getName] $best_insertion]
 
+# A delay buffer moves the bank by about 14 ps, so the bank buffer is then
+# weakened step by step for the last few, while the east outputs keep their
+# margin. In run R09 the bank stopped 14.7 ps of output slack short, and
+# the skew over all clk_core sinks read 81.0 ps.
+foreach master $bank_buffer_steps {
+  set previous [[$bank_buffer getMaster] getName]
+  $bank_buffer swapMaster [[ord::get_db] findMaster $master]
+  estimate_parasitics -placement
+  set bank {}
+  dict for {pin time} [clock_latency_ps clk_core] {
+    if {[string match $bank_pattern $pin]} {
+      lappend bank $time
+    }
+  }
+  set insertion [tcl::mathfunc::max {*}$bank]
+  set slack [east_output_slack]
+  puts [format "cts: east bank buffer %s, insertion %.1f ps, east output slack %.1f ps" $master $insertion $slack]
+  if {$slack < $bank_output_margin_ps || $insertion > $target} {
+    $bank_buffer swapMaster [[ord::get_db] findMaster $previous]
+    break
+  }
+  set best_insertion $insertion
+}
+puts [format "cts: east bank buffer %s, insertion %.1f ps" [[$bank_buffer getMaster] getName] $best_insertion]
+
 # ---------------------------------------------------------------- clk_cfg balance
 # clk_cfg has the smaller tree. Delay buffers go in at its root until its
 # mean arrival is within half the allowed 40 ps of clk_core's.

@@ -80,14 +80,13 @@ set clock_cluster_size     30
 set clock_cluster_diameter 60
 set bank_pattern           u_east_port/*
 set bank_buffer_master     BUFx12f_ASAP7_75t_SL
+set bank_buffer_steps      {BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set cfg_balance_ps         20
 set cfg_delay_buffer       BUFx4f_ASAP7_75t_SL
 set hold_margin_ps         10
 set clock_port_buffer      BUFx24_ASAP7_75t_SL
 set scan_buffer_master     BUFx16f_ASAP7_75t_L
 set macro_buffer_master    BUFx16f_ASAP7_75t_SL
-# The bank stands 60 ps ahead of the latest clk_core sink. At 70 ps the
-# skew over all sinks, the bank's included, read 81.0 ps at SS (run R09).
 set bank_window_ps         60
 set clock_library        asap7sc7p5t_INVBUF_SLVT_SS_nldm_211120
 set bank_buffer_ps        30
