@@ -65,7 +65,7 @@ FORCE:
 
 # ---------------------------------------------------------------- stages
 
-.PHONY: all synth floorplan scan pdn place cts grt route eco final views power-sources check-floorplan ci signoff clock-report capture-table vt-share
+.PHONY: all synth floorplan scan pdn place cts grt route eco final views pin-map power-sources check-floorplan ci signoff clock-report capture-table vt-share
 
 all: place check-floorplan
 
@@ -148,7 +148,7 @@ VIEW_LIBS_SS = $(call ORFS_VAR,WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 VIEW_LIBS_TT = $(call ORFS_VAR,TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 VIEW_LIBS_FF = $(call ORFS_VAR,BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
-views: $(FINAL)/alvinella_lnc.gds
+views: $(FINAL)/alvinella_lnc.gds pin-map
 	STAGE_IN=$(FINAL)/alvinella_lnc.odb FINAL_LEF=$(FINAL)/alvinella_lnc.lef $(OPENROAD) flow/abstract.tcl
 	cp constraints/func.sdc constraints/shift.sdc $(FINAL)/
 	grep -v '^set_driving_cell' constraints/func.sdc > $(FINAL)/model.sdc
@@ -159,6 +159,33 @@ views: $(FINAL)/alvinella_lnc.gds
 	  SPEF=$(FINAL)/alvinella_lnc_TT.spef MODEL_OUT=$(FINAL)/alvinella_lnc_TT.lib $(OPENROAD) flow/timing_model.tcl
 	STAGE_IN=$(FINAL)/alvinella_lnc.odb CORNER=FF CORNER_LIB_FILES='$(VIEW_LIBS_FF)' MODEL_SDC=$(FINAL)/model.sdc \
 	  SPEF=$(FINAL)/alvinella_lnc_FF.spef MODEL_OUT=$(FINAL)/alvinella_lnc_FF.lib $(OPENROAD) flow/timing_model.tcl
+
+# ---------------------------------------------------------------- pin map
+# The map is copied into doc/, where the integration notes include it. The
+# script must also fail on a copy with the adc_a_frame pin moved 5 um into
+# the die.
+
+PIN_MAP := build/pin_map
+
+pin-map: $(FINAL)/alvinella_lnc.gds
+	@mkdir -p $(PIN_MAP)
+	DB=$(FINAL)/alvinella_lnc.odb OUT=$(PIN_MAP)/pin_map.rst $(OPENROAD) scripts/pin_map.tcl | tee $(PIN_MAP)/pin_map.txt
+	cp $(PIN_MAP)/pin_map.rst doc/pin_map.rst
+	printf '%s\n' 'read_db $(FINAL)/alvinella_lnc.odb' \
+	  'set bterm [[ord::get_db_block] findBTerm adc_a_frame]' \
+	  'set bpin [lindex [$$bterm getBPins] 0]' \
+	  'set box [lindex [$$bpin getBoxes] 0]' \
+	  'set step [expr {5 * [[ord::get_db_block] getDefUnits]}]' \
+	  'set shape [list [$$box getTechLayer] [expr {[$$box xMin] + $$step}] [$$box yMin] [expr {[$$box xMax] + $$step}] [$$box yMax]]' \
+	  'odb::dbBPin_destroy $$bpin' \
+	  'set bpin [odb::dbBPin_create $$bterm]' \
+	  'odb::dbBox_create $$bpin {*}$$shape' \
+	  '$$bpin setPlacementStatus PLACED' \
+	  'write_db $(PIN_MAP)/perturbed.odb' > $(PIN_MAP)/perturb.tcl
+	$(OPENROAD) $(PIN_MAP)/perturb.tcl
+	! DB=$(PIN_MAP)/perturbed.odb OUT=$(PIN_MAP)/perturbed.rst $(OPENROAD) scripts/pin_map.tcl > $(PIN_MAP)/perturbed.txt
+	grep -q 'port adc_a_frame .* not on the die edge' $(PIN_MAP)/perturbed.txt
+	rm $(PIN_MAP)/perturbed.odb
 
 # ---------------------------------------------------------------- power feed points
 # The feed points follow the final M7 straps and stand at the end of the
