@@ -216,21 +216,25 @@ check-floorplan: $(STAGES)/5_place.odb
 # target fails if any did.
 
 SIGNOFF_OUT := build/signoff/alvinella_lnc
+CLOCK_REPORT := build/clock_report
 SIGNOFF_JOBS ?= 8
 OWN_STEPS   := clock-report capture-table vt-share scan-shift reset-sim check-floorplan views
 
 clock-report: $(FINAL)/alvinella_lnc.gds
 	@status=0; for corner in slow fast; do \
 	  case $$corner in slow) spef=SS ;; fast) spef=FF ;; esac; \
-	  mkdir -p build/clock_report/spef; \
-	  ln -sfn $(abspath $(SIGNOFF_OUT))/parasitics/$$spef.spef build/clock_report/spef/$$corner.spef; \
-	  $(STAGE_ENV) DB=$(FINAL)/alvinella_lnc.odb SPEF_DIR=build/clock_report/spef CORNER=$$corner \
-	    REPORT=build/clock_report/$$corner.txt $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	  mkdir -p $(CLOCK_REPORT)/spef; \
+	  ln -sfn $(abspath $(SIGNOFF_OUT))/parasitics/$$spef.spef $(CLOCK_REPORT)/spef/$$corner.spef; \
+	  $(STAGE_ENV) DB=$(FINAL)/alvinella_lnc.odb SPEF_DIR=$(CLOCK_REPORT)/spef CORNER=$$corner \
+	    REPORT=$(CLOCK_REPORT)/$$corner.txt $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	done; exit $$status
+
+# The table is also written into doc/. It takes the lane clock figures from
+# the clock report, so it runs after clock-report.
 
 capture-table:
 	@mkdir -p build/capture_table
-	python3 scripts/capture_table.py $(SIGNOFF_OUT) build/capture_table/capture_table.rst
+	python3 scripts/capture_table.py $(SIGNOFF_OUT) $(CLOCK_REPORT) build/capture_table/capture_table.rst doc/capture_table.rst
 
 vt-share: $(FINAL)/alvinella_lnc.gds
 	DB=$(FINAL)/alvinella_lnc.odb SLVT_LIMIT_PCT=28 $(OPENROAD) scripts/vt_share.tcl | tee build/vt_share.txt
