@@ -17,58 +17,89 @@ fractional delay, mixes the residual down from a programmable IF and sends
 one complex sample per core cycle to the carrier-recovery block on its east
 edge. Firmware reaches it through an AXI4-Lite port on the north edge.
 
-The block is a flat ASAP7 hard macro with about 50,000 placed cells and six
-SRAM macros. It is routed on M1 to M7 and leaves M8 and M9 to the chip. Its
-behaviour is defined in the alvinella_lnc specification, and its ports and
-registers in the alvinella_lnc interface.
+The block is a flat ASAP7 hard macro of 223.884 x 150.93 um with six SRAM
+macros and about 78,500 placed cells before the clock trees (alvinella_lnc
+specification, section 1). Its behaviour is defined in the alvinella_lnc
+specification, and its ports and registers in the alvinella_lnc interface.
 
-2 Ports by edge
-===============
+Figures measured on a routed database come from one run and are collected in
+section 9. They are from run R09 at present.
 
-The ports are grouped by edge in the following table. The full list, with
-directions and widths, is in the alvinella_lnc interface, section 1.
+2 Pins and layers
+=================
 
-======  =====  ===================================================  ===========
-Edge    Layer  Ports                                                Clock
-======  =====  ===================================================  ===========
-west    M4     lane A (fclk_a, adc_a_data, adc_a_frame,             fclk_a
-               rst_fclk_a_n) in the upper half
-west    M4     lane B (fclk_b, adc_b_data, adc_b_frame,             fclk_b
-               rst_fclk_b_n) in the lower half
-east    M4     clk_core, clk_cfg, rst_core_n, rst_cfg_n at the      own clock
-               middle
-east    M4     east_iq, east_iq_valid, east_frame_strobe,           clk_core
-               east_lms_freeze below the clocks
-north   M5     s_axi ports, centred                                 clk_cfg
-south   M5     scan_en, scan_in, scan_out, east of the              chain clock
-               coefficient macros
-======  =====  ===================================================  ===========
+2.1 Pins by edge
+----------------
 
-The order of the pins within each group is given in the alvinella_lnc
-specification, section 9.6.
+The pin groups are summarized in the following table. The order within each
+group is given in the alvinella_lnc specification, section 9.6.
+
+======  =====  ====  ==================================================  ===========
+Edge    Layer  Pins  Ports                                               Clock
+======  =====  ====  ==================================================  ===========
+west    M4     23    lane A (fclk_a, adc_a_data, adc_a_frame,            fclk_a
+                     rst_fclk_a_n), upper group
+west    M4     23    lane B (fclk_b, adc_b_data, adc_b_frame,            fclk_b
+                     rst_fclk_b_n), below lane A, above the
+                     coefficient row
+east    M4     39    from the middle southward clk_core, clk_cfg,        own clock,
+                     rst_core_n, rst_cfg_n, then east_lms_freeze,        clk_core
+                     east_frame_strobe, east_iq_valid, east_iq
+north   M5     106   s_axi ports, centred                                clk_cfg
+south   M5     33    scan_en, scan_in, scan_out, east of the             chain clock
+                     coefficient row
+======  =====  ====  ==================================================  ===========
+
+2.2 Pin map
+-----------
+
+The pin map below is generated from the final database by
+``scripts/pin_map.tcl`` with the command ``make pin-map``, which also
+refreshes this copy. It is not edited by hand. The script stops with an
+error when a port has no pin or a pin does not lie on the die edge. The copy
+included here was generated from the final database of run R09, which was
+built on the earlier floorplan, with lane B's pins west of the coefficient
+row and below its top edge.
+
+.. include:: pin_map.rst
+
+2.3 Layers
+----------
+
+The block uses M1 to M7 for signals, clocks and supplies. Signal pins are on
+M4 (west and east edges) and M5 (north and south edges), and the supply
+pins are on M7. Nothing of the block lies on M8 or M9, so the chip can route
+and lay its grid over the block on those layers. The abstract LEF blocks
+every layer that the block uses over its whole area.
 
 3 Clocks
 ========
 
-The block takes four clocks. They are listed in the following table.
+The block takes four clocks. What the chip must provide for each is listed
+in the following table.
 
-==========  ==========  ===================================================
-Clock       Frequency   Source and relation
-==========  ==========  ===================================================
-clk_core    1.125 GHz   chip PLL
-clk_cfg     562.5 MHz   same PLL, rising edges aligned with every second
-                        clk_core edge
-fclk_a      1.125 GHz   forwarded by ADC A with its data, frequency-locked
-                        to clk_core, any phase
-fclk_b      1.125 GHz   forwarded by ADC B, as fclk_a
-==========  ==========  ===================================================
+==========  ==========  ======================================================
+Clock       Frequency   Provided by the chip
+==========  ==========  ======================================================
+clk_core    1.125 GHz   from the chip PLL
+clk_cfg     562.5 MHz   from the same PLL as clk_core, divided by two, with
+                        its rising edges aligned with every second clk_core
+                        rising edge at the block's pins
+fclk_a      1.125 GHz   forwarded by ADC A and routed with lane A's data,
+                        frequency-locked to clk_core, any phase
+fclk_b      1.125 GHz   forwarded by ADC B and routed with lane B's data,
+                        as fclk_a
+==========  ==========  ======================================================
 
-clk_cfg and clk_core must stay synchronous at the block's pins, because the
-paths between them are timed at one core period. Inside the block clk_cfg is
-balanced to the mean arrival of clk_core within 40 ps. The forwarded clocks
-are treated as asynchronous to the core and to each other, and each lane
-crosses into clk_core through its own FIFO. A forwarded clock may be stopped
-while its ADC is configured, provided its lane reset is held.
+The paths between clk_cfg and clk_core are timed at one core period, so the
+two clocks must stay synchronous at the block's pins. Any offset between
+their rising edges at the pins comes out of that period. Inside the block
+clk_cfg is balanced to the mean arrival of clk_core within 40 ps.
+
+The forwarded clocks are treated as asynchronous to the core and to each
+other, and each lane crosses into clk_core through its own FIFO. Each
+forwarded clock must reach its pin with its lane's 21 data wires, because
+the lane is captured against the window of section 5.2 at the pins.
 
 In scan shift every clock runs at 100 MHz, forwarded clocks included.
 
@@ -76,97 +107,131 @@ In scan shift every clock runs at 100 MHz, forwarded clocks included.
 ========
 
 Each clock has its own active-low reset, synchronous to that clock at the
-pin, with 50% of the clock period as input delay. The resets may be
-asserted and released in any order, and each may be asserted alone. A reset
-must be held for at least the length below, counted in cycles of its own
-running clock, before it is released.
+pin. A reset must be released only once its own clock is stable. The
+specification defines what each reset does alone, so the four resets need no
+fixed order between them. A reset must be held for at least the length
+below, in cycles of its own clock (alvinella_lnc specification, section
+3.2).
 
-=============  ===================  ========================================
-Reset          Minimum length       Note
-=============  ===================  ========================================
-rst_core_n     16 clk_core cycles   also empties both lane FIFOs
-rst_cfg_n      8 clk_cfg cycles     drops an AXI transfer in flight without
-                                    a response
-rst_fclk_a_n   16 fclk_a cycles     may be held while fclk_a is stopped
-rst_fclk_b_n   16 fclk_b cycles     may be held while fclk_b is stopped
-=============  ===================  ========================================
+=============  ===================  ==========================================
+Reset          Minimum length       Limited by
+=============  ===================  ==========================================
+rst_core_n     16 clk_core cycles   lane write sides and their idle flags
+rst_cfg_n      8 clk_cfg cycles     register file, AXI bridge
+rst_fclk_a_n   16 fclk_a cycles     level synchronizer and idle flag seen in
+                                    clk_core
+rst_fclk_b_n   16 fclk_b cycles     as rst_fclk_a_n
+=============  ===================  ==========================================
 
-A typical order at power-up is clk_core and clk_cfg stable, then rst_core_n
-and rst_cfg_n released, then each lane reset released once its ADC is
-configured and its forwarded clock is stable. While clk_core is in reset,
-firmware accesses to core-side registers answer SLVERR. The AXI master must
-be held or reset together with rst_cfg_n, since a transfer in flight at that
-reset gets no response. The effect of each reset alone is given in the
-alvinella_lnc specification, section 3.2.
+The chip must take the following effects into account:
 
-5 Physical
-==========
+- While rst_core_n is asserted, and until the leaves of the core reset chain
+  are released, core-side registers answer SLVERR and change nothing
+  (alvinella_lnc interface, section 3). A core reset also empties both lane
+  FIFOs, and both lanes relock after it. The SRAM contents survive.
+- An AXI transfer in flight at rst_cfg_n is dropped without a response, so
+  the AXI master must be reset with it.
+- While a lane reset is asserted, and until that lane's write side is idle,
+  the read sides of both lanes are held in reset. Both lanes relock and
+  realign after its release.
+- A forwarded clock may be stopped while its lane reset is held.
 
-5.1 Outline
------------
-
-The outline is a 3:2 rectangle, fixed at RTL freeze. The die is 223.884 x
-150.93 um (33,791 um2), with the core 2.16 um inside it on every side
-(219.564 x 146.61 um).
-
-5.2 Layers
-----------
-
-The block uses M1 to M7 for signals, clocks and supplies. Nothing of the
-block lies on M8 or M9, so the chip can route and lay its grid over the block
-on those layers.
-
-5.3 Power
----------
-
-The supply pins (VDD and VSS) are vertical M7 straps, 0.544 um wide, at a
-pitch of 10.8 um per rail. The block's IR analysis assumes that the chip's M8
-straps cross them at a pitch of 24 um per rail, and that every crossing is
-connected. The chip grid must provide at least that density over the block.
-
-The block's limit is 3% static drop on each rail, counted from its M7 pins.
-This is the block's share of the chip budget, so the drop in the chip's M8
-and M9 grid down to those pins must fit in the chip's own share. The SRAM
-power taken for the analysis is 5 mW for each of the four 256x128 macros and
-3 mW for each of the two 256x64 macros, 26 mW in all.
-
-6 Port timing
+5 Port timing
 =============
 
-6.1 East port
--------------
+5.1 Budgets
+-----------
 
-The east port has 65% of the core period (578 ps) outside the block each
-way, counted from the clk_core pin. The block keeps 311 ps of each core cycle
-for itself, clock insertion included. Its east_port bank is clocked from the
-first level of the clk_core tree, with a target insertion of 150 ps and a
-limit of 166 ps. The chip's route to the neighbour, about 1 mm, and the
-neighbour's own input path must fit in the 578 ps.
+The functional constraints give each interface the budget below outside the
+block, each way, and the point from which it is counted. Every input is
+driven by a BUFx4 in the constraints.
 
-The minimum input delay is taken as zero, so east_frame_strobe and
-east_lms_freeze may change right at the clock edge at the pin. Hold repair in
-the block adds the delay that this needs. Outputs are checked with 10 fF of load, the
-first repeater of the route.
+============  ==============================  =========================  =====
+Interface     Budget outside the block        Counted from               Load
+============  ==============================  =========================  =====
+west lanes    data valid 190 ps before to     the fclk edge at the pin   -
+              190 ps after each rising edge
+east port     578 ps (65% of 888.9 ps),       the clk_core edge at the   10 fF
+              minimum 0                       pin
+AXI4-Lite     800 ps (45% of 1777.8 ps),      the mean clk_cfg arrival   5 fF
+              minimum 0                       inside the block
+resets        50% of the own clock period     the mean arrival of the    -
+                                              own clock
+scan ports    50% of the chain clock period   the mean arrival of the    5 fF
+                                              chain clock
+============  ==============================  =========================  =====
 
-6.2 West lanes
+5.2 West lanes
 --------------
 
 Each lane's data and frame marker must be valid at the block's pins from
 190 ps before to 190 ps after each rising edge of its forwarded clock. The
 chip routes from the ADCs must keep this window at the pins, so the 21 data
 wires and the clock wire of a lane must be matched. Inside the block the
-forwarded-clock insertion to the capture flops is at most 150 ps, and the
-data-minus-clock delay of the 21 bits of a lane spreads by at most 40 ps.
-Each lane's capture margin against the window is reported bit by bit at both
-corners.
+forwarded-clock insertion to the capture flops is limited to 150 ps at the
+slow corner, and the spread of the data-minus-clock delay over the 21 bits
+of a lane to 40 ps. The margin of every bit against the window at SS and FF, with
+each lane's clock insertion, skew and spread, is given in the alvinella_lnc
+capture margins, which ``make capture-table`` generates from the sign-off
+output and the clock report.
 
-6.3 AXI port
+5.3 East port
+-------------
+
+The block keeps 311 ps of each core cycle for itself, clock insertion
+included. Its east_port bank is clocked from the first level of the clk_core
+tree. The chip's route to the neighbour, about 1 mm, and the neighbour's own
+input path must fit in the 578 ps. The minimum input delay is zero, so
+east_frame_strobe and east_lms_freeze may change right at the clock edge at
+the pin, and the block's hold repair adds the delay that this needs.
+
+5.4 AXI port
 ------------
 
-The AXI4-Lite port has 45% of the clk_cfg period (800 ps) outside the block
-each way, counted against the mean arrival of clk_cfg inside the block. The
-chip must therefore take the block's mean clk_cfg insertion into account when
-it times its AXI master. Resets and scan ports have 50% of their clock period.
+The AXI budget is counted against the mean arrival of clk_cfg inside the
+block, so the chip must add the block's mean clk_cfg insertion (section 9)
+when it times its AXI master.
+
+6 Power
+=======
+
+6.1 Supply pins
+---------------
+
+The supply pins (VDD and VSS) are vertical M7 straps across the core. Their
+count, width, pitch and position are given at the end of the pin map
+(section 2.2). With the frozen core there are 21 straps of each rail, 0.544
+um wide at a pitch of 10.8 um.
+
+6.2 IR drop
+-----------
+
+The block's IR analysis feeds each rail where the chip's M8 straps cross the
+block's M7 straps of the same net. The M8 straps are taken at a pitch of
+24 um per rail, with VDD and VSS 12 um apart, and every crossing is taken as
+connected, which gives 126 feed points per rail. The chip grid must provide
+at least that density over the block.
+
+The SRAM power taken for the analysis is 5 mW for each of the four 256x128
+macros and 3 mW for each of the two 256x64 macros, 26 mW in all. These are
+assumed values, not results of a model. The logic's currents come from the
+power analysis below.
+
+The block's limit is 3% static drop on each rail at 0.63 V (18.9 mV),
+counted from its M7 pins. This is the block's share of the chip's IR
+budget, so the drop in the chip's M8 and M9 grid down to those pins must fit
+in the chip's own share. The measured drop of each rail is given in
+section 9.
+
+6.3 Power
+---------
+
+The power figure of section 9 is sign-off's analysis at the typical corner
+in mode func, on the extracted parasitics, with the switching activity of
+the testbench's sustained workload run (``+test=workload``). In that run
+both lanes stream at two samples per cycle, one complex sample leaves per
+cycle, and 6,000 outputs are compared bit-exact with the reference model.
+The activity is taken over its steady window.
 
 7 Neighbours
 ============
@@ -205,26 +270,57 @@ registered once at the pins.
 8 Hand-off views
 ================
 
-The views that the block hands to chip integration are listed below. None of
-them has been produced yet.
+The views that the block hands to chip integration are listed below. They
+are written into ``build/flow/final``, and the pin map into
+``build/pin_map``.
 
-=========  ============================================================
-View       Contents
-=========  ============================================================
-GDS        layout of the block
-LEF        abstract with pins on M4, M5 and M7 and obstructions up to M7
-Liberty    timing model of the ports at the slow and fast corners
-netlist    Verilog netlist with scan inserted
-SPEF       extracted parasitics of the routed block
-SDC        constraints for the func mode and for the shift mode
-=========  ============================================================
+=============  ================================================================
+View           Contents
+=============  ================================================================
+GDS            layout of the block
+LEF            abstract with the pins of section 2 and every used layer
+               blocked
+Liberty        timing model of the ports at SS, TT and FF, one file a corner
+netlist        Verilog netlist with scan inserted
+SPEF           extracted parasitics at SS, TT and FF, as sign-off extracted
+               them
+SDC            constraints for the func and shift modes
+pin map        the table of section 2.2
+=============  ================================================================
 
-9 Estimates
-===========
+``make signoff`` rebuilds every view from a clean checkout. It takes the
+design through every stage to the GDS, runs the ``signoff`` command and then
+the project's own scripts, the last of which builds the views. It takes
+hours. On an existing final database and sign-off output, ``make views``
+rebuilds the LEF, Liberty, SPEF, SDC and the pin map alone. The SPEF files
+are copies of sign-off's extraction, so sign-off must have run first.
+``make pin-map`` and ``make capture-table`` refresh the generated tables in
+these documents.
+
+9 Run figures
+=============
+
+The figures that come from a routed database are listed below, all from run
+R09.
+
+=================================  ====================  =====
+Figure                             Value                 Run
+=================================  ====================  =====
+Static IR drop, VDD                1.04% (7.25 mV)       R09
+Static IR drop, VSS                1.26% (8.8 mV)        R09
+Power at TT, workload activity     67.8 mW               R09
+of which the six SRAM macros       45.0 mW               R09
+Mean clk_cfg insertion, SS / FF    234.9 / 149.7 ps      R09
+=================================  ====================  =====
+
+10 Estimates
+============
 
 The SRAM macros have a typical-only Liberty model, used with a 10% derate at
-every corner. Every figure that rests on it, the read path from a macro to
-its coefficient register in particular, is an estimate. The SRAM power
-figures are values taken for IR analysis, not results of a model. Until the
-flow has run in full on the design, the outline, insertion and margin figures
-in these notes are the targets of the specification, not measured values.
+every corner. Every figure that rests on it is an estimate. These are the
+setup and hold figures of paths that start or end at a macro at SS and FF
+(the read path from a coefficient macro to its register in particular), and
+the macros' 45.0 mW share of the power figure, which also enters the total.
+The SRAM power taken for the IR analysis (section 6.2) is an assumption, so
+the measured drop rests on it as well. The capture margins of the west
+lanes do not involve the macros.
