@@ -19,8 +19,11 @@ LO intensity noise cancels. The residual is mixed down from a programmable IF,
 filtered by a halfband image-rejection filter and decimated by two. One
 complex sample per core cycle leaves on the east edge.
 
-The block is implemented flat in ASAP7 at 1.125 GHz, with about 50,000 placed
-cells and six SRAM macros. The sign-off level is named ``alvinella_lnc``.
+The block is implemented flat in ASAP7 at 1.125 GHz, with six SRAM macros and
+about 78,500 placed cells. The requirements planned about 50,000 placed
+cells. That size is corrected in section 8.1 from the unit counts of the
+first synthesis, and like every cell count here it is an estimate. The
+sign-off level is named ``alvinella_lnc``.
 
 The main figures are given in the following table.
 
@@ -36,6 +39,7 @@ Fractional-delay filter           N_TAPS taps, 256 phases, N_TAPS = 6
 Integer delay                     0 to 16 samples
 Steerable delay of B against A    -8 to +8.996 samples
 Adaptation loop latency           12 core cycles (limit 13)
+Placed cells                      about 78,500 at N_TAPS = 6, an estimate
 Halfband filter                   23 taps, decimation by 2
 Register port                     AXI4-Lite, 12-bit address, 32-bit data
 ================================  ==========================================
@@ -427,6 +431,52 @@ the first synthesis to come nearest 50,000 placed cells. Each tap adds two
 multipliers and their adder-tree inputs to frac_delay, so the size moves in
 coarse steps.
 
+The planned size was low. The first synthesis (run R01) counted every unit,
+and its counts at ``N_TAPS = 6`` (synthesized cells, macros excluded) are
+given in the following table beside the estimates above.
+
+=================  ==================  ==========================
+Unit               Estimate at 8 taps  First synthesis at 6 taps
+=================  ==================  ==========================
+frac_delay         17,000              27,092
+halfband           4,000               9,768
+mixer              3,200               8,897
+lms                3,500               8,262
+nco                5,500               5,258
+cfg                3,500               3,218
+coef_bank          1,200               2,505
+gain_b             1,000               2,521
+pattern_check x2   2 x 1,100           2 x 2,233
+lane_capture x2    2 x 600             2 x 1,852
+a_match            500                 1,801
+lane_align,        2,150               2,842
+balance,
+east_port,
+snapshot, misc
+total              44,950              80,334
+=================  ==================  ==========================
+
+The units with multipliers came out at two to three times their estimates
+(frac_delay at eight taps had 36,198 cells), for two reasons. With the
+empty adder map of synthesis each full adder of a multiplier array becomes
+four to six XOR, XNOR and majority gates, and the split of each multiplier
+into registered partial products added a second carry-propagate adder.
+Every datapath register also carries a synchronous reset gate, because every
+datapath register is cleared at core reset (section 3.2), and this weighs
+most in the units made mostly of registers (a_match, lane_capture). Even
+six taps, the smallest count of the accepted range, leave the design far
+above 50,000 cells.
+
+The corrected size is derived from these counts. At ``N_TAPS = 6`` the units
+add up to 80,334 synthesized cells. The carry-save products of run R03
+removed the second adder of the frac_delay multipliers, and the placed
+design has held 78,338 to 78,608 cells since (runs R03 to R08). The
+corrected planned size is therefore about 78,500 placed cells before the
+clock trees, 57% over the requirements' plan. The clock trees and their
+repair add about 2,500 (80,971 cells after the clock tree stage of run R09).
+The count is that of the specified function. No logic is added to reach it,
+and no function is left out to reduce it.
+
 8.2 Adaptation loop
 -------------------
 
@@ -508,7 +558,10 @@ Die                                 223.884 x 150.93 um, 33,791 um2
 Utilization at the floorplan        53.0%
 ==================================  =======================================
 
-The derivation at the planned size follows.
+The derivation below was made at the planned size of 50,000 placed cells,
+before that size was corrected to about 78,500 (section 8.1), and is kept as
+it was made. The fixed outline above comes from the frozen netlist and does
+not change with it.
 
 The core size at the planned 50,000 cells of 0.14 um2 average is derived in
 the following table.
