@@ -174,11 +174,16 @@ pointer crosses back for overflow detection. Words are read from the fclk-side
 storage under the synchronized pointers.
 
 A read side starts popping when 6 words are present and then pops one word
-every cycle. An empty FIFO at a pop (underflow) or a full FIFO at a write
-(overflow) restarts both read sides.
+every cycle. After a lane reset, the first word written is the one sampled at
+the third fclk edge with the reset port high (the capture register behind the
+three reset stages), and the read side of that lane pops from that word on.
+An empty FIFO at a pop (underflow) or a full FIFO at a write (overflow)
+restarts both read sides.
 
 Marker lock is per lane. A lane searches for a rising marker edge, then
-checks every word against the pattern. It is locked after 16 consecutive
+checks every word against the pattern. A rising edge is a marker word popped
+right after a word without the marker, so the first word popped after a
+restart never starts the check. The lane is locked after 16 consecutive
 correct words (two frames) following a rising edge. A wrong marker word while
 locked clears the lock, sets the sticky error bit of the lane and restarts
 both read sides.

@@ -15,6 +15,9 @@ N_TAPS_DEFAULT   = 6
 PHASES           = 256
 INT_DELAY_MAX    = 16
 FLUSH_CYCLES     = 24
+FRAME_WORDS      = 8
+MARKER_WORDS     = 4
+LOCK_WORDS       = 16
 ACC_RESET        = 0x400000
 DMAX             = 16 * 2**19 + 255 * 2**11 + 2047
 
@@ -110,8 +113,64 @@ def lane_words(samples):
     even = samples[0::2] & 0x3FF
     odd = samples[1::2] & 0x3FF
     index = np.arange(len(even))
-    frame = np.where(index % 8 < 4, 1, 0)
+    frame = np.where(index % FRAME_WORDS < MARKER_WORDS, 1, 0)
     return (frame << 20) | (odd << 10) | even
+
+
+def frame_marker(position):
+    return 1 if position % FRAME_WORDS < MARKER_WORDS else 0
+
+
+# ============================================================================
+# Marker lock and lane alignment
+# ============================================================================
+
+def lane_alignment(first_a, first_b, cycles=200):
+    """Lock and alignment cycles for two clean lanes that start popping together.
+
+    first_a and first_b are the frame positions of the first word each lane
+    pops in cycle 0. Returns the cycles that pop the 16th correct word of
+    lane A and of lane B, the measured skew c and the cycle whose pops enter
+    the alignment register as the first aligned pair (None at c = 4).
+    """
+    position = [first_a % FRAME_WORDS, first_b % FRAME_WORDS]
+    last_marker = [None, None]
+    rising_at = [None, None]
+    lock_at = [None, None]
+    held = [0, 0]
+    skew = None
+
+    for n in range(cycles):
+        popping = [held[lane] == 0 for lane in range(2)]
+        held = [max(0, count - 1) for count in held]
+        locked = [lock_at[lane] is not None and lock_at[lane] < n for lane in range(2)]
+
+        # skew measured at the first marker word of lane A once both lanes are locked
+        if skew is None and all(locked) and all(popping) and position[0] == 0:
+            skew = position[1]
+            if skew == 4:
+                return lock_at[0], lock_at[1], skew, None
+            if 1 <= skew <= 3:
+                held[1] = skew
+            elif skew >= 5:
+                held[0] = FRAME_WORDS - skew
+
+        # both markers leave together after the hold
+        if skew is not None and all(popping) and position == [0, 0] and held == [0, 0]:
+            return lock_at[0], lock_at[1], skew, n
+
+        # lock on 16 correct words from a rising marker edge
+        for lane in range(2):
+            if not popping[lane]:
+                continue
+            marker = frame_marker(position[lane])
+            if rising_at[lane] is None and last_marker[lane] == 0 and marker == 1:
+                rising_at[lane] = n
+            if rising_at[lane] is not None and lock_at[lane] is None and n - rising_at[lane] == LOCK_WORDS - 1:
+                lock_at[lane] = n
+            last_marker[lane] = marker
+            position[lane] = (position[lane] + 1) % FRAME_WORDS
+    raise ValueError("lanes not aligned within %d cycles" % cycles)
 
 
 def aligned_stream(samples_a, samples_b, frame, lead_cycles, cycles):

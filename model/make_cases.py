@@ -343,12 +343,47 @@ def build_case(case, coef_table):
 
 
 # ============================================================================
+# Lock timing
+# ============================================================================
+# Each scenario gives the frame position of the first word that lane A pops
+# and the offset of lane B in words. Lane A at every position with no
+# offset, then each offset with either lane starting on a frame's first word.
+
+LOCK_SCENARIOS = ([(first, 0) for first in range(model.FRAME_WORDS)]
+                  + [(first, offset) for offset in (-3, -2, -1, 1, 2, 3) for first in (0, offset % model.FRAME_WORDS)])
+
+
+def build_lock_timing():
+    print("lock_timing: %d scenarios" % len(LOCK_SCENARIOS))
+    lines = [len(LOCK_SCENARIOS)]
+    for first_a, offset in LOCK_SCENARIOS:
+        lock_a, lock_b, skew, aligned = model.lane_alignment(first_a, first_a - offset)
+        print("  lane A from position %d, lane B offset %+d: locks at cycles %d and %d, skew %d, aligned at %d"
+              % (first_a, offset, lock_a, lock_b, skew, aligned))
+        lines.append((first_a << 24) | ((offset & 0xFF) << 16) | (skew << 8) | aligned)
+
+    folder = os.path.join(CASES_DIR, "lock_timing")
+    os.makedirs(folder, exist_ok=True)
+    for stale in os.listdir(folder):
+        os.remove(os.path.join(folder, stale))
+    write_lines(os.path.join(folder, "timing.hex"), lines, 8)
+    write_readme(folder, dict(text=(
+        "Marker lock and lane alignment from the first pop. Line 0 holds the number of scenarios\n"
+        "and each line after it one scenario: [31:24] frame position of the first word that\n"
+        "lane A pops, [23:16] offset of lane B in words (two's complement, lane B word j\n"
+        "arrives with lane A word j + offset), [15:8] measured skew c, [7:0] the core cycle,\n"
+        "counted from the first pop of both lanes, whose pair enters the alignment register\n"
+        "first.")))
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
 def main():
     coef_table = model.fracdelay_set(N_TAPS)
     failed = [case["name"] for case in CASES if not build_case(case, coef_table)]
+    build_lock_timing()
     if failed:
         print("FAIL: %s" % " ".join(failed))
         return 1

@@ -243,6 +243,7 @@ module alvinella_lnc_tb;
   longint freeze_at_output = -1;
   bit     valid_q = 1'b0;
   longint valid_rises = 0;
+  longint valid_rise_cycle = -1;
   longint valid_falls = 0;
   longint valid_total = 0;
 
@@ -727,6 +728,7 @@ module alvinella_lnc_tb;
       valid_total++;
       if (!valid_q) begin
         valid_rises++;
+        valid_rise_cycle = core_cycle;
       end
       if (capture_on && capture_count < capture_max) begin
         if (capture_count == 0) begin
@@ -2482,6 +2484,88 @@ module alvinella_lnc_tb;
     // Run 10: lane skew
     // ==========================================================================
 
+    // The model gives the cycle, counted from the first pop, whose pair enters
+    // the alignment register first. A lane reset makes the word at the third
+    // fclk edge with the port high the first one popped, and both lanes'
+    // edge k falls between core edges k and k + 1, so they pop together. The
+    // path from the release to the first pop and from the alignment register
+    // to east_iq_valid is not specified, so the latency that most scenarios
+    // share is taken for it and every scenario must show exactly that one.
+    static task automatic lock_timing();
+      logic [31:0] scenario [0:31];
+      logic [31:0] status;
+      int count;
+      int first_a;
+      int offset;
+      int skew;
+      int aligned;
+      longint release_edge;
+      longint rises_before;
+      longint latency [1:31];
+      int votes;
+      int best_votes;
+      longint reference;
+      string what [1:31];
+      for (int i = 0; i < 32; i++) scenario[i] = 32'hFFFFFFFF;
+      if (!file_exists("tests/cases/lock_timing/timing.hex")) begin
+        fail("case lock_timing is missing (tests/cases/lock_timing/timing.hex)");
+        return;
+      end
+      $readmemh("tests/cases/lock_timing/timing.hex", scenario);
+      count = int'(scenario[0]);
+      if (count < 2 || count > 31) begin
+        fail($sformatf("case lock_timing: %0d scenarios", count));
+        return;
+      end
+      for (int i = 1; i <= count; i++) begin
+        first_a = int'(scenario[i][31:24]);
+        offset = int'($signed(scenario[i][23:16]));
+        skew = int'(scenario[i][15:8]);
+        aligned = int'(scenario[i][7:0]);
+        what[i] = $sformatf("lock timing, lane A from frame position %0d, lane B offset %0d", first_a, offset);
+        latency[i] = -1;
+
+        // lane A's word at the third edge with the port high sits at first_a
+        lanes_restart(LANE_RAMP, LANE_RAMP, offset, 20);
+        release_edge = lane_low_end[0];
+        lane_base[0] = release_edge + 2 - first_a;
+        lane_base[1] = lane_base[0] + offset;
+        rises_before = valid_rises;
+        while (core_cycle < release_edge || valid_rises == rises_before) begin
+          if (core_cycle > release_edge + 400) break;
+          core_wait(1);
+        end
+        if (valid_rises == rises_before || valid_rise_cycle <= release_edge) begin
+          fail($sformatf("%s: east_iq_valid did not rise within 400 cycles of the release", what[i]));
+          continue;
+        end
+        latency[i] = valid_rise_cycle - release_edge - aligned;
+        rd(REG_STATUS, status);
+        if (status[11:9] != 3'(skew)) begin
+          fail($sformatf("%s: measured skew %0d, model %0d", what[i], status[11:9], skew));
+        end
+      end
+
+      // common latency
+      reference = -1;
+      best_votes = 0;
+      for (int i = 1; i <= count; i++) begin
+        votes = 0;
+        for (int j = 1; j <= count; j++) if (latency[j] == latency[i]) votes++;
+        if (latency[i] >= 0 && votes > best_votes) begin
+          best_votes = votes;
+          reference = latency[i];
+        end
+      end
+      note($sformatf("lock timing: east_iq_valid rises %0d cycles after the model's alignment cycle, counted from the release, in %0d of %0d scenarios",
+                     reference, best_votes, count));
+      for (int i = 1; i <= count; i++) begin
+        if (latency[i] >= 0 && latency[i] != reference) begin
+          fail($sformatf("%s: first aligned pair %0d cycles off the model's cycle", what[i], latency[i] - reference));
+        end
+      end
+    endtask
+
     static task automatic test_lane_skew();
       logic [31:0] status;
       logic [31:0] sticky;
@@ -2506,6 +2590,8 @@ module alvinella_lnc_tb;
         snap_fetch(0, 8, 73);
         snap_check_pairing(16, $sformatf("lane B offset %0d", offset));
       end
+
+      lock_timing();
 
       // skew of 4 words is an error
       wr(REG_STICKY, 32'h1F);
