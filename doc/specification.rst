@@ -147,6 +147,34 @@ A forwarded clock may be stopped while its reset is held. The core then holds
 both read sides in reset from the synchronized reset level alone, so unknown
 fclk-side values never reach the datapath.
 
+The core reset clears every register of a_match and halfband, but after a
+core reset of the minimum length the outputs are the same without that clear.
+Edges are counted here from the first edge at which the leaves are asserted
+(edge 1). The alignment output register and the mixer outputs that feed the
+two units hold zero from edge 1 until the lanes align again, so each register
+of the units takes old data at edge 1 at most and zeros after it. The readers
+(balance, snapshot and east_port) stay in reset through edge 16 and first
+sample these outputs at edge 17. The last edge at which an output of each
+unit can still depend on old contents is given in the following table, for
+``N_TAPS = 6``.
+
+========  =====================================  ========  =========
+Unit      Registers                              Depth     Last edge
+========  =====================================  ========  =========
+a_match   line_a, line_b (A' and raw samples)    28        14
+a_match   valid_pipe                             8         8
+halfband  odd_tap, pair_sum, group, filtered     11 + 3    14
+halfband  even_tap, center                       5 + 3     8
+halfband  valid_delay                            3         3
+========  =====================================  ========  =========
+
+Without the clear, the first halfband group holds the rounding constant
+alone, which gives a zero output as the cleared group does. A core reset of
+15 cycles or more therefore hides a lost clear in these units, and the
+mutant check of sign-off, which leaves the reset length free, keeps the lost
+resets of ``u_a_match`` and ``u_halfband`` as survivors that no test at the
+minimum length can catch.
+
 3.3 Modes
 ---------
 
