@@ -151,6 +151,34 @@ A forwarded clock may be stopped while its reset is held. The core then holds
 both read sides in reset from the synchronized reset level alone, so unknown
 fclk-side values never reach the datapath.
 
+The core reset clears every register of a_match and halfband, but after a
+core reset of the minimum length the outputs are the same without that clear.
+Edges are counted here from the first edge at which the leaves are asserted
+(edge 1). The alignment output register and the mixer outputs that feed the
+two units hold zero from edge 1 until the lanes align again, so each register
+of the units takes old data at edge 1 at most and zeros after it. The readers
+(balance, snapshot and east_port) stay in reset through edge 16 and first
+sample these outputs at edge 17. The last edge at which an output of each
+unit can still depend on old contents is given in the following table, for
+``N_TAPS = 6``.
+
+========  =====================================  ========  =========
+Unit      Registers                              Depth     Last edge
+========  =====================================  ========  =========
+a_match   line_a, line_b (A' and raw samples)    28        14
+a_match   valid_pipe                             8         8
+halfband  odd_tap, pair_sum, group, filtered     11 + 3    14
+halfband  even_tap, center                       5 + 3     8
+halfband  valid_delay                            3         3
+========  =====================================  ========  =========
+
+Without the clear, the first halfband group holds the rounding constant
+alone, which gives a zero output as the cleared group does. A core reset of
+15 cycles or more therefore hides a lost clear in these units, and the
+mutant check of sign-off, which leaves the reset length free, keeps the lost
+resets of ``u_a_match`` and ``u_halfband`` as survivors that no test at the
+minimum length can catch.
+
 3.3 Modes
 ---------
 
@@ -178,11 +206,16 @@ pointer crosses back for overflow detection. Words are read from the fclk-side
 storage under the synchronized pointers.
 
 A read side starts popping when 6 words are present and then pops one word
-every cycle. An empty FIFO at a pop (underflow) or a full FIFO at a write
-(overflow) restarts both read sides.
+every cycle. After a lane reset, the first word written is the one sampled at
+the third fclk edge with the reset port high (the capture register behind the
+three reset stages), and the read side of that lane pops from that word on.
+An empty FIFO at a pop (underflow) or a full FIFO at a write (overflow)
+restarts both read sides.
 
 Marker lock is per lane. A lane searches for a rising marker edge, then
-checks every word against the pattern. It is locked after 16 consecutive
+checks every word against the pattern. A rising edge is a marker word popped
+right after a word without the marker, so the first word popped after a
+restart never starts the check. The lane is locked after 16 consecutive
 correct words (two frames) following a rising edge. A wrong marker word while
 locked clears the lock, sets the sticky error bit of the lane and restarts
 both read sides.
