@@ -100,6 +100,28 @@ foreach fence $fences {
   }
 }
 
+# Lane B then takes lane A's arrangement, member by member at the same
+# offset in its own fence, so that both lanes have the same capture column
+# and the same wiring. Mapped from its own global positions, lane B's cells
+# had 2.9 times lane A's wire length inside the fence (run R11).
+set template [$block findGroup fence_lane_a]
+set copy     [$block findGroup fence_lane_b]
+set template_box [lindex [[$template getRegion] getBoundaries] 0]
+set copy_box     [lindex [[$copy getRegion] getBoundaries] 0]
+set dx [expr {[$copy_box xMin] - [$template_box xMin]}]
+set dy [expr {[$copy_box yMin] - [$template_box yMin]}]
+set copied 0
+foreach inst [$copy getInsts] {
+  set twin [$block findInst [string map {u_lane_capture_b/ u_lane_capture_a/} [$inst getName]]]
+  if {$twin eq "NULL" || [$twin getGroup] ne $template || [$twin getMaster] ne [$inst getMaster]} {
+    continue
+  }
+  lassign [$twin getLocation] x y
+  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+  incr copied
+}
+puts "place: $copied of [llength [$copy getInsts]] lane B cells placed as their lane A twins"
+
 # ---------------------------------------------------------------- scan stitching
 # Each flop joins the chains of the clock port that drives it, traced back
 # through buffers, inverters and clock gates. The flops of one domain are
@@ -272,10 +294,10 @@ foreach bterm [$block getBTerms] {
     $bterm connect $port_net
     [$buffer findITerm Y] connect $port_net
   }
-  lassign [[lindex [$bterm getBPins] 0] getBBox] pin_x0 pin_y0 pin_x1 pin_y1
+  set pin  [[lindex [$bterm getBPins] 0] getBBox]
   set core [$block getCoreArea]
-  set x [expr {min(max(($pin_x0 + $pin_x1) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
-  set y [expr {min(max(($pin_y0 + $pin_y1) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   if {[regexp {^adc_([ab])_(data|frame)} $name -> lane]} {
