@@ -49,7 +49,7 @@ $(HASHES)/$(1).sha256: FORCE | $(4)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call content_hash,synth,flow/config.mk $(DESIGN_JSON) $(FLOW_SDC) $(RTL),$(ORFS_ARGS)))
+$(eval $(call content_hash,synth,flow/config.mk flow/synth_canonicalize.tcl $(DESIGN_JSON) $(FLOW_SDC) $(RTL),$(ORFS_ARGS)))
 $(eval $(call content_hash,floorplan,flow/floorplan.tcl flow/settings.tcl flow/common.tcl $(SYNTH_ODB),,$(SYNTH_ODB)))
 $(eval $(call content_hash,scan,flow/scan_swap.tcl $(STAGES)/2_floorplan.odb,,$(STAGES)/2_floorplan.odb))
 $(eval $(call content_hash,pdn,flow/pdn.tcl flow/settings.tcl $(STAGES)/3_scan.odb,,$(STAGES)/3_scan.odb))

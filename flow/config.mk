@@ -30,6 +30,9 @@ export SYNTH_ARGS              = -noabc
 export ASAP7_USE_VT            = LVT RVT SLVT
 export CORNER                  = WC
 
+# Register arrays as named flops
+export SYNTH_CANONICALIZE_TCL  = flow/synth_canonicalize.tcl
+
 # ---------------------------------------------------------------- macros
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
