@@ -424,6 +424,27 @@ proc chain_next {net} {
   return [list ports $ports]
 }
 
+# An east output flop drives its port through one inverter. A chain's own
+# scan_out buffer is not counted.
+proc drives_port_by_inverter {flop} {
+  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match INV* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    foreach bterm [$output getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set chained 0
 set index 0
 foreach port $domains {
@@ -453,7 +474,7 @@ foreach port $domains {
   if {$last ne "NULL" && [first_stage $last]} {
     violation "chain $index ends on synchronizer first stage [$last getName]"
   }
-  if {$last ne "NULL" && [drives_output_port $last]} {
+  if {$last ne "NULL" && [drives_port_by_inverter $last]} {
     violation "chain $index ends on output port flop [$last getName]"
   }
   if {$length == 0} {
