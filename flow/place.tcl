@@ -263,6 +263,7 @@ odb::dbNet_destroy $tie_net
 
 set port_buffer [[ord::get_db] findMaster $port_buffer_master]
 set buffered 0
+set lane_buffers {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net  [$bterm getNet]
@@ -302,16 +303,23 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   if {[regexp {^adc_([ab])_(data|frame)} $name -> lane]} {
     [$block findGroup fence_lane_$lane] addInst $buffer
-    $buffer setDoNotTouch 1
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        [$iterm getNet] setDoNotTouch 1
-      }
-    }
+    lappend lane_buffers $buffer
   }
   incr buffered
 }
 puts "place: $buffered port buffers"
+
+# global_connect passes over cells kept from repair, so the lane buffers
+# take their supplies first.
+global_connect
+foreach buffer $lane_buffers {
+  $buffer setDoNotTouch 1
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
 
 # ---------------------------------------------------------------- repair and legalization
 
