@@ -754,6 +754,10 @@ south   M5     33       scan_en, then scan_in and scan_out of each chain in
 The forwarded clock sits in the middle of its lane's group, so that the
 capture column sees clock wires of equal length to both ends.
 
+Every switching port meets a BUFx2 ahead of any logic, except the east
+outputs, which their inverters drive, the clocks, which get their tree
+buffers, and scan_en, which gets its delay cells.
+
 9.7 Routing layers
 ------------------
 
@@ -774,8 +778,9 @@ The clock tree targets at the slow corner are listed below. The skew limit is
 Clock       Enters                    Sinks        Target
 ==========  ========================  ===========  =================================
 clk_core    east edge, middle         every core   east_port bank 150 ps (limit
-                                      flop, six    166 ps), every other sink at most
-                                      macros       bank + 80 ps
+                                      flop, six    set by the east output slack),
+                                      macros       every other sink at most
+                                                   bank + 80 ps
 clk_cfg     east edge, beside         cfg flops    mean within 40 ps of clk_core's
             clk_core                               mean
 fclk_a      west edge, middle of      about 380    capture column at most 150 ps,
@@ -805,7 +810,10 @@ to 142 ps, below the target.
 The 80 ps skew covers every clk_core sink, the bank and the macro clock pins
 included. The latest sink must therefore arrive by B + 80 ps, about 230 ps at
 the target. This is a ceiling checked after clock tree synthesis, not a value
-to balance to.
+to balance to. It is not met. With the coefficient row at the west edge the
+latest sinks are the even lane's registers in the west channel, about 200 um
+from the clk_core pin, at 258.7 ps on the router's extraction of run R11,
+while the east outputs keep the bank at about 165 ps.
 
 The tree is built as follows. The macro clock pins and the bank are taken
 off the clock net, and the tree builder makes a tree over the remaining
@@ -820,8 +828,10 @@ only.
 
 The bank gets a buffer of its own at its centre, fed from the trunk, and
 delay buffers are added between the two until the bank reaches the latest
-other sink less 70 ps or the east outputs would keep less than 10 ps of
-setup margin. The measured clock to output leaves the bank about 171 ps, so
+other sink less 60 ps or the east outputs would keep less than 10 ps of
+setup margin. The bank buffer is then weakened in steps (BUFx10, BUFx8,
+BUFx6f) for the last few ps that the same margin allows, since a delay
+buffer moves the bank by about 14 ps. The measured clock to output leaves the bank about 171 ps, so
 the limit of 166 ps above, which rests on the 106 ps estimate, is replaced
 by the east output slack itself. The trunk is not drawn at double width on
 M6 and M7 as first planned. The tree builder's rule and the clock layers M4
@@ -957,9 +967,11 @@ arrival on, the forwarded clocks' columns (about 85 ps) included, while the
 clk_core registers are clocked up to about 280 ps. The clock tree stage
 therefore puts BUFx2 delay cells between the pin and its buffer, one at a
 time, until the enable's worst hold slack in shift has the flow's 10 ps
-margin (11 cells in run R09). The synchronizers that the stitcher keeps off
-a chain's end are those of the ``sync_2ff`` modules; the reset chains'
-first stages are not yet among them, and chain 15 ends on one (record R09).
+margin (11 cells in run R09). No chain ends on the first stage of a
+synchronizer, a ``sync_2ff`` module's or a reset chain's, or on an east
+output flop, whose QN drives its port through one inverter. Ended on an
+east output flop, a chain's scan output joins that net, and placement
+repair put a buffer between the flop and its inverter (run R10).
 
 13 Timing budgets
 =================
