@@ -34,19 +34,22 @@ if {[dict size $figures] != 4} {
   error "eco: [dict size $figures] of 4 figures in $route_report"
 }
 
+read_spef -corner slow $route_report.spef
+read_spef -corner fast $route_report.spef
+dict set figures {routed slew misses} [sta::max_slew_violation_count]
+
 set report [open $::env(STAGE_REPORT) w]
 dict for {key value} $figures {
   puts $report [format "%-23s %s" $key $value]
 }
 if {[dict get $figures {routed setup wns}] >= 0 && [dict get $figures {routed hold wns}] >= 0
-    && [dict get $figures {routed shift hold wns}] >= 0 && [dict get $figures {router violations}] == 0} {
+    && [dict get $figures {routed shift hold wns}] >= 0 && [dict get $figures {router violations}] == 0
+    && [dict get $figures {routed slew misses}] == 0} {
   puts $report "no repair needed"
   close $report
   file copy -force $::env(STAGE_IN) $::env(STAGE_OUT)
   exit 0
 }
-read_spef -corner slow $route_report.spef
-read_spef -corner fast $route_report.spef
 
 # ---------------------------------------------------------------- repair
 # Cells that the repair adds, resizes or moves lose their nets' wires, and
@@ -59,7 +62,37 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# repair_design takes no annotated parasitics and fell back to wire load
+# models, so it found 5 slew misses where sign-off found 465 at the lane
+# fences' SE pins (run R11). It runs first, on the global route's
+# estimate, and the route's parasitics are read again for timing repair.
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts "eco: no global route estimate ($message), placement estimate taken"
+  estimate_parasitics -placement
+}
 repair_design
+
+# A new buffer whose loads all lie in one lane fence joins that fence, so
+# that legalization keeps it beside its loads and not at the fence edge.
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] || [$inst findITerm Y] eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"} {
+    continue
+  }
+  set groups {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set group [[$iterm getInst] getGroup]
+      dict set groups [expr {$group eq "NULL" ? "" : [$group getName]}] 1
+    }
+  }
+  if {[dict size $groups] == 1 && [lindex [dict keys $groups] 0] ne ""} {
+    [$block findGroup [lindex [dict keys $groups] 0]] addInst $inst
+  }
+}
+
+read_spef -corner slow $route_report.spef
+read_spef -corner fast $route_report.spef
 repair_timing -setup -repair_tns 100 -max_passes 6 -max_utilization 72
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 72
 unset_case_analysis [get_ports scan_en]
@@ -68,13 +101,51 @@ repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 72
 read_sdc $::env(FLOW_SDC)
 detailed_placement
 
-set touched {}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
+  lappend changed $inst
+}
+
+# An unchanged neighbour of a new or moved cell can lose its pin access,
+# and the router then stops with DRT-1231 (run R12, an SE pin beside a hold
+# buffer). Nets of cells within a micron of a changed cell are routed again
+# too.
+set bin [expr {round(4.0 * [$block getDefUnits])}]
+set reach [expr {round(1.0 * [$block getDefUnits])}]
+array set bins {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  lappend bins([expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]) $inst
+}
+set neighbours {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![info exists bins($bx,$by)]} {
+        continue
+      }
+      foreach other $bins($bx,$by) {
+        set obox [$other getBBox]
+        if {[$obox xMin] < $x1 && [$obox xMax] > $x0 && [$obox yMin] < $y1 && [$obox yMax] > $y0} {
+          dict set neighbours [$other getName] $other
+        }
+      }
+    }
+  }
+}
+
+set touched {}
+foreach inst [concat $changed [dict values $neighbours]] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -87,7 +158,8 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts $report [format "repaired cells touch    %d nets" [dict size $touched]]
+puts $report [format "repaired cells          %d, neighbours %d" [llength $changed] [dict size $neighbours]]
+puts $report [format "nets routed again       %d" [dict size $touched]]
 
 global_route -end_incremental -resistance_aware
 detailed_route \
@@ -108,5 +180,6 @@ puts $report [format "eco setup wns           %.1f ps" [sta::worst_slack -max]]
 puts $report [format "eco setup tns           %.1f ps" [sta::total_negative_slack -max]]
 puts $report [format "eco hold wns            %.1f ps" [sta::worst_slack -min]]
 puts $report [format "eco shift hold wns      %.1f ps" [shift_hold_slack]]
+puts $report [format "eco slew misses         %d" [sta::max_slew_violation_count]]
 puts $report [format "router violations       %d" $violations]
 close $report

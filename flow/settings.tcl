@@ -80,7 +80,9 @@ set clock_cluster_size     30
 set clock_cluster_diameter 60
 set bank_pattern           u_east_port/*
 set bank_buffer_master     BUFx12f_ASAP7_75t_SL
-set bank_buffer_steps      {BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+# BUFx6f gave the bank a clock slew of 62.6 ps at TT, over the 60 ps that
+# sign-off allows (run R11).
+set bank_buffer_steps      {BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set cfg_balance_ps         20
 set cfg_delay_buffer       BUFx4f_ASAP7_75t_SL
 set hold_margin_ps         10
