@@ -23,7 +23,7 @@ specification, section 1). Its behaviour is defined in the alvinella_lnc
 specification, and its ports and registers in the alvinella_lnc interface.
 
 Figures measured on a routed database come from one run and are collected in
-section 9. They are from run R09 at present.
+section 9. They are from run R11, which is not signed off.
 
 2 Pins and layers
 =================
@@ -57,9 +57,7 @@ The pin map below is generated from the final database by
 ``scripts/pin_map.tcl`` with the command ``make pin-map``, which also
 refreshes this copy. It is not edited by hand. The script stops with an
 error when a port has no pin or a pin does not lie on the die edge. The copy
-included here was generated from the final database of run R09, which was
-built on the earlier floorplan, with lane B's pins west of the coefficient
-row and below its top edge.
+included here was generated from the final database of run R11.
 
 .. include:: pin_map.rst
 
@@ -300,17 +298,17 @@ these documents.
 9 Run figures
 =============
 
-The figures that come from a routed database are listed below, all from run
-R09.
+The figures that come from a routed database are listed below, all from the
+whole sign-off run of run R11.
 
 =================================  ====================  =====
 Figure                             Value                 Run
 =================================  ====================  =====
-Static IR drop, VDD                1.04% (7.25 mV)       R09
-Static IR drop, VSS                1.26% (8.8 mV)        R09
-Power at TT, workload activity     67.8 mW               R09
-of which the six SRAM macros       45.0 mW               R09
-Mean clk_cfg insertion, SS / FF    234.9 / 149.7 ps      R09
+Static IR drop, VDD                1.01% (7.05 mV)       R11
+Static IR drop, VSS                0.94% (6.61 mV)       R11
+Power at TT, workload activity     67.7 mW               R11
+of which the six SRAM macros       45.0 mW               R11
+Mean clk_cfg insertion, SS / FF    228.6 / 144.3 ps      R11
 =================================  ====================  =====
 
 10 Estimates

@@ -93,17 +93,17 @@ meets a bound of one core period. The bounds are meant for the D pins.
 
 The project's own scripts on the same run:
 
-==============  ======  ======================================================
-Script          Status  Figure
-==============  ======  ======================================================
-clock-report    fail    clk_core skew 81.0 ps at SS (75.8 ps at FF), limit 80
-capture-table   pass    42 bits; worst setup 196.0 ps, worst hold 85.9 ps
-vt-share        pass    SLVT 8.0%, utilization 55.8%
-scan-shift      pass    16 of 16 chains on the final netlist
-reset-sim       pass    and fails without the core reset
-check-floorplan pass
-views           pass    abstract LEF, SDCs, SPEF and a Liberty view a corner
-==============  ======  ======================================================
+===============  ======  ======================================================
+Script           Status  Figure
+===============  ======  ======================================================
+clock-report     fail    clk_core skew 81.0 ps at SS (75.8 ps at FF), limit 80
+capture-table    pass    42 bits; worst setup 196.0 ps, worst hold 85.9 ps
+vt-share         pass    SLVT 8.0%, utilization 55.8%
+scan-shift       pass    16 of 16 chains on the final netlist
+reset-sim        pass    and fails without the core reset
+check-floorplan  pass
+views            pass    abstract LEF, SDCs, SPEF and a Liberty view a corner
+===============  ======  ======================================================
 
 On sign-off's parasitics the clock report gives clk_core 164.6 to 245.6 ps
 (bank 164.6 to 171.8 ps, latest other sink 73.8 ps after the bank),

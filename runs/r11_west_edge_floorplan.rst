@@ -9,9 +9,13 @@ R11 West-edge floorplan
 Run R11 took the findings of R09 and R10 into the working build: commits
 6240aab (floorplan, port buffers, chain ends, shift bounds, route and ECO
 order) and 023b166 (east bank buffer steps), on the synthesis netlist of
-R09. It ran through detailed routing, and a second build of commit 72c6898
-(lane B placed as lane A) ran to global routing from the same floorplan.
-Figures are at the slow corner in mode ``func`` unless stated.
+R09. It ran through detailed routing, then the ECO stage of commit 2dbf2d7
+and the final stage of 571e533 on a copy of the routed database, and a
+whole ``signoff`` run in both modes at SS, TT and FF from a checkout of
+571e533 on that build's synthesis netlist. This is not a run from a clean
+checkout. A second build of commit 72c6898 (lane B placed as lane A) ran to
+global routing from the same floorplan. Figures are at the slow corner in
+mode ``func`` unless stated.
 
 Cause of the R10 stop
 ---------------------
@@ -76,7 +80,7 @@ Path                                              Global (ps)  Routed
 ================================================  ===========  ========
 u_balance/sp[0] to u_lms/lps[23]                  -26.8        -0.5
 u_balance/sp[0] to u_lms/lps[18]                  -24.5        +1.8
-u_nco/phase_top[0][8] to u_nco/cosine[0][7]       above -13.4  -2.3
+u_nco/phase_top[0][8] to u_nco/cosine[0][7]       > -13.4      -2.3
 ================================================  ===========  ========
 
 Unlike R09, no coefficient to multiplier path is among the worst.
@@ -119,3 +123,66 @@ takes 76 ps (``clkbuf_4_0__f_clk_core_regs`` at 63.6, 88.3 um to a leaf
 buffer at 27.9, 19.4 um), against 35 ps for a level-four net in the logic
 band. The bank buffer steps moved the bank by 9.2 ps, and the east outputs
 allow no more, so the skew stays open.
+
+ECO
+---
+
+The ECO stage read the route's figures and parasitics and repaired on the
+routed database. Its report reads as follows::
+
+  routed setup wns        -2.3
+  routed hold wns         5.6
+  routed shift hold wns   5.6
+  repaired cells touch    277 nets
+  eco setup wns           0.5 ps
+  eco hold wns            9.5 ps
+  eco shift hold wns      9.5 ps
+  router violations       0
+
+It resized two cells for setup, put in 88 hold buffers and 5 slew buffers,
+and the router reached zero violations again after four passes. The
+stage took about 40 minutes. Its repair_design had no parasitics
+(``EST-0027``, wire load models) and saw 5 slew misses.
+
+Sign-off
+--------
+
+``SIGNOFF FAIL``, 24 checks passed. The open checks are given in the
+following table.
+
+===========  ======  ========================================================
+Check        Status  Figure
+===========  ======  ========================================================
+rtl          open    980 of 7,414 registers differ (netlist before the synthesis fix)
+electrical   open    465 pins over the slew limit at SS, worst 0.437 ns at lane fence SE pins
+clocks       open    62.6 ps clock slew at TT on one east bank flop, limit 60
+record       open    figures differ from runs/signoff.csv (R09)
+slack        pass    setup +0.5 ps at SS, hold +9.5 ps at FF, shift setup +309.7 ps
+routing      pass    0 router violations
+drc          pass    0 judged markers
+lvs          pass    7 of 7 items
+crossings    pass    10 of 10 items
+ir           pass    1.01% on VDD, 0.94% on VSS
+power        pass    67.7 mW, of which the macros 45.0 mW
+===========  ======  ========================================================
+
+The worst slew pins are on ``u_lane_capture_b/net9371``, driven by
+``load_slew9371`` (BUFx24) at the fence's east edge with 116 SE pins inside
+the fence. Placement repair could not put its buffers inside the exclusive
+fence. A test of the ECO with repair_design on the global route's estimate
+found no slew miss either, so the misses are seen only on extracted
+parasitics, and the remedy belongs in placement (a fanout bound on nets
+into the fences, or buffers joining the fence).
+
+The clock slew miss comes from the last bank buffer step, BUFx6f. The lane
+input buffers had no supply connections in the placed and routed database,
+since ``global_connect`` passes over cells kept from repair; the final
+stage of 571e533 connected all 42, and sign-off's grid and lvs pass.
+
+On sign-off's parasitics the clock report gives clk_core 152.6 to
+258.6 ps at SS (skew 106.0 ps, 98.4 ps at FF), the latest sink 94.0 ps
+after the bank, clk_cfg's mean 5.7 ps from clk_core's, and data-minus-clock
+spreads of 6.7 ps (lane A) and 9.6 ps (lane B) at SS. The capture table,
+Vt share, scan shift and hand-off views were not run on this database, and
+the capture table script stops on this run's report, which names no
+database outside the checkout.

@@ -10,10 +10,11 @@ Every run that decided something is listed below with its record. Figures
 are at the slow corner in mode ``func`` unless stated, and area is
 standard-cell area without the macros. A dash means that the stage was not
 reached or the figure not read. From R06 to R08, timing is at global
-route, R09's is sign-off's on the routed database, and R11's is the
-router's extraction. The DRC count is the
-detailed router's after its last finished pass (the fourth, sixth, fourth
-and sixth), none of which had converged. R07's placement
+route, R09's and R11's are sign-off's on the routed database, and R12's is
+the router's extraction before its ECO stopped. The DRC count is the
+detailed router's after its last finished pass (for R06 to R09 the fourth,
+sixth, fourth and sixth, none of which had converged; R11 and R12 routed to
+zero). R07's placement
 reached +0.3 ps of setup WNS before the clock tree.
 
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
@@ -30,5 +31,6 @@ R07    27ce68b     drt    -229.7     -12.1     9.9       0         2,568  -     
 R08    2372912     drt    -10.5      -0.020    10.0      0         3,111  -           r08_fence_spread
 R09    e714130     final  -86.4      -0.97     -1.4      0         2,228  10,783      r09_whole_signoff
 R10    2fbf18b     place  -          -         -         -         -      -           r09_whole_signoff
-R11    023b166     drt    -2.3       -0.004    5.6       0         0      10,467      r11_west_edge_floorplan
+R11    571e533     final  +0.5       0         9.5       0         0      10,802      r11_west_edge_floorplan
+R12    2dbf2d7     eco    -5.3       -0.005    -3.4      0         0      -           r12_clean_checkout
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
