@@ -41,8 +41,20 @@ The ECO stage stopped in its detailed route::
 The pin belongs to a cell that the repair did not change, beside one that
 it did (a hold buffer or a resized cell), whose new position took the pin's
 access. Commit 237a23f destroys the wires of every cell within 1 um of a
-changed cell as well, so that the router plans their access again (151
-changed cells, 2,002 neighbours and 3,502 nets on R11's database). The
-stage then ran again on this checkout with that ECO script, after the
-figures above were taken; it had not finished when this record was
-written.
+changed cell as well, so that the router plans their access again. With
+that ECO script in the checkout (the only file changed), ``make signoff``
+ran on from the ECO stage. Its report reads as follows::
+
+  routed slew misses      600
+  repaired cells          185, neighbours 2513
+  nets routed again       4008
+  eco setup wns           5.6 ps
+  eco hold wns            5.2 ps
+  eco shift hold wns      5.2 ps
+  eco slew misses         466
+  router violations       0
+
+The router reached zero violations in five passes (6,739, 296, 6 and 0
+after the first), and the stage took 33 minutes. No pin lost its access.
+The slew misses at the lane fences' SE pins stay, since repair_design on
+the global route's estimate finds none of them.
