@@ -58,3 +58,44 @@ The router reached zero violations in five passes (6,739, 296, 6 and 0
 after the first), and the stage took 33 minutes. No pin lost its access.
 The slew misses at the lane fences' SE pins stay, since repair_design on
 the global route's estimate finds none of them.
+
+Sign-off
+--------
+
+``SIGNOFF FAIL``, 25 checks passed. rtl passes on this netlist, 7 of 7
+items. The open checks and main figures are given in the following table.
+
+===========  ======  ========================================================
+Check        Status  Figure
+===========  ======  ========================================================
+electrical   open    358 pins over the slew limit at SS, worst 0.384 ns at lane A fence SE pins
+clocks       open    68.6 ps clock slew at TT on two east bank flops, limit 60
+record       open    figures differ from runs/signoff.csv (R09)
+slack        pass    setup +5.6 ps at SS, hold +5.2 ps at FF, shift setup +262.7 ps
+routing      pass    0 router violations
+drc          pass    0 judged markers
+lvs          pass    7 of 7 items
+rtl          pass    7 of 7 items
+ir           pass    1.00% on VDD, 0.88% on VSS
+power        pass    67.6 mW, of which the macros 45.0 mW
+===========  ======  ========================================================
+
+The project's own scripts on the same run are given below.
+
+===============  ======  ======================================================
+Script           Status  Figure
+===============  ======  ======================================================
+clock-report     fail    clk_core skew 102.0 ps at SS (92.0 ps at FF), limit 80
+capture-table    pass    42 bits; worst setup 185.9 ps, worst hold 110.3 ps
+vt-share         pass    SLVT 7.2%, utilization 55.6%
+scan-shift       pass    16 of 16 chains on the final netlist
+reset-sim        pass    and fails without the core reset
+check-floorplan  fail    42 lane input buffers' supply pins unconnected at placement
+views            -       not finished when this record was written
+===============  ======  ======================================================
+
+On sign-off's parasitics the clock report gives clk_core 160.1 to
+262.1 ps at SS, the latest sink 87.8 ps after the bank (77.7 ps at FF),
+clk_cfg 11.3 ps of skew, and data-minus-clock spreads of 4.9 ps (lane A)
+and 2.8 ps (lane B) at SS. The bank's clock slew miss comes with the BUFx10
+step of the bank buffer; R09's BUFx12f passed.

@@ -11,7 +11,7 @@ are at the slow corner in mode ``func`` unless stated, and area is
 standard-cell area without the macros. A dash means that the stage was not
 reached or the figure not read. From R06 to R08, timing is at global
 route, R09's and R11's are sign-off's on the routed database, and R12's is
-the ECO stage's extraction. The DRC count is the
+sign-off's on its final database. The DRC count is the
 detailed router's after its last finished pass (for R06 to R09 the fourth,
 sixth, fourth and sixth, none of which had converged; R11 and R12 routed to
 zero). R07's placement
@@ -32,5 +32,5 @@ R08    2372912     drt    -10.5      -0.020    10.0      0         3,111  -     
 R09    e714130     final  -86.4      -0.97     -1.4      0         2,228  10,783      r09_whole_signoff
 R10    2fbf18b     place  -          -         -         -         -      -           r09_whole_signoff
 R11    571e533     final  +0.5       0         9.5       0         0      10,802      r11_west_edge_floorplan
-R12    2dbf2d7     eco    +5.6       0         5.2       0         0      -           r12_clean_checkout
+R12    2dbf2d7     final  +5.6       0         5.2       0         0      10,750      r12_clean_checkout
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
