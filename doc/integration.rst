@@ -23,7 +23,7 @@ specification, section 1). Its behaviour is defined in the alvinella_lnc
 specification, and its ports and registers in the alvinella_lnc interface.
 
 Figures measured on a routed database come from one run and are collected in
-section 9. They are from run R11, which is not signed off.
+section 9. They are from run R12, which is not signed off.
 
 2 Pins and layers
 =================
@@ -57,7 +57,7 @@ The pin map below is generated from the final database by
 ``scripts/pin_map.tcl`` with the command ``make pin-map``, which also
 refreshes this copy. It is not edited by hand. The script stops with an
 error when a port has no pin or a pin does not lie on the die edge. The copy
-included here was generated from the final database of run R11.
+included here was generated from the final database of run R12.
 
 .. include:: pin_map.rst
 
@@ -299,16 +299,16 @@ these documents.
 =============
 
 The figures that come from a routed database are listed below, all from the
-whole sign-off run of run R11.
+whole sign-off run of run R12.
 
 =================================  ====================  =====
 Figure                             Value                 Run
 =================================  ====================  =====
-Static IR drop, VDD                1.01% (7.05 mV)       R11
-Static IR drop, VSS                0.94% (6.61 mV)       R11
-Power at TT, workload activity     67.7 mW               R11
-of which the six SRAM macros       45.0 mW               R11
-Mean clk_cfg insertion, SS / FF    228.6 / 144.3 ps      R11
+Static IR drop, VDD                1.00% (7.02 mV)       R12
+Static IR drop, VSS                0.88% (6.17 mV)       R12
+Power at TT, workload activity     67.6 mW               R12
+of which the six SRAM macros       45.0 mW               R12
+Mean clk_cfg insertion, SS / FF    233.7 / 148.4 ps      R12
 =================================  ====================  =====
 
 10 Estimates
