@@ -91,7 +91,7 @@ vt-share         pass    SLVT 7.2%, utilization 55.6%
 scan-shift       pass    16 of 16 chains on the final netlist
 reset-sim        pass    and fails without the core reset
 check-floorplan  fail    42 lane input buffers' supply pins unconnected at placement
-views            -       not finished when this record was written
+views            pass    abstract LEF, SDCs, SPEF, pin map and a Liberty view a corner
 ===============  ======  ======================================================
 
 On sign-off's parasitics the clock report gives clk_core 160.1 to
