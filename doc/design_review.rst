@@ -162,10 +162,14 @@ named by their ``+test=`` argument.
        other clk_core sink arrives at 245.6 ps. The skew over all sinks is
        then at least 245.6 - 164.6 = 81.0 ps, against 80 ps.
      - serious
-     - The bank buffer is weakened in steps after the delay buffers, for
-       the last few ps that the east outputs allow, and the latest sinks
-       are read from the clock report.
-     - clock report, clk_core skew at SS and FF (run R11)
+     - The bank buffer weakened in steps (runs R11 and R12) broke the
+       bank's clock slew limit and is kept at BUFx12f. The bank flops are
+       SDFHx4, about 20 ps faster from clock to QN than SDFHx1, so the bank
+       can be clocked later, and the register tree's first buffer is driven
+       from the trunk, past the tree builder's root buffer and its
+       repeater, about 42 ps of every register's insertion in run R12. The
+       latest sinks are read from the clock report.
+     - clock report, clk_core skew at SS and FF (runs R11, R12, R13)
    * - DR-17
      - The east_port bank has no region of its own. In run R10 scan chain
        3 ended on an east output flop, whose QN then also drove scan_out[3]

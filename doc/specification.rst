@@ -795,7 +795,8 @@ fclk_b      west edge, middle of      about 380    as fclk_a
 
 The east output budget leaves 35% of the core period inside the block,
 888.9 x 0.35 = 311 ps, clock insertion at the output bank included. An SLVT
-scan flop (SDFHx1, about 60 ps clock to QN) and an SLVT output driver into
+scan flop (SDFHx1, about 60 ps clock to QN; the bank uses SDFHx4, below)
+and an SLVT output driver into
 10 fF (about 45 ps) take about 106 ps at the slow corner. With 25 ps setup
 uncertainty and 5% OCV the bank insertion B is limited by
 
@@ -810,16 +811,24 @@ to 142 ps, below the target.
 The 80 ps skew covers every clk_core sink, the bank and the macro clock pins
 included. The latest sink must therefore arrive by B + 80 ps, about 230 ps at
 the target. This is a ceiling checked after clock tree synthesis, not a value
-to balance to. It is not met. With the coefficient row at the west edge the
-latest sinks are the even lane's registers in the west channel, about 200 um
-from the clk_core pin, at 258.7 ps on the router's extraction of run R11,
-while the east outputs keep the bank at about 165 ps.
+to balance to. With the coefficient row at the west edge the latest sinks
+are the even lane's registers in the west channel, about 200 um from the
+clk_core pin, at 262.1 ps on sign-off's parasitics of run R12, while the
+east outputs kept the bank at about 160 ps (skew 102.0 ps). Two causes are
+taken out in the tree stage: three buffers in a row at the tree's root
+(below), and the bank flop's clock to QN.
 
 The tree is built as follows. The macro clock pins and the bank are taken
 off the clock net, and the tree builder makes a tree over the remaining
 sinks, with SLVT buffers, clusters of at most 30 sinks within 60 um, and
 its own rule of double spacing on the root nets. A BUFx24 at the clk_core
-pin then drives the trunk to the tree's root. Each macro gets a BUFx16f
+pin then drives the trunk to the tree's root. The register tree's first
+buffer is then driven from the trunk itself: the tree builder's root
+buffer, which drives only that buffer 0.5 um away, is taken out, and so is
+the repeater that its clock net repair puts at the trunk's end for the
+register tree, while it stays for the clock gates' tree 60 um further on.
+The three stages in a row cost about 42 ps of every register's insertion in
+run R12, while the 118 um of trunk took 11 ps. Each macro gets a BUFx16f
 beside its clock pin, fed from the net above the nearest leaf, because the
 25 fF macro pin would slow a leaf net by about 50 ps. The macro clock pins
 are therefore on the register tree, not on a tree of their own, so the path
@@ -829,11 +838,13 @@ only.
 The bank gets a buffer of its own at its centre, fed from the trunk, and
 delay buffers are added between the two until the bank reaches the latest
 other sink less 60 ps or the east outputs would keep less than 10 ps of
-setup margin. The bank buffer is then weakened in steps (BUFx10, BUFx8,
-BUFx6f) for the last few ps that the same margin allows, since a delay
-buffer moves the bank by about 14 ps. The measured clock to output leaves the bank about 171 ps, so
-the limit of 166 ps above, which rests on the 106 ps estimate, is replaced
-by the east output slack itself. The trunk is not drawn at double width on
+setup margin. The bank buffer stays BUFx12f: weaker ones for the last few
+ps broke the 60 ps clock slew limit at TT (BUFx6f 62.6 ps in run R11, BUFx10
+68.6 ps in run R12). The bank flops are SDFHx4, whose clock to QN at the
+output inverter's load is about 20 ps shorter than SDFHx1's (67.6 ps on
+the worst east output path of run R12), so the bank can be clocked that
+much later. The limit of 166 ps above, which rests on the 106 ps estimate,
+is replaced by the east output slack itself. The trunk is not drawn at double width on
 M6 and M7 as first planned. The tree builder's rule and the clock layers M4
 to M7 serve instead.
 
@@ -957,8 +968,15 @@ Shift runs at 100 MHz on every clock, forwarded clocks included. In the
 ``shift`` mode ``scan_en`` is timed as an input with 50% of the period, so
 the scan enable tree and every scan path are checked at 10 ns. The clock
 tree stage puts one buffer beside the ``scan_en`` pin and builds the enable
-tree from it in a repair with the shift constraints loaded, since repair
-buffers no net that a port drives. OpenROAD's read_sdc adds to the loaded
+tree below it by location: the SE pins of each lane fence, and those
+outside the fences, are split in halves along the longer side until a leaf
+holds at most 16 pins (one BUFx4, which joins its pins' fence), and the
+leaf buffers likewise until a branch holds at most 4 (BUFx8). A repair with
+the shift constraints loaded then adds repeaters on the long branch nets,
+with a fifth of the slew limit in hand. Repair alone had built the tree as
+a string of BUFx24 cells with 60 to 100 SE pins each, whose slews the
+placement estimate read at 0.4 to 0.7 of the extracted ones, and sign-off
+found 358 SE pins over the 0.32 ns limit at SS (run R12). OpenROAD's read_sdc adds to the loaded
 constraints, so each stage takes the functional case analysis on
 ``scan_en`` off before it reads the shift constraints.
 

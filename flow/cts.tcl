@@ -85,7 +85,66 @@ insert_buffer -net [get_nets [$core_root getName]] -buffer_cell $clock_port_buff
 set port_buffer [[lindex [$core_root getITerms] 0] getInst]
 set core_trunk  [[$port_buffer findITerm Y] getNet]
 $core_trunk setSigType CLOCK
-repair_clock_nets
+
+# The tree builder's root buffer drives only the first tree buffer, 0.5 um
+# away, behind the repeater (wire*) that its clock net repair puts at the
+# trunk's end: three stages in a row at the core's centre, 42 ps of every
+# register's insertion, while the east bank's insertion is held near 160 ps
+# by the east outputs' budget, so clk_core skew read 102.0 ps at SS (run
+# R12). On sign-off's parasitics the 118 um of trunk up to the repeater
+# took 11 ps and reached it with 37.5 ps of slew. A buffer on the trunk or
+# one level below it whose only load is another tree buffer is taken out,
+# and that buffer is driven from the trunk, so that the port buffer drives
+# the register tree's first buffer itself. The repeater stays for the clock
+# gates' tree, 60 um further on.
+proc only_buffer_load {inst} {
+  set output [$inst findITerm Y]
+  if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [lindex $loads 0]
+}
+
+set bypassed {}
+set candidates {}
+foreach iterm [$core_trunk getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set stage [$iterm getInst]
+  lappend candidates $stage
+  set output [$stage findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    foreach next [[$output getNet] getITerms] {
+      if {[$next isInputSignal]} {
+        lappend candidates [$next getInst]
+      }
+    }
+  }
+}
+foreach stage $candidates {
+  set load [only_buffer_load $stage]
+  if {$load eq ""} {
+    continue
+  }
+  set next_net [[$stage findITerm Y] getNet]
+  $load disconnect
+  [$stage findITerm A] disconnect
+  $load connect $core_trunk
+  lappend bypassed "[$stage getName] ([[$stage getMaster] getName])"
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $next_net
+}
+puts "cts: clk_core trunk stages taken out: [expr {[llength $bypassed] ? [join $bypassed {, }] : {none}}]"
 
 # ---------------------------------------------------------------- macro clocks
 # Each macro gets its own buffer beside its clock pin, fed from the net above
@@ -488,6 +547,95 @@ foreach iterm [$scan_net getITerms] {
 lassign [pin_location [lindex [$scan_port getBPins] 0]] scan_x scan_y
 $scan_buffer setLocation $scan_x [expr {$scan_y + round(2.0 * $dbu)}]
 $scan_buffer setPlacementStatus PLACED
+
+# ---------------------------------------------------------------- scan enable tree
+# Repair alone built the enable's tree as a string of BUFx24 cells with 60
+# to 100 SE pins each, and the placement estimate read its slews at 0.4 to
+# 0.7 of the extracted ones: sign-off found 358 SE pins over the 0.32 ns
+# limit at SS, worst 0.384 ns behind a BUFx24 with 101 pins in the lane A
+# fence (run R12). The tree is therefore built here by location: the SE
+# pins of each fence, and those outside the fences, are split in halves
+# along the longer side until a leaf holds at most scan_leaf_fanout, and the
+# leaf buffers likewise until a branch holds at most scan_branch_fanout.
+# A leaf buffer joins its pins' fence. Repair then adds only repeaters on
+# the long branch nets.
+
+proc scan_split {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [scan_split [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [scan_split [lrange $sorted $half end] $limit]]
+}
+
+proc scan_cluster_buffers {clusters master prefix group_of} {
+  set block [ord::get_db_block]
+  set made {}
+  set index 0
+  foreach cluster $clusters {
+    set net    [odb::dbNet_create $block ${prefix}_net_$index]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
+    set sum_x 0
+    set sum_y 0
+    foreach item $cluster {
+      lassign $item iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$buffer findITerm Y] connect $net
+    set x [expr {$sum_x / [llength $cluster]}]
+    set y [expr {$sum_y / [llength $cluster]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    if {$group_of ne ""} {
+      $group_of addInst $buffer
+    }
+    lappend made [list [$buffer findITerm A] $x $y]
+    incr index
+  }
+  return $made
+}
+
+set scan_parts {}
+foreach iterm [$scan_loads getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set group [[$iterm getInst] getGroup]
+  set key   [expr {$group eq "NULL" ? "" : [$group getName]}]
+  dict lappend scan_parts $key [list $iterm {*}[pin_location $iterm]]
+}
+set scan_level {}
+set scan_leaf_count 0
+dict for {key items} $scan_parts {
+  set group [expr {$key eq "" ? "" : [$block findGroup $key]}]
+  set clusters [scan_split $items $scan_leaf_fanout]
+  regsub -all {[^A-Za-z0-9]+} [expr {$key eq "" ? "core" : $key}] _ tag
+  set scan_level [concat $scan_level [scan_cluster_buffers $clusters $scan_leaf_buffer scan_en_leaf_$tag $group]]
+  incr scan_leaf_count [llength $clusters]
+}
+set scan_depth 0
+while {[llength $scan_level] > $scan_branch_fanout} {
+  set clusters [scan_split $scan_level $scan_branch_fanout]
+  set scan_level [scan_cluster_buffers $clusters $scan_branch_buffer scan_en_branch_$scan_depth ""]
+  incr scan_depth
+}
+foreach item $scan_level {
+  [lindex $item 0] connect $scan_loads
+}
+puts "cts: scan_en tree of $scan_leaf_count leaf buffers and $scan_depth branch levels"
 detailed_placement
 
 # read_sdc adds to the loaded constraints, so the functional case
@@ -495,7 +643,9 @@ detailed_placement
 unset_case_analysis [get_ports scan_en]
 read_sdc constraints/shift.sdc
 estimate_parasitics -placement
-repair_design
+# The placement estimate read long nets' slews at 0.6 to 0.8 of the
+# extracted ones (run R12), so repair keeps a fifth of the limit in hand.
+repair_design -slew_margin 20
 estimate_parasitics -placement
 
 # The shift SDC lets scan_en change from the mean clock arrival of each

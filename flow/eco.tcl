@@ -73,8 +73,126 @@ if {[catch {estimate_parasitics -global_routing} message]} {
 }
 repair_design
 
-# A new buffer whose loads all lie in one lane fence joins that fence, so
-# that legalization keeps it beside its loads and not at the fence edge.
+read_spef -corner slow $route_report.spef
+read_spef -corner fast $route_report.spef
+
+# repair_design reads no annotated parasitics: on the global route's
+# estimate it found no slew miss where sign-off read 7 data pins over the
+# 0.32 ns limit at SS, worst 0.336 ns (run R12). On the route's parasitics,
+# the driver of each net with a pin over the limit is sized up one drive
+# step of its own function and Vt, for at most four rounds.
+proc drive_of {master} {
+  if {![regexp {^(.+?)x(p?)([0-9]+)(?:p([0-9]+))?(f?)_ASAP7_75t_(L|R|SL)$} $master -> base point whole part fast vt]} {
+    return ""
+  }
+  set value [expr {$point eq "p" ? double("0.$whole") : double($whole) + ($part eq "" ? 0.0 : double("0.$part"))}]
+  return [list $base $vt $value]
+}
+
+proc stronger_master {master dont_use} {
+  set own [drive_of [$master getName]]
+  if {$own eq ""} {
+    return ""
+  }
+  lassign $own base vt value
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    lappend pins [$mterm getName]
+  }
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      set drive [drive_of $name]
+      if {$drive eq "" || [lindex $drive 0] ne $base || [lindex $drive 1] ne $vt || [lindex $drive 2] <= $value} {
+        continue
+      }
+      set barred 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      set other_pins {}
+      foreach mterm [$other getMTerms] {
+        lappend other_pins [$mterm getName]
+      }
+      if {$barred || [lsort $other_pins] ne [lsort $pins]} {
+        continue
+      }
+      if {$best eq "" || [lindex $drive 2] < [lindex [drive_of [$best getName]] 2]} {
+        set best $other
+      }
+    }
+  }
+  return $best
+}
+
+set slew_file [file join [file dirname $::env(STAGE_REPORT)] 8_eco_slew.rpt]
+for {set round 0} {$round < 4} {incr round} {
+  report_check_types -max_slew -violators > $slew_file
+  set drivers {}
+  set file [open $slew_file r]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^(\S+)/([A-Za-z0-9_]+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      # The database keeps the bus brackets of instance names escaped.
+      set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+      continue
+    }
+    set driver [driver_of [[$inst findITerm $pin_name] getNet]]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  close $file
+  set sized 0
+  dict for {name inst} $drivers {
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
+    set master [stronger_master [$inst getMaster] $::env(DONT_USE_CELLS)]
+    if {$master eq "" && ![string match BUF* [[$inst getMaster] getName]]} {
+      # A scan flop has no stronger cell that synthesis may use, so a
+      # buffer beside it drives the net.
+      set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
+      set net    [get_nets -of_objects $output]
+      lassign [$inst getLocation] x y
+      insert_buffer -net $net -buffer_cell $slew_buffer_master \
+        -location [list [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}]] \
+        -buffer_name eco_slew_$round -net_name eco_slew_net_$round
+      puts "eco: buffer after [$inst getName] ([[$inst getMaster] getName])"
+      incr sized
+      continue
+    }
+    if {$master eq ""} {
+      puts "eco: no stronger cell for [$inst getName] ([[$inst getMaster] getName])"
+      continue
+    }
+    $inst swapMaster $master
+    incr sized
+  }
+  puts "eco: slew round $round, [dict size $drivers] drivers over the limit, $sized sized up"
+  if {$sized == 0} {
+    break
+  }
+}
+
+repair_timing -setup -repair_tns 100 -max_passes 6 -max_utilization 72
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 72
+unset_case_analysis [get_ports scan_en]
+read_sdc constraints/shift.sdc
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 72
+read_sdc $::env(FLOW_SDC)
+
+# A new buffer (repair, slew or hold) whose loads all lie in one lane fence
+# joins that fence, so that legalization keeps it beside its loads and not
+# at the fence edge.
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] || [$inst findITerm Y] eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"} {
     continue
@@ -91,14 +209,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-read_spef -corner slow $route_report.spef
-read_spef -corner fast $route_report.spef
-repair_timing -setup -repair_tns 100 -max_passes 6 -max_utilization 72
-repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 72
-unset_case_analysis [get_ports scan_en]
-read_sdc constraints/shift.sdc
-repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 72
-read_sdc $::env(FLOW_SDC)
 detailed_placement
 
 set changed {}

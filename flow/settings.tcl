@@ -80,20 +80,31 @@ set clock_cluster_size     30
 set clock_cluster_diameter 60
 set bank_pattern           u_east_port/*
 set bank_buffer_master     BUFx12f_ASAP7_75t_SL
-# BUFx6f gave the bank a clock slew of 62.6 ps at TT, over the 60 ps that
-# sign-off allows (run R11).
-set bank_buffer_steps      {BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+# Weaker bank buffers broke sign-off's 60 ps clock slew limit at TT: BUFx6f
+# 62.6 ps (run R11), BUFx10 68.6 ps (run R12), while the placement estimate
+# passed both. The bank keeps BUFx12f, whose slew passed in run R09.
+set bank_buffer_steps      {}
 set cfg_balance_ps         20
 set cfg_delay_buffer       BUFx4f_ASAP7_75t_SL
 set hold_margin_ps         10
 set clock_port_buffer      BUFx24_ASAP7_75t_SL
 set scan_buffer_master     BUFx16f_ASAP7_75t_L
+# The scan enable's own tree (see cts.tcl): at most 16 SE pins a leaf and
+# 4 loads a branch.
+set slew_buffer_master     BUFx4_ASAP7_75t_R
+set scan_leaf_fanout       16
+set scan_branch_fanout     4
+set scan_leaf_buffer       BUFx4_ASAP7_75t_R
+set scan_branch_buffer     BUFx8_ASAP7_75t_R
 set macro_buffer_master    BUFx16f_ASAP7_75t_SL
 set bank_window_ps         60
 set clock_library        asap7sc7p5t_INVBUF_SLVT_SS_nldm_211120
 set bank_buffer_ps        30
 set bank_output_margin_ps  10
-set bank_output_flop       SDFHx1_ASAP7_75t_SL
+# SDFHx4's clock to QN at the output inverter's load is about 20 ps shorter
+# than SDFHx1's (67.6 ps on the worst east output path of run R12 at SS,
+# SS Liberty tables), so the bank can be clocked that much later.
+set bank_output_flop       SDFHx4_ASAP7_75t_SL
 set bank_output_inverter   INVx4_ASAP7_75t_SL
 
 # ---------------------------------------------------------------- routing
