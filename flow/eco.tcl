@@ -73,6 +73,27 @@ if {[catch {estimate_parasitics -global_routing} message]} {
 }
 repair_design
 
+# A new repair buffer whose loads all lie in one lane fence joins that
+# fence, so that legalization keeps it beside its loads and not at the fence
+# edge. Hold buffers join no fence: with the 102 hold buffers of run R13
+# fenced, legalization moved the fences' cells, and the router stopped on
+# DRT-1231 at an SI pin in the lane B fence.
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] || [$inst findITerm Y] eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"} {
+    continue
+  }
+  set groups {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set group [[$iterm getInst] getGroup]
+      dict set groups [expr {$group eq "NULL" ? "" : [$group getName]}] 1
+    }
+  }
+  if {[dict size $groups] == 1 && [lindex [dict keys $groups] 0] ne ""} {
+    [$block findGroup [lindex [dict keys $groups] 0]] addInst $inst
+  }
+}
+
 read_spef -corner slow $route_report.spef
 read_spef -corner fast $route_report.spef
 
@@ -190,25 +211,6 @@ read_sdc constraints/shift.sdc
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 72
 read_sdc $::env(FLOW_SDC)
 
-# A new buffer (repair, slew or hold) whose loads all lie in one lane fence
-# joins that fence, so that legalization keeps it beside its loads and not
-# at the fence edge.
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] || [$inst findITerm Y] eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"} {
-    continue
-  }
-  set groups {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set group [[$iterm getInst] getGroup]
-      dict set groups [expr {$group eq "NULL" ? "" : [$group getName]}] 1
-    }
-  }
-  if {[dict size $groups] == 1 && [lindex [dict keys $groups] 0] ne ""} {
-    [$block findGroup [lindex [dict keys $groups] 0]] addInst $inst
-  }
-}
-
 detailed_placement
 
 set changed {}
@@ -272,11 +274,26 @@ puts $report [format "repaired cells          %d, neighbours %d" [llength $chang
 puts $report [format "nets routed again       %d" [dict size $touched]]
 
 global_route -end_incremental -resistance_aware
-detailed_route \
-  -output_drc $::env(STAGE_REPORT).drc.rpt \
-  -droute_end_iter $route_end_iteration \
-  -or_seed 1 \
-  -verbose 1
+proc eco_route {} {
+  detailed_route \
+    -output_drc $::env(STAGE_REPORT).drc.rpt \
+    -droute_end_iter $::route_end_iteration \
+    -or_seed 1 \
+    -verbose 1
+}
+# An untouched pin can still lose its access beside a moved cell (DRT-1231,
+# runs R12 and R13). The route is then taken again with every signal wire
+# destroyed and the global route's guides kept.
+if {[catch {eco_route} message]} {
+  puts "eco: detailed route stopped ($message), every signal wire routed again"
+  puts $report "incremental route      stopped ($message), whole route taken"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  eco_route
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
