@@ -23,7 +23,7 @@ specification, section 1). Its behaviour is defined in the alvinella_lnc
 specification, and its ports and registers in the alvinella_lnc interface.
 
 Figures measured on a routed database come from one run and are collected in
-section 9. They are from run R12, which is not signed off.
+section 9. They are from run R13, which is not signed off.
 
 2 Pins and layers
 =================
@@ -57,7 +57,8 @@ The pin map below is generated from the final database by
 ``scripts/pin_map.tcl`` with the command ``make pin-map``, which also
 refreshes this copy. It is not edited by hand. The script stops with an
 error when a port has no pin or a pin does not lie on the die edge. The copy
-included here was generated from the final database of run R12.
+included here was generated from the final database of run R12; run R13's
+final database gives the same map.
 
 .. include:: pin_map.rst
 
@@ -299,16 +300,16 @@ these documents.
 =============
 
 The figures that come from a routed database are listed below, all from the
-whole sign-off run of run R12.
+whole sign-off run of run R13.
 
 =================================  ====================  =====
 Figure                             Value                 Run
 =================================  ====================  =====
-Static IR drop, VDD                1.00% (7.02 mV)       R12
-Static IR drop, VSS                0.88% (6.17 mV)       R12
-Power at TT, workload activity     67.6 mW               R12
-of which the six SRAM macros       45.0 mW               R12
-Mean clk_cfg insertion, SS / FF    233.7 / 148.4 ps      R12
+Static IR drop, VDD                1.01% (7.05 mV)       R13
+Static IR drop, VSS                0.88% (6.15 mV)       R13
+Power at TT, workload activity     67.7 mW               R13
+of which the six SRAM macros       45.0 mW               R13
+Mean clk_cfg insertion, SS / FF    187.6 / 113.7 ps      R13
 =================================  ====================  =====
 
 10 Estimates

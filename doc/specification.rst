@@ -816,7 +816,9 @@ are the even lane's registers in the west channel, about 200 um from the
 clk_core pin, at 262.1 ps on sign-off's parasitics of run R12, while the
 east outputs kept the bank at about 160 ps (skew 102.0 ps). Two causes are
 taken out in the tree stage: three buffers in a row at the tree's root
-(below), and the bank flop's clock to QN.
+(below), and the bank flop's clock to QN. In run R13 the latest other sink
+arrives at 227.2 ps, 38.8 ps after the bank's latest, and the skew is
+53.6 ps at SS and 62.6 ps at FF.
 
 The tree is built as follows. The macro clock pins and the bank are taken
 off the clock net, and the tree builder makes a tree over the remaining
@@ -844,7 +846,11 @@ ps broke the 60 ps clock slew limit at TT (BUFx6f 62.6 ps in run R11, BUFx10
 output inverter's load is about 20 ps shorter than SDFHx1's (67.6 ps on
 the worst east output path of run R12), so the bank can be clocked that
 much later. The limit of 166 ps above, which rests on the 106 ps estimate,
-is replaced by the east output slack itself. The trunk is not drawn at double width on
+is replaced by the east output slack itself. The bank's two input flops
+(``frame_strobe_q``, ``lms_freeze_q``) are on the bank's clock net too, and
+the placer puts them 80 to 95 um west of the bank buffer, beside their
+loads; their clock slew is 70.4 ps at TT in run R13, over the 60 ps limit.
+They are to be taken off the bank's net or given a buffer of their own. The trunk is not drawn at double width on
 M6 and M7 as first planned. The tree builder's rule and the clock layers M4
 to M7 serve instead.
 

@@ -10,8 +10,10 @@ Every run that decided something is listed below with its record. Figures
 are at the slow corner in mode ``func`` unless stated, and area is
 standard-cell area without the macros. A dash means that the stage was not
 reached or the figure not read. From R06 to R08, timing is at global
-route, R09's and R11's are sign-off's on the routed database, and R12's is
-sign-off's on its final database. The DRC count is the
+route, R09's and R11's are sign-off's on the routed database, and R12's and
+R13's are sign-off's on the final database. R13's DRC figure is the
+router's own count after the ECO's whole reroute, while sign-off's routing
+and drc checks passed on it. The DRC count is the
 detailed router's after its last finished pass (for R06 to R09 the fourth,
 sixth, fourth and sixth, none of which had converged; R11 and R12 routed to
 zero). R07's placement
@@ -33,4 +35,5 @@ R09    e714130     final  -86.4      -0.97     -1.4      0         2,228  10,783
 R10    2fbf18b     place  -          -         -         -         -      -           r09_whole_signoff
 R11    571e533     final  +0.5       0         9.5       0         0      10,802      r11_west_edge_floorplan
 R12    2dbf2d7     final  +5.6       0         5.2       0         0      10,750      r12_clean_checkout
+R13    c694d6a     final  +1.3       0         4.5       0         291    10,820      r13_clock_and_enable_trees
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
