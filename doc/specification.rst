@@ -850,7 +850,10 @@ is replaced by the east output slack itself. The bank's two input flops
 (``frame_strobe_q``, ``lms_freeze_q``) are on the bank's clock net too, and
 the placer puts them 80 to 95 um west of the bank buffer, beside their
 loads; their clock slew is 70.4 ps at TT in run R13, over the 60 ps limit.
-They are to be taken off the bank's net or given a buffer of their own. The trunk is not drawn at double width on
+On the register tree instead, their input setup fell to -47.8 ps at the
+clock tree stage's estimate, since their inputs carry the hold buffers that
+a later clock needs; they are to get a buffer of their own on the bank's
+net. The trunk is not drawn at double width on
 M6 and M7 as first planned. The tree builder's rule and the clock layers M4
 to M7 serve instead.
 

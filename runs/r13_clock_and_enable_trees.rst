@@ -139,8 +139,19 @@ and the route is not taken as closed (pending row ``eco_route``).
 The two clock slew pins are the east input flops ``frame_strobe_q`` and
 ``lms_freeze_q``, which the placer put 80 to 95 um west of the bank buffer
 (at 213.8, 68.3 um), beside their loads. The bank buffer stayed BUFx12f, so
-its strength is not the cause; the next fix takes these two flops off the
-bank's net or gives them a buffer of their own.
+its strength is not the cause.
+
+One remedy was tried at the clock tree stage only, on R13's placed
+database, and not committed: bank flops further than 30 um from the bank's
+centre were hung on the nearest register leaf (18.2 and 7.9 um away), and
+the bank buffer stood at the centre of the 34 that stayed. The bank then
+took eight delay buffers (187.6 ps estimated, against 204.5 ps with seven)
+and clk_core spread from 189.4 to 286.7 ps estimated (R13: 183.1 to
+286.8), but the two input flops' setup fell to -47.8 and -40.6 ps on the
+placement estimate (R13's stage: -1.7 ps worst), since their input paths
+carry the hold buffers that their later clock needs, 100 um from the east
+pins. The next remedy keeps them on the bank's clock, through a buffer of
+their own beside them fed from the bank's net, or places them by the bank.
 
 Own scripts
 -----------
