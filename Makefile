@@ -58,6 +58,7 @@ $(eval $(call content_hash,cts,flow/cts.tcl flow/corners.tcl flow/settings.tcl f
 $(eval $(call content_hash,grt,flow/grt.tcl flow/corners.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) constraints/shift.sdc $(STAGES)/6_cts.odb,$(THREADS),$(STAGES)/6_cts.odb))
 $(eval $(call content_hash,route,flow/route.tcl flow/corners.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) $(STAGES)/7_grt.odb,$(THREADS),$(STAGES)/7_grt.odb))
 $(eval $(call content_hash,eco,flow/eco.tcl flow/corners.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) constraints/shift.sdc $(STAGES)/7_route.odb,$(THREADS),$(STAGES)/7_route.odb))
+$(eval $(call content_hash,eco_route,flow/eco_route.tcl flow/corners.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) $(STAGES)/8_eco_repair.odb,$(THREADS),$(STAGES)/8_eco_repair.odb))
 $(eval $(call content_hash,final,flow/final.tcl $(STAGES)/8_eco.odb,,$(STAGES)/8_eco.odb))
 
 .PHONY: FORCE
@@ -123,8 +124,24 @@ $(STAGES)/7_route.odb: $(HASHES)/route.sha256
 	$(call stage,$(STAGES)/7_grt.odb,flow/route.tcl)
 	QT_QPA_PLATFORM=offscreen STAGE_IN=$@ STAGE_REPORT=$(REPORTS)/7_route.png $(OPENROAD) flow/picture.tcl
 
-$(STAGES)/8_eco.odb: $(HASHES)/eco.sha256
+$(STAGES)/8_eco_repair.odb: $(HASHES)/eco.sha256
 	$(call stage,$(STAGES)/7_route.odb,flow/eco.tcl)
+
+# eco_route.tcl exits with 3 where the incremental route stopped, having
+# written the repaired design with no signal wires to $@.tmp.whole; the
+# design is then routed whole in a new process.
+$(STAGES)/8_eco.odb: $(HASHES)/eco_route.sha256
+	@echo "openroad flow/eco_route.tcl: $(STAGES)/8_eco_repair.odb to $@"
+	rm -f $@.tmp $@.tmp.whole $@.tmp.whole.txt
+	$(STAGE_ENV) STAGE_IN=$(STAGES)/8_eco_repair.odb STAGE_OUT=$@.tmp STAGE_REPORT=$(REPORTS)/8_eco.txt \
+	  /usr/bin/time -f '8_eco.odb: %e s, %M kB' $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(REPORTS)/8_eco.log \
+	  || test -f $@.tmp.whole
+	if test -f $@.tmp.whole; then \
+	  $(STAGE_ENV) ECO_WHOLE=1 STAGE_IN=$@.tmp.whole STAGE_OUT=$@.tmp STAGE_REPORT=$(REPORTS)/8_eco.txt \
+	    /usr/bin/time -f '8_eco.odb whole: %e s, %M kB' $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(REPORTS)/8_eco_whole.log; \
+	fi
+	mv $@.tmp $@
+	rm -f $@.tmp.whole $@.tmp.whole.txt
 
 # ---------------------------------------------------------------- final views
 # The GDS is merged by the flow's own KLayout step from the final DEF. The

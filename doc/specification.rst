@@ -852,8 +852,10 @@ the placer puts them 80 to 95 um west of the bank buffer, beside their
 loads; their clock slew is 70.4 ps at TT in run R13, over the 60 ps limit.
 On the register tree instead, their input setup fell to -47.8 ps at the
 clock tree stage's estimate, since their inputs carry the hold buffers that
-a later clock needs; they are to get a buffer of their own on the bank's
-net. The trunk is not drawn at double width on
+a later clock needs. Bank flops more than 40 um from the bank buffer
+therefore hang on a BUFx6f of their own on the bank's net, placed halfway
+to them (``clkbuf_east_far``); at the clock tree stage of run R14 this puts
+them at 215 ps against the output flops' 204.5 ps, on the estimate. The trunk is not drawn at double width on
 M6 and M7 as first planned. The tree builder's rule and the clock layers M4
 to M7 serve instead.
 
@@ -1086,9 +1088,12 @@ Stage  Work                                                Database
 7      global route, then repair of design rules, setup,   7_grt.odb
        hold and setup again, each in an incremental route
 8      detailed route, fill                                7_route.odb
-9      timing ECO on extracted parasitics, incremental     8_eco.odb
-       route of the touched nets, fill
-10     final database, DEF, netlist and GDS                final/
+9      timing ECO on extracted parasitics: slew sizing,    8_eco_repair.odb
+       setup and hold repair, incremental global route
+10     detailed route of the touched nets in a new         8_eco.odb
+       process (whole route in a third one where it
+       stops), fill
+11     final database, DEF, netlist and GDS                final/
 =====  ==================================================  ================
 
 Placement aims at a density of 0.50, and legalization keeps one free site on
@@ -1097,7 +1102,12 @@ Global routing reserves a quarter of each layer's tracks for the detailed
 router. The ECO stage repairs setup and hold in both modes on
 parasitics extracted from the routed layout and routes again only the nets
 of cells that it added, resized or moved. It leaves the database unchanged
-when nothing fails.
+when nothing fails. Its detailed route runs in a process of its own on the
+repaired database: in run R13 the route in the repair's own session
+stopped twice on DRT-1231 at an SI pin that the repair had not touched, and
+the whole route taken again in that session stalled at 291 violations.
+Where the incremental route stops, the design is routed whole in a third
+process on the same guides.
 
 14.2 Sign-off
 -------------

@@ -423,6 +423,57 @@ for {set step 0} {$step < 8 && $best_insertion + $bank_delay_step_ps < $target} 
 }
 puts [format "cts: east bank fed from %s, insertion %.1f ps" [$best getName] $best_insertion]
 
+# Bank flops far from the bank buffer get a buffer of their own on the bank
+# net, halfway to them. The two east input flops lie 82 and 94 um from the
+# bank buffer, at the end of its longest wire, and sign-off read 70.4 ps of
+# clock slew at TT on their clock pins against the 60 ps limit (run R13).
+# The bank's insertion above is measured before this, on the output flops,
+# which stay on the bank buffer.
+set bank_box [$bank_buffer getBBox]
+set bank_x [expr {([$bank_box xMin] + [$bank_box xMax]) / 2}]
+set bank_y [expr {([$bank_box yMin] + [$bank_box yMax]) / 2}]
+set far_sinks {}
+foreach sink $bank_sinks {
+  set iterm [clock_pin_of [lindex $sink 0]]
+  lassign [pin_location $iterm] x y
+  set distance [expr {hypot($x - $bank_x, $y - $bank_y) / double($dbu)}]
+  if {$distance > $bank_far_um} {
+    lappend far_sinks [list $iterm $x $y $distance]
+  }
+}
+if {[llength $far_sinks] > 0} {
+  set far_net [odb::dbNet_create $block clk_core_east_far]
+  $far_net setSigType CLOCK
+  set far_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $bank_far_buffer] clkbuf_east_far]
+  [$far_buffer findITerm A] connect $bank_net
+  [$far_buffer findITerm Y] connect $far_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far_sinks {
+    lassign $sink iterm x y distance
+    $iterm disconnect
+    $iterm connect $far_net
+    incr sum_x $x
+    incr sum_y $y
+    puts [format "cts: %s %.1f um from the bank buffer, on clkbuf_east_far" [[$iterm getInst] getName] $distance]
+  }
+  set far_x [expr {($bank_x + $sum_x / [llength $far_sinks]) / 2}]
+  set far_y [expr {($bank_y + $sum_y / [llength $far_sinks]) / 2}]
+  $far_buffer setLocation $far_x $far_y
+  $far_buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set far_names {}
+  foreach sink $far_sinks {
+    set iterm [lindex $sink 0]
+    lappend far_names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  dict for {pin time} [clock_latency_ps clk_core] {
+    if {[lsearch -exact $far_names $pin] >= 0} {
+      puts [format "cts: %s clock arrival %.1f ps" $pin $time]
+    }
+  }
+}
+
 # A delay buffer moves the bank by about 14 ps, so the bank buffer is then
 # weakened step by step for the last few, while the east outputs keep their
 # margin. In run R09 the bank stopped 14.7 ps of output slack short, and

@@ -47,7 +47,7 @@ if {[dict get $figures {routed setup wns}] >= 0 && [dict get $figures {routed ho
     && [dict get $figures {routed slew misses}] == 0} {
   puts $report "no repair needed"
   close $report
-  file copy -force $::env(STAGE_IN) $::env(STAGE_OUT)
+  write_db $::env(STAGE_OUT)
   exit 0
 }
 
@@ -149,6 +149,10 @@ proc stronger_master {master dont_use} {
   return $best
 }
 
+# The sizing works to a limit below sign-off's 0.32 ns, since the route of
+# the repaired nets moves slews a little: in run R13 the route after the
+# ECO left 3 pins at up to 0.3224 ns that the ECO had not seen over.
+set_max_transition $eco_slew_limit_ps [current_design]
 set slew_file [file join [file dirname $::env(STAGE_REPORT)] 8_eco_slew.rpt]
 for {set round 0} {$round < 4} {incr round} {
   report_check_types -max_slew -violators > $slew_file
@@ -204,11 +208,13 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
+set_max_transition 320 [current_design]
+
 repair_timing -setup -repair_tns 100 -max_passes 6 -max_utilization 72
-repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 72
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization 72
 unset_case_analysis [get_ports scan_en]
 read_sdc constraints/shift.sdc
-repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 72
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization 72
 read_sdc $::env(FLOW_SDC)
 
 detailed_placement
@@ -274,39 +280,12 @@ puts $report [format "repaired cells          %d, neighbours %d" [llength $chang
 puts $report [format "nets routed again       %d" [dict size $touched]]
 
 global_route -end_incremental -resistance_aware
-proc eco_route {} {
-  detailed_route \
-    -output_drc $::env(STAGE_REPORT).drc.rpt \
-    -droute_end_iter $::route_end_iteration \
-    -or_seed 1 \
-    -verbose 1
-}
-# An untouched pin can still lose its access beside a moved cell (DRT-1231,
-# runs R12 and R13). The route is then taken again with every signal wire
-# destroyed and the global route's guides kept.
-if {[catch {eco_route} message]} {
-  puts "eco: detailed route stopped ($message), every signal wire routed again"
-  puts $report "incremental route      stopped ($message), whole route taken"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  eco_route
-}
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-set violations [detailed_route_num_drvs]
-write_db $::env(STAGE_OUT)
-
-extract_routed $::env(STAGE_REPORT).spef
-puts $report [format "eco setup wns           %.1f ps" [sta::worst_slack -max]]
-puts $report [format "eco setup tns           %.1f ps" [sta::total_negative_slack -max]]
-puts $report [format "eco hold wns            %.1f ps" [sta::worst_slack -min]]
-puts $report [format "eco shift hold wns      %.1f ps" [shift_hold_slack]]
-puts $report [format "eco slew misses         %d" [sta::max_slew_violation_count]]
-puts $report [format "router violations       %d" $violations]
+# The detailed route runs in a process of its own (eco_route.tcl). In the
+# same session, after the repair and the incremental global route, the
+# router stopped twice on DRT-1231 at a lane B SI pin whose cell and
+# neighbours the repair had left alone, and the whole route taken again in
+# that session stalled at 291 violations, 114 of them against the supply
+# rails (run R13).
 close $report
+write_db $::env(STAGE_OUT)

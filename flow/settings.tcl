@@ -87,6 +87,13 @@ set bank_buffer_steps      {}
 set cfg_balance_ps         20
 set cfg_delay_buffer       BUFx4f_ASAP7_75t_SL
 set hold_margin_ps         10
+# The ECO repairs on the route's own extracted parasitics, so its margin
+# covers only the change of the nets routed again. With the 10 ps margin
+# the ECO of run R13 added 102 hold buffers where the worst routed hold
+# slack was -2.3 ps.
+set eco_hold_margin_ps     5
+# The ECO sizes drivers to this slew (ps), below sign-off's 320 ps.
+set eco_slew_limit_ps      300
 set clock_port_buffer      BUFx24_ASAP7_75t_SL
 set scan_buffer_master     BUFx16f_ASAP7_75t_L
 # The scan enable's own tree (see cts.tcl): at most 16 SE pins a leaf and
@@ -106,6 +113,10 @@ set bank_output_margin_ps  10
 # SS Liberty tables), so the bank can be clocked that much later.
 set bank_output_flop       SDFHx4_ASAP7_75t_SL
 set bank_output_inverter   INVx4_ASAP7_75t_SL
+# Bank flops further than this from the bank buffer hang on a buffer of
+# their own (see cts.tcl).
+set bank_far_um            40
+set bank_far_buffer        BUFx6f_ASAP7_75t_SL
 
 # ---------------------------------------------------------------- routing
 
