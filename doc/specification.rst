@@ -1106,8 +1106,17 @@ when nothing fails. Its detailed route runs in a process of its own on the
 repaired database: in run R13 the route in the repair's own session
 stopped twice on DRT-1231 at an SI pin that the repair had not touched, and
 the whole route taken again in that session stalled at 291 violations.
-Where the incremental route stops, the design is routed whole in a third
-process on the same guides.
+The cause was found on R13's route: the route stage had split the pin's
+net at the gcell line x = 9.120 um, the split end lies on the 2 nm of the
+SI pin's M2 shape east of that line, and the incremental route's third
+pass, whose windows start on that line, took the pin in by the wire's end
+while all of its access points lie west of the line. The ECO therefore
+also routes again, from no wire, every net with a wire point on a gcell
+line inside one of its own pins' boxes (181 nets on R13's route). Where the
+incremental route still stops, the design is routed whole in a third
+process on the same guides; on R13's repaired database that whole route
+ended with one violation (M2 spacing at a coefficient macro pin) and one
+pin at 0.3212 ns, so it is a fallback, not a closed route.
 
 14.2 Sign-off
 -------------

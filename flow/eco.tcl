@@ -271,6 +271,70 @@ foreach inst [concat $changed [dict values $neighbours]] {
     }
   }
 }
+
+# The incremental route stopped on DRT-1231 at u_lane_capture_b/storage
+# [13][17]/SI in run R13, in its third pass, in a fresh process too. The
+# route stage had split that pin's net at the gcell line x = 9.120 um, and
+# the split end lies on the 2 nm of the pin's M2 shape east of the line; a
+# pass whose window starts at that line takes the pin in by the wire's end
+# while all its access points lie west of the line. Nets with a wire point
+# on a gcell line inside one of their own pins' boxes (181 on R13's route)
+# are therefore routed again too, from no wire.
+set grid [$block getGCellGrid]
+array set grid_x {}
+array set grid_y {}
+foreach x [$grid getGridX] {
+  set grid_x($x) 1
+}
+foreach y [$grid getGridY] {
+  set grid_y($y) 1
+}
+set path_itr [odb::dbWirePathItr]
+set path     [odb::dbWirePath]
+set shape    [odb::dbWirePathShape]
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set points {}
+  $path_itr begin [$net getWire]
+  while {[$path_itr getNextPath $path]} {
+    set point [$path cget -point]
+    lappend points [$point x] [$point y]
+    while {[$path_itr getNextShape $shape]} {
+      set point [$shape cget -point]
+      lappend points [$point x] [$point y]
+    }
+  }
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set split 0
+  foreach {x y} $points {
+    if {![info exists grid_x($x)] && ![info exists grid_y($y)]} {
+      continue
+    }
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set split 1
+        break
+      }
+    }
+    if {$split} {
+      break
+    }
+  }
+  if {$split} {
+    dict set touched [$net getName] $net
+    incr split_nets
+  }
+}
+puts $report [format "nets split on a pin     %d" $split_nets]
+
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
