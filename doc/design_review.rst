@@ -169,7 +169,7 @@ named by their ``+test=`` argument.
        from the trunk, past the tree builder's root buffer and its
        repeater, about 42 ps of every register's insertion in run R12. The
        latest sinks are read from the clock report.
-     - clock report, clk_core skew at SS and FF (runs R11, R12, R13)
+     - clock report, clk_core skew at SS and FF (runs R11 to R14)
    * - DR-17
      - The east_port bank has no region of its own. In run R10 scan chain
        3 ended on an east output flop, whose QN then also drove scan_out[3]

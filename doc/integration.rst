@@ -23,7 +23,8 @@ specification, section 1). Its behaviour is defined in the alvinella_lnc
 specification, and its ports and registers in the alvinella_lnc interface.
 
 Figures measured on a routed database come from one run and are collected in
-section 9. They are from run R13, which is not signed off.
+section 9. They are from run R14, whose final database signs off (release
+1.0).
 
 2 Pins and layers
 =================
@@ -57,8 +58,8 @@ The pin map below is generated from the final database by
 ``scripts/pin_map.tcl`` with the command ``make pin-map``, which also
 refreshes this copy. It is not edited by hand. The script stops with an
 error when a port has no pin or a pin does not lie on the die edge. The copy
-included here was generated from the final database of run R12; run R13's
-final database gives the same map.
+included here was generated from the final database of run R12; the final
+databases of runs R13 and R14 give the same map.
 
 .. include:: pin_map.rst
 
@@ -300,16 +301,16 @@ these documents.
 =============
 
 The figures that come from a routed database are listed below, all from the
-whole sign-off run of run R13.
+whole sign-off run of run R14.
 
 =================================  ====================  =====
 Figure                             Value                 Run
 =================================  ====================  =====
-Static IR drop, VDD                1.01% (7.05 mV)       R13
-Static IR drop, VSS                0.88% (6.15 mV)       R13
-Power at TT, workload activity     67.7 mW               R13
-of which the six SRAM macros       45.0 mW               R13
-Mean clk_cfg insertion, SS / FF    187.6 / 113.7 ps      R13
+Static IR drop, VDD                1.01% (7.05 mV)       R14
+Static IR drop, VSS                0.88% (6.14 mV)       R14
+Power at TT, workload activity     67.6 mW               R14
+of which the six SRAM macros       45.0 mW               R14
+Mean clk_cfg insertion, SS / FF    188.0 / 114.0 ps      R14
 =================================  ====================  =====
 
 10 Estimates

@@ -816,9 +816,9 @@ are the even lane's registers in the west channel, about 200 um from the
 clk_core pin, at 262.1 ps on sign-off's parasitics of run R12, while the
 east outputs kept the bank at about 160 ps (skew 102.0 ps). Two causes are
 taken out in the tree stage: three buffers in a row at the tree's root
-(below), and the bank flop's clock to QN. In run R13 the latest other sink
-arrives at 227.2 ps, 38.8 ps after the bank's latest, and the skew is
-53.6 ps at SS and 62.6 ps at FF.
+(below), and the bank flop's clock to QN. In run R14 the latest other sink
+arrives at 226.4 ps, 20.9 ps after the bank's latest, and the skew is
+54.3 ps at SS and 63.2 ps at FF (53.6 and 62.6 ps in run R13).
 
 The tree is built as follows. The macro clock pins and the bank are taken
 off the clock net, and the tree builder makes a tree over the remaining
@@ -855,8 +855,9 @@ clock tree stage's estimate, since their inputs carry the hold buffers that
 a later clock needs. Bank flops more than 40 um from the bank buffer
 therefore hang on a BUFx6f of their own on the bank's net, placed halfway
 to them (``clkbuf_east_far``); at the clock tree stage of run R14 this puts
-them at 215 ps against the output flops' 204.5 ps, on the estimate. The trunk is not drawn at double width on
-M6 and M7 as first planned. The tree builder's rule and the clock layers M4
+them at 215 ps against the output flops' 204.5 ps, on the estimate, and
+sign-off's worst clock slew at TT is 44.1 ps over every clock pin. The
+trunk is not drawn at double width on M6 and M7 as first planned. The tree builder's rule and the clock layers M4
 to M7 serve instead.
 
 10.3 clk_cfg
@@ -1116,7 +1117,8 @@ line inside one of its own pins' boxes (181 nets on R13's route). Where the
 incremental route still stops, the design is routed whole in a third
 process on the same guides; on R13's repaired database that whole route
 ended with one violation (M2 spacing at a coefficient macro pin) and one
-pin at 0.3212 ns, so it is a fallback, not a closed route.
+pin at 0.3212 ns, so it is a fallback, not a closed route. In run R14 the
+incremental route went to zero violations, with no whole route.
 
 14.2 Sign-off
 -------------
