@@ -131,3 +131,17 @@ ps before the latest other sink, clk_cfg mean 15.9 ps from clk_core's),
 capture table (42 of 42 bits, worst setup 185.4 ps, worst hold 110.7 ps),
 Vt share 7.1%, scan shift of all 16 chains, reset simulation, floorplan
 check and hand-off views.
+
+Release run
+-----------
+
+``signoff run --release`` on R14's final database, with the CSV of commit
+ef137c2 and an empty pending list, gave (report.json: verdict PASS,
+release true, nothing left unrun)::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS alvinella_lnc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Sign-off's lock check reads N/A in the checkout, which has no locked copy
+beside it; ``signoff lock`` in the project's own checkout gives ``LOCK
+PASS`` (0 of 1 locked files missing or changed).
