@@ -166,7 +166,8 @@ VIEW_LIBS_TT = $(call ORFS_VAR,TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 VIEW_LIBS_FF = $(call ORFS_VAR,BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 views: $(FINAL)/alvinella_lnc.gds pin-map
-	STAGE_IN=$(FINAL)/alvinella_lnc.odb FINAL_LEF=$(FINAL)/alvinella_lnc.lef $(OPENROAD) flow/abstract.tcl
+	STAGE_IN=$(FINAL)/alvinella_lnc.odb FINAL_LEF=$(FINAL)/alvinella_lnc.lef \
+	  FINAL_PHYSICAL_NETLIST=$(FINAL)/alvinella_lnc_physical.v $(OPENROAD) flow/abstract.tcl
 	cp constraints/func.sdc constraints/shift.sdc $(FINAL)/
 	grep -v '^set_driving_cell' constraints/func.sdc > $(FINAL)/model.sdc
 	for corner in SS TT FF; do cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(FINAL)/alvinella_lnc_$$corner.spef; done

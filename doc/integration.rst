@@ -281,7 +281,12 @@ GDS            layout of the block
 LEF            abstract with the pins of section 2 and every used layer
                blocked
 Liberty        timing model of the ports at SS, TT and FF, one file a corner
-netlist        Verilog netlist with scan inserted
+netlist        Verilog netlist with scan inserted, without the physical
+               cells (``alvinella_lnc.v``)
+netlist with   the same netlist with every tap, filler and decap cell and
+physical       the supply connections of every cell
+cells          (``alvinella_lnc_physical.v``), for the chip's LVS and power
+               analysis
 SPEF           extracted parasitics at SS, TT and FF, as sign-off extracted
                them
 SDC            constraints for the func and shift modes
