@@ -145,3 +145,23 @@ release true, nothing left unrun)::
 Sign-off's lock check reads N/A in the checkout, which has no locked copy
 beside it; ``signoff lock`` in the project's own checkout gives ``LOCK
 PASS`` (0 of 1 locked files missing or changed).
+
+Run R15: the release checkout
+-----------------------------
+
+Run R15 is ``make signoff`` from a clean checkout of commit bc183cc, on 8
+threads, with nothing brought in during the run. Every stage report equals
+R14's but for run times (the route stage's first-pass count 17,520, the
+ECO's 23 cells and 872 nets, its 0 router violations), and the sign-off
+run inside ``make signoff`` gave::
+
+  SIGNOFF PASS alvinella_lnc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its 117 figures equal R14's, the RTL simulation's run time aside. The run
+began at 06:01 and sign-off ended at 07:55.
+``make signoff`` then ran every own script, all passing (clock report with
+clk_core skew 54.3 ps at SS and 63.2 ps at FF, as R14), and exited 0 at
+08:03. Commit 97a1ee3, which adds the netlist with physical cells to ``make
+views`` and changes no stage's input, was then checked out in the same
+folder and ``make views`` rebuilt only the views (LEF, Liberty, SPEF, SDC,
+both netlists, pin map) from R15's final database.

@@ -11,7 +11,7 @@ are at the slow corner in mode ``func`` unless stated, and area is
 standard-cell area without the macros. A dash means that the stage was not
 reached or the figure not read. From R06 to R08, timing is at global
 route, R09's and R11's are sign-off's on the routed database, and R12's and
-R13's and R14's are sign-off's on the final database. R13's DRC figure is the
+R13's to R15's are sign-off's on the final database. R13's DRC figure is the
 router's own count after the ECO's whole reroute, while sign-off's routing
 and drc checks passed on it. The DRC count is the
 detailed router's after its last finished pass (for R06 to R09 the fourth,
@@ -37,4 +37,5 @@ R11    571e533     final  +0.5       0         9.5       0         0      10,802
 R12    2dbf2d7     final  +5.6       0         5.2       0         0      10,750      r12_clean_checkout
 R13    c694d6a     final  +1.3       0         4.5       0         291    10,820      r13_clock_and_enable_trees
 R14    2e1fbc1     final  +2.6       0         5.6       0         0      10,814      r14_eco_route
+R15    bc183cc     final  +2.6       0         5.6       0         0      10,814      r14_eco_route
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
