@@ -49,7 +49,7 @@ $(HASHES)/$(1).sha256: FORCE | $(4)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call content_hash,synth,flow/config.mk flow/synth_canonicalize.tcl $(DESIGN_JSON) $(FLOW_SDC) $(RTL),$(ORFS_ARGS)))
+$(eval $(call content_hash,synth,flow/config.mk flow/synth_canonicalize.tcl flow/adder_map.v $(DESIGN_JSON) $(FLOW_SDC) $(RTL),$(ORFS_ARGS)))
 $(eval $(call content_hash,floorplan,flow/floorplan.tcl flow/settings.tcl flow/common.tcl $(SYNTH_ODB),,$(SYNTH_ODB)))
 $(eval $(call content_hash,scan,flow/scan_swap.tcl $(STAGES)/2_floorplan.odb,,$(STAGES)/2_floorplan.odb))
 $(eval $(call content_hash,pdn,flow/pdn.tcl flow/settings.tcl $(STAGES)/3_scan.odb,,$(STAGES)/3_scan.odb))
@@ -66,7 +66,7 @@ FORCE:
 
 # ---------------------------------------------------------------- stages
 
-.PHONY: all synth floorplan scan pdn place cts grt route eco final views pin-map power-sources check-floorplan ci signoff clock-report capture-table vt-share
+.PHONY: all synth floorplan scan pdn place cts grt route eco final views pin-map power-sources check-floorplan ci signoff clock-report capture-table vt-share unit-figures
 
 all: place check-floorplan
 
@@ -236,7 +236,7 @@ check-floorplan: $(STAGES)/5_place.odb
 SIGNOFF_OUT := build/signoff/alvinella_lnc
 CLOCK_REPORT := build/clock_report
 SIGNOFF_JOBS ?= 8
-OWN_STEPS   := clock-report capture-table vt-share scan-shift reset-sim check-floorplan views
+OWN_STEPS   := clock-report capture-table vt-share unit-figures scan-shift reset-sim check-floorplan views
 
 clock-report: $(FINAL)/alvinella_lnc.gds
 	@status=0; for corner in slow fast; do \
@@ -253,6 +253,18 @@ clock-report: $(FINAL)/alvinella_lnc.gds
 capture-table:
 	@mkdir -p build/capture_table
 	python3 scripts/capture_table.py $(SIGNOFF_OUT) $(CLOCK_REPORT) build/capture_table/capture_table.rst doc/capture_table.rst
+
+# Per-unit synthesized area and cells beside the sign-off power of each
+# unit. The script must also fail on a statistics file cut short.
+
+SYNTH_STAT := $(BUILD)/reports/asap7/alvinella_lnc/base/synth_stat.txt
+
+unit-figures:
+	@mkdir -p build/unit_figures
+	python3 scripts/unit_figures.py $(SYNTH_STAT) $(SIGNOFF_OUT)/power/instances.tsv build/unit_figures/unit_figures.rst
+	head -c 2000 $(SYNTH_STAT) > build/unit_figures/cut.txt
+	! python3 scripts/unit_figures.py build/unit_figures/cut.txt $(SIGNOFF_OUT)/power/instances.tsv build/unit_figures/cut.rst 2> build/unit_figures/cut.log
+	grep -q 'no module areas' build/unit_figures/cut.log
 
 vt-share: $(FINAL)/alvinella_lnc.gds
 	DB=$(FINAL)/alvinella_lnc.odb SLVT_LIMIT_PCT=28 $(OPENROAD) scripts/vt_share.tcl | tee build/vt_share.txt

@@ -58,7 +58,8 @@ named by their ``+test=`` argument.
        Every other clk_core sink must arrive within bank + 80 ps.
      - clock report after clock tree synthesis and the east output slack
        (run R05: bank 174 ps, latest other sink 91 ps later, a miss of
-       11 ps that stays open)
+       11 ps). Met since run R13: clk_core skew 54.3 ps at SS and 63.2 ps
+       at FF in runs R14 and R15, with the east output setup met
    * - DR-4
      - The coefficient row and the snapshot pair overlap in x in a 133 um
        core, leaving 3 um between halos.
@@ -197,5 +198,7 @@ width conditions, the macro positions, the fence positions and the pin
 groups, and did not check the power grid or the congestion east of the
 fences, which global routing of run R11 shows.
 
-At commit 51ea703 every bench run named above passes. DR-3 is not met
-after the clock tree and stays open.
+At commit 51ea703 every bench run named above passes. DR-3 was not met
+after the clock tree of run R05. It is met on the routed design from run
+R13 on, and in release 1.0 (runs R14 and R15) clk_core skew is 54.3 ps at
+SS and 63.2 ps at FF against 80 ps.

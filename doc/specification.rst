@@ -571,6 +571,45 @@ clk_core through a two-flop synchronizer, so another phase can change it by
 one cycle. The alignment of section 4.2 removes any difference between the
 two lanes.
 
+8.4 Size and power recovery
+---------------------------
+
+Release 1.0 signed off at 10,813.6 um2 of standard cells and 22.6 mW
+outside the six macros (TT, workload activity, run R15). The power outside
+the macros splits into 10.1 mW in the scan flops, of which 9.5 mW is
+internal power drawn at the clock pin, 6.4 mW in the clock tree buffers and
+6.2 mW in the rest of the logic. Release 1.1 recovers area and power with
+the function, the outline and the pin map of release 1.0 unchanged. Its
+targets are at most 9,190 um2 of standard cells and at most 19.2 mW
+outside the macros. The recovery is planned from the causes of section 8.1
+and from the power split above, as follows.
+
+- Resets. A register keeps its synchronous reset only where its reset
+  value is visible at a port or in the loop's state: valid and control
+  bits, counters, pointers, accumulators, low-pass and other fed-back
+  states, the NCO phase, the east output bank, and every register that
+  firmware reads. A datapath register whose content is flushed before any
+  output or state uses it loses its reset. Section 3.2 gives the flush
+  argument per unit at the minimum reset lengths.
+- Adders. Synthesis extracts the full adders of every adder, multiplier
+  array and carry-save tree and maps each onto the kit's FAx1 cell (RVT)
+  with an inverter on each of its inverted outputs, in place of four to
+  six XOR, XNOR and majority gates. A full adder with a constant input is
+  left to ABC, because the kit's half adder is on the don't-use list. The
+  carry-save products of frac_delay (section 8.2, edges e+1 and e+2) stay
+  as they are, so no stage moves and the loop stays at 12 of 13 cycles.
+- Clock gates. Register banks that hold for many cycles take the clock
+  gate wrapper where one enable covers enough flops to pay for the gate
+  (section 10.5).
+- Flop Vt. The scan flops are RVT. At the workload activity an RVT SDFHx2
+  draws about 0.8 uW against about 1.5 uW for LVT, and timing repair
+  swaps the flops of critical paths back to a faster Vt.
+
+The clock tree buffers stay SLVT, since the clk_core tree must reach the
+east bank inside its window (section 10.2). Each change is judged by its
+units' cell area at synthesis and by slack at placement before a full run.
+The figures per unit are given in section 8.5.
+
 9 Floorplan
 ===========
 

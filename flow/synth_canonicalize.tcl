@@ -8,3 +8,24 @@
 # line_a[0][37]). Sign-off's rtl check pairs registers by these names, and
 # -nordff leaves read registers as the RTL's own flops for the same reason.
 memory -nowiden -nordff
+
+# ---------------------------------------------------------------- carry-save products
+# The full adders of the carry-save products go onto FAx1 here, before the
+# rest of synthesis, because the flow's adder map applies to every module.
+# On the multiplier arrays of lms, mixer and gain_b, FAx1 chains left
+# placement 653 ps short of setup, while these products are balanced trees
+# of at most six adder levels.
+
+set products [tee -q -s result.string select -list-mod carry_save_multiply*]
+if {[llength $products] == 0} {
+  error "synth_canonicalize: no carry_save_multiply module"
+}
+yosys proc carry_save_multiply*
+opt_expr carry_save_multiply*
+opt_clean carry_save_multiply*
+techmap carry_save_multiply*
+opt -fast carry_save_multiply*
+extract_fa carry_save_multiply*
+techmap -map flow/adder_map.v carry_save_multiply*
+techmap carry_save_multiply*
+opt -fast -purge carry_save_multiply*

@@ -39,3 +39,16 @@ R13    c694d6a     final  +1.3       0         4.5       0         291    10,820
 R14    2e1fbc1     final  +2.6       0         5.6       0         0      10,814      r14_eco_route
 R15    bc183cc     final  +2.6       0         5.6       0         0      10,814      r14_eco_route
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
+
+Releases
+========
+
+Each release is named by its commit. A tag, where one is kept, is an
+addition and not the name. The releases are listed in the following table.
+
+=======  ==========  =====  ==============================================
+Release  Commit      Run    Verdict
+=======  ==========  =====  ==============================================
+1.0      5216811     R15    SIGNOFF PASS, 28 checks, every own script
+                            passes (lock check N/A in that run's checkout)
+=======  ==========  =====  ==============================================
