@@ -354,7 +354,6 @@ module alvinella_lnc #(
 
     gain_b u_gain_b (
         .clk  (clk_core),
-        .rst  (core_rst),
         .gain (gain),
         .b_e  (x_b_e),
         .b_o  (x_b_o),
@@ -366,7 +365,6 @@ module alvinella_lnc #(
         .N_TAPS (N_TAPS)
     ) u_frac_delay (
         .clk    (clk_core),
-        .rst    (core_rst),
         .bg_e   (bg_e),
         .bg_o   (bg_o),
         .dint   (dint),

@@ -9,7 +9,6 @@ module frac_delay #(
   localparam int WORD   = CW * N_TAPS
 ) (
   input  logic               clk,
-  input  logic               rst,
   input  logic signed [15:0] bg_e,
   input  logic signed [15:0] bg_o,
   input  logic [4:0]         dint,
@@ -33,32 +32,19 @@ module frac_delay #(
   localparam logic signed [SUM-1:0] ROUNDING = SUM'(1) <<< (CF - 1);
 
   // ==========================================================================
-  // Reset leaf
-  // ==========================================================================
-
-  logic rst_leaf;
-
-  always_ff @(posedge clk) begin
-    rst_leaf <= rst;
-  end
-
-  // ==========================================================================
   // Tapped delay line
   // ==========================================================================
+  // Nothing in this unit is reset. The line flushes in 14 cycles of a core
+  // reset, and the coefficient registers of the bank are cleared by it, so an
+  // old window is multiplied by zero until the line has flushed.
 
   logic signed [15:0] line [LINE];
 
   always_ff @(posedge clk) begin
-    if (rst_leaf) begin
-      for (int m = 0; m < LINE; m++) begin
-        line[m] <= '0;
-      end
-    end else begin
-      line[0] <= bg_o;
-      line[1] <= bg_e;
-      for (int m = 2; m < LINE; m++) begin
-        line[m] <= line[m-2];
-      end
+    line[0] <= bg_o;
+    line[1] <= bg_e;
+    for (int m = 2; m < LINE; m++) begin
+      line[m] <= line[m-2];
     end
   end
 
@@ -83,14 +69,8 @@ module frac_delay #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_leaf) begin
-      for (int i = 0; i <= N_TAPS; i++) begin
-        window[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i <= N_TAPS; i++) begin
-        window[i] <= window_next[i];
-      end
+    for (int i = 0; i <= N_TAPS; i++) begin
+      window[i] <= window_next[i];
     end
   end
 
@@ -137,17 +117,10 @@ module frac_delay #(
     );
 
     always_ff @(posedge clk) begin
-      if (rst_leaf) begin
-        partial_sum_e[j] <= '0;
-        partial_sum_o[j] <= '0;
-        partial_cy_e[j] <= '0;
-        partial_cy_o[j] <= '0;
-      end else begin
-        partial_sum_e[j] <= sum_e;
-        partial_sum_o[j] <= sum_o;
-        partial_cy_e[j] <= carry_e;
-        partial_cy_o[j] <= carry_o;
-      end
+      partial_sum_e[j] <= sum_e;
+      partial_sum_o[j] <= sum_o;
+      partial_cy_e[j] <= carry_e;
+      partial_cy_o[j] <= carry_o;
     end
   end
 
@@ -159,16 +132,9 @@ module frac_delay #(
   logic signed [PRODUCT-1:0] product_o [N_TAPS];
 
   always_ff @(posedge clk) begin
-    if (rst_leaf) begin
-      for (int j = 0; j < N_TAPS; j++) begin
-        product_e[j] <= '0;
-        product_o[j] <= '0;
-      end
-    end else begin
-      for (int j = 0; j < N_TAPS; j++) begin
-        product_e[j] <= partial_sum_e[j] + partial_cy_e[j];
-        product_o[j] <= partial_sum_o[j] + partial_cy_o[j];
-      end
+    for (int j = 0; j < N_TAPS; j++) begin
+      product_e[j] <= partial_sum_e[j] + partial_cy_e[j];
+      product_o[j] <= partial_sum_o[j] + partial_cy_o[j];
     end
   end
 
@@ -210,21 +176,12 @@ module frac_delay #(
   logic               low_carry_o;
 
   always_ff @(posedge clk) begin
-    if (rst_leaf) begin
-      high_sum_e <= '0;
-      high_sum_o <= '0;
-      high_carry_e <= '0;
-      high_carry_o <= '0;
-      low_carry_e <= 1'b0;
-      low_carry_o <= 1'b0;
-    end else begin
-      high_sum_e <= save_sum_e[N_TAPS][SUM-1:CF];
-      high_sum_o <= save_sum_o[N_TAPS][SUM-1:CF];
-      high_carry_e <= save_carry_e[N_TAPS][SUM-1:CF];
-      high_carry_o <= save_carry_o[N_TAPS][SUM-1:CF];
-      low_carry_e <= low_sum_e[CF];
-      low_carry_o <= low_sum_o[CF];
-    end
+    high_sum_e <= save_sum_e[N_TAPS][SUM-1:CF];
+    high_sum_o <= save_sum_o[N_TAPS][SUM-1:CF];
+    high_carry_e <= save_carry_e[N_TAPS][SUM-1:CF];
+    high_carry_o <= save_carry_o[N_TAPS][SUM-1:CF];
+    low_carry_e <= low_sum_e[CF];
+    low_carry_o <= low_sum_o[CF];
   end
 
   // ==========================================================================
@@ -249,25 +206,20 @@ module frac_delay #(
   assign below_o = shifted_o[SHIFTED-1] && shifted_o[SHIFTED-2:15] != '1;
 
   always_ff @(posedge clk) begin
-    if (rst_leaf) begin
-      bp_e <= '0;
-      bp_o <= '0;
+    if (above_e) begin
+      bp_e <= 16'sd32767;
+    end else if (below_e) begin
+      bp_e <= -16'sd32768;
     end else begin
-      if (above_e) begin
-        bp_e <= 16'sd32767;
-      end else if (below_e) begin
-        bp_e <= -16'sd32768;
-      end else begin
-        bp_e <= shifted_e[15:0];
-      end
+      bp_e <= shifted_e[15:0];
+    end
 
-      if (above_o) begin
-        bp_o <= 16'sd32767;
-      end else if (below_o) begin
-        bp_o <= -16'sd32768;
-      end else begin
-        bp_o <= shifted_o[15:0];
-      end
+    if (above_o) begin
+      bp_o <= 16'sd32767;
+    end else if (below_o) begin
+      bp_o <= -16'sd32768;
+    end else begin
+      bp_o <= shifted_o[15:0];
     end
   end
 

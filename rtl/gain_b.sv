@@ -5,23 +5,12 @@
 
 module gain_b (
   input  logic               clk,
-  input  logic               rst,
   input  logic [15:0]        gain,
   input  logic signed [9:0]  b_e,
   input  logic signed [9:0]  b_o,
   output logic signed [15:0] bg_e,
   output logic signed [15:0] bg_o
 );
-
-  // ==========================================================================
-  // Reset leaf
-  // ==========================================================================
-
-  logic rst_leaf;
-
-  always_ff @(posedge clk) begin
-    rst_leaf <= rst;
-  end
 
   // ==========================================================================
   // Partial products
@@ -40,17 +29,10 @@ module gain_b (
   assign gain_high = $signed({1'b0, gain[15:8]});
 
   always_ff @(posedge clk) begin
-    if (rst_leaf) begin
-      low_e <= '0;
-      low_o <= '0;
-      high_e <= '0;
-      high_o <= '0;
-    end else begin
-      low_e <= b_e * gain_low;
-      low_o <= b_o * gain_low;
-      high_e <= b_e * gain_high;
-      high_o <= b_o * gain_high;
-    end
+    low_e <= b_e * gain_low;
+    low_o <= b_o * gain_low;
+    high_e <= b_e * gain_high;
+    high_o <= b_o * gain_high;
   end
 
   // ==========================================================================
@@ -66,13 +48,8 @@ module gain_b (
   assign shifted_o = 16'(((26'(high_o) <<< 8) + 26'(low_o)) >>> 10);
 
   always_ff @(posedge clk) begin
-    if (rst_leaf) begin
-      bg_e <= '0;
-      bg_o <= '0;
-    end else begin
-      bg_e <= shifted_e;
-      bg_o <= shifted_o;
-    end
+    bg_e <= shifted_e;
+    bg_o <= shifted_o;
   end
 
 endmodule
