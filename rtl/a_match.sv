@@ -52,20 +52,13 @@ module a_match #(
   logic signed [9:0] line_b [LINE];
 
   always_ff @(posedge clk) begin
-    if (rst_leaf) begin
-      for (int m = 0; m < LINE; m++) begin
-        line_a[m] <= '0;
-        line_b[m] <= '0;
-      end
-    end else begin
-      line_a[0] <= a_o;
-      line_a[1] <= a_e;
-      line_b[0] <= b_o;
-      line_b[1] <= b_e;
-      for (int m = 2; m < LINE; m++) begin
-        line_a[m] <= line_a[m-2];
-        line_b[m] <= line_b[m-2];
-      end
+    line_a[0] <= a_o;
+    line_a[1] <= a_e;
+    line_b[0] <= b_o;
+    line_b[1] <= b_e;
+    for (int m = 2; m < LINE; m++) begin
+      line_a[m] <= line_a[m-2];
+      line_b[m] <= line_b[m-2];
     end
   end
 

@@ -43,17 +43,16 @@ module balance (
   assign sum_o = 17'(ap_o) + 17'(bp_o);
 
   always_ff @(posedge clk) begin
+    r_e <= diff_e;
+    r_o <= diff_o;
+    rp <= 18'(diff_e) + 18'(diff_o);
+    sp <= 18'(sum_e) + 18'(sum_o);
+  end
+
+  always_ff @(posedge clk) begin
     if (rst_leaf) begin
-      r_e <= '0;
-      r_o <= '0;
-      rp <= '0;
-      sp <= '0;
       r_valid <= 1'b0;
     end else begin
-      r_e <= diff_e;
-      r_o <= diff_o;
-      rp <= 18'(diff_e) + 18'(diff_o);
-      sp <= 18'(sum_e) + 18'(sum_o);
       r_valid <= ap_valid;
     end
   end

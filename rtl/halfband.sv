@@ -42,6 +42,9 @@ module halfband (
   // ==========================================================================
   // Filter, one per channel
   // ==========================================================================
+  // The filter registers are not reset. The east bank samples hb_i and hb_q
+  // after reset, so they must read zero then, which holds only while the
+  // mixer outputs are cleared by a core reset of the minimum length.
 
   logic signed [17:0] input_even [2];
   logic signed [17:0] input_odd  [2];
@@ -64,39 +67,23 @@ module halfband (
 
     // Sample history
     always_ff @(posedge clk) begin
-      if (rst_leaf) begin
-        for (int k = 1; k < 12; k++) begin
-          odd_tap[k] <= '0;
-        end
-        for (int k = 1; k < 6; k++) begin
-          even_tap[k] <= '0;
-        end
-      end else begin
-        odd_tap[1] <= input_odd[c];
-        for (int k = 2; k < 12; k++) begin
-          odd_tap[k] <= odd_tap[k - 1];
-        end
-        even_tap[1] <= input_even[c];
-        for (int k = 2; k < 6; k++) begin
-          even_tap[k] <= even_tap[k - 1];
-        end
+      odd_tap[1] <= input_odd[c];
+      for (int k = 2; k < 12; k++) begin
+        odd_tap[k] <= odd_tap[k - 1];
+      end
+      even_tap[1] <= input_even[c];
+      for (int k = 2; k < 6; k++) begin
+        even_tap[k] <= even_tap[k - 1];
       end
     end
 
     // Symmetric pre-add, the newest odd sample straight from the input
     always_ff @(posedge clk) begin
-      if (rst_leaf) begin
-        for (int j = 0; j < 6; j++) begin
-          pair_sum[j] <= '0;
-        end
-        center <= '0;
-      end else begin
-        pair_sum[0] <= 19'(input_odd[c]) + 19'(odd_tap[11]);
-        for (int j = 1; j < 6; j++) begin
-          pair_sum[j] <= 19'(odd_tap[j]) + 19'(odd_tap[11 - j]);
-        end
-        center <= even_tap[5];
+      pair_sum[0] <= 19'(input_odd[c]) + 19'(odd_tap[11]);
+      for (int j = 1; j < 6; j++) begin
+        pair_sum[j] <= 19'(odd_tap[j]) + 19'(odd_tap[11 - j]);
       end
+      center <= even_tap[5];
     end
 
     for (genvar j = 0; j < 6; j++) begin : widen
@@ -106,37 +93,27 @@ module halfband (
 
     // Coefficients in canonical signed digits
     always_ff @(posedge clk) begin
-      if (rst_leaf) begin
-        for (int g = 0; g < 5; g++) begin
-          group[g] <= '0;
-        end
-      end else begin
-        // -56 and 488, with the rounding constant
-        group[0] <= (term[0] <<< 3) - (term[0] <<< 6)
-                  + (term[1] <<< 3) - (term[1] <<< 5) + (term[1] <<< 9)
-                  + ROUND;
-        // -1735, with the center tap
-        group[1] <= term[2] - (term[2] <<< 3) + (term[2] <<< 6) + (term[2] <<< 8) - (term[2] <<< 11)
-                  + (center_term <<< 16);
-        // 4603
-        group[2] <= -term[3] - (term[3] <<< 2) + (term[3] <<< 9) + (term[3] <<< 12);
-        // -11301
-        group[3] <= -term[4] - (term[4] <<< 2) - (term[4] <<< 5) + (term[4] <<< 10) + (term[4] <<< 12)
-                  - (term[4] <<< 14);
-        // 40769
-        group[4] <= term[5] + (term[5] <<< 6) - (term[5] <<< 8) + (term[5] <<< 13) + (term[5] <<< 15);
-      end
+      // -56 and 488, with the rounding constant
+      group[0] <= (term[0] <<< 3) - (term[0] <<< 6)
+                + (term[1] <<< 3) - (term[1] <<< 5) + (term[1] <<< 9)
+                + ROUND;
+      // -1735, with the center tap
+      group[1] <= term[2] - (term[2] <<< 3) + (term[2] <<< 6) + (term[2] <<< 8) - (term[2] <<< 11)
+                + (center_term <<< 16);
+      // 4603
+      group[2] <= -term[3] - (term[3] <<< 2) + (term[3] <<< 9) + (term[3] <<< 12);
+      // -11301
+      group[3] <= -term[4] - (term[4] <<< 2) - (term[4] <<< 5) + (term[4] <<< 10) + (term[4] <<< 12)
+                - (term[4] <<< 14);
+      // 40769
+      group[4] <= term[5] + (term[5] <<< 6) - (term[5] <<< 8) + (term[5] <<< 13) + (term[5] <<< 15);
     end
 
     // Final sum
     assign total = group[0] + group[1] + group[2] + group[3] + group[4];
 
     always_ff @(posedge clk) begin
-      if (rst_leaf) begin
-        filtered[c] <= '0;
-      end else begin
-        filtered[c] <= 16'(total >>> 19);
-      end
+      filtered[c] <= 16'(total >>> 19);
     end
   end
 
