@@ -52,19 +52,22 @@ module mixer (
   logic               delayed_valid [NCO_LATENCY];
 
   always_ff @(posedge clk) begin
+    delayed_e[0] <= r_valid ? r_e : '0;
+    delayed_o[0] <= r_valid ? r_o : '0;
+    for (int k = 1; k < NCO_LATENCY; k++) begin
+      delayed_e[k] <= delayed_e[k - 1];
+      delayed_o[k] <= delayed_o[k - 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst_leaf) begin
       for (int k = 0; k < NCO_LATENCY; k++) begin
-        delayed_e[k] <= '0;
-        delayed_o[k] <= '0;
         delayed_valid[k] <= 1'b0;
       end
     end else begin
-      delayed_e[0] <= r_valid ? r_e : '0;
-      delayed_o[0] <= r_valid ? r_o : '0;
       delayed_valid[0] <= r_valid;
       for (int k = 1; k < NCO_LATENCY; k++) begin
-        delayed_e[k] <= delayed_e[k - 1];
-        delayed_o[k] <= delayed_o[k - 1];
         delayed_valid[k] <= delayed_valid[k - 1];
       end
     end
@@ -115,14 +118,8 @@ module mixer (
     assign nibble[3] = 5'($signed(factor[m][15:12]));
 
     always_ff @(posedge clk) begin
-      if (rst_leaf) begin
-        for (int k = 0; k < 4; k++) begin
-          partial[k] <= '0;
-        end
-      end else begin
-        for (int k = 0; k < 4; k++) begin
-          partial[k] <= sample[m] * nibble[k];
-        end
+      for (int k = 0; k < 4; k++) begin
+        partial[k] <= sample[m] * nibble[k];
       end
     end
 
@@ -140,17 +137,13 @@ module mixer (
     assign low_carry_next = save_sum[4][14:0] > ~save_carry[4][14:0];
 
     always_ff @(posedge clk) begin
-      if (rst_leaf) begin
-        high_sum <= '0;
-        high_carry <= '0;
-        low_carry <= 1'b0;
-      end else begin
-        high_sum <= save_sum[4][32:15];
-        high_carry <= save_carry[4][32:15];
-        low_carry <= low_carry_next;
-      end
+      high_sum <= save_sum[4][32:15];
+      high_carry <= save_carry[4][32:15];
+      low_carry <= low_carry_next;
     end
 
+    // The products keep their reset, because the halfband history is not
+    // reset and flushes within the minimum reset only from cleared inputs.
     always_ff @(posedge clk) begin
       if (rst_leaf) begin
         product_out[m] <= '0;

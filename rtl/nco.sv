@@ -106,13 +106,8 @@ module nco (
   logic [9:0] phase_top [2];
 
   always_ff @(posedge clk) begin
-    if (rst_leaf) begin
-      phase_top[0] <= '0;
-      phase_top[1] <= '0;
-    end else begin
-      phase_top[0] <= phase[31:22];
-      phase_top[1] <= 10'((phase + nco_fcw) >> 22);
-    end
+    phase_top[0] <= phase[31:22];
+    phase_top[1] <= 10'((phase + nco_fcw) >> 22);
   end
 
   // ==========================================================================
@@ -141,13 +136,8 @@ module nco (
     assign cos_negative = quadrant[1] ^ quadrant[0];
 
     always_ff @(posedge clk) begin
-      if (rst_leaf) begin
-        cosine[s] <= '0;
-        minus_sine[s] <= '0;
-      end else begin
-        cosine[s] <= cos_negative ? -cos_magnitude : cos_magnitude;
-        minus_sine[s] <= minus_sin_negative ? -sin_magnitude : sin_magnitude;
-      end
+      cosine[s] <= cos_negative ? -cos_magnitude : cos_magnitude;
+      minus_sine[s] <= minus_sin_negative ? -sin_magnitude : sin_magnitude;
     end
   end
 
