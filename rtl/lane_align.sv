@@ -377,22 +377,25 @@ module lane_align (
   // Popped words for the pattern checkers
   // ==========================================================================
 
+  // The checkers read the word fields only with pw_valid, which is set in
+  // the cycle that loads them, so only the valid is reset.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (rst_leaf) begin
-        pw_word[lane]      <= '0;
-        pw_frame[lane]     <= 1'b0;
-        pw_valid[lane]     <= 1'b0;
-        pw_locked[lane]    <= 1'b0;
-        pw_frame_pos[lane] <= '0;
+        pw_valid[lane] <= 1'b0;
       end else begin
         pw_valid[lane] <= pop[lane];
-        if (pop[lane]) begin
-          pw_word[lane]      <= rd_data[lane][19:0];
-          pw_frame[lane]     <= marker[lane];
-          pw_locked[lane]    <= locked[lane];
-          pw_frame_pos[lane] <= position[lane];
-        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (pop[lane]) begin
+        pw_word[lane]      <= rd_data[lane][19:0];
+        pw_frame[lane]     <= marker[lane];
+        pw_locked[lane]    <= locked[lane];
+        pw_frame_pos[lane] <= position[lane];
       end
     end
   end

@@ -87,10 +87,9 @@ module pattern_check #(
   // Expected word
   // ==========================================================================
 
+  // No reset, because a checked word always follows a loaded one
   always_ff @(posedge clk) begin
-    if (rst_leaf) begin
-      last_sample <= '0;
-    end else if (pw_valid) begin
+    if (pw_valid) begin
       last_sample <= pw_word[19:10];
     end
   end
