@@ -107,7 +107,8 @@ once (the first stage) and then passes a registered chain whose last stage is
 one register in each unit (the leaf). Reset therefore takes effect a fixed
 number of cycles after the port. Every clock gate's enable includes the reset
 of its domain, so gated banks are reset too. Every flip-flop has a
-synchronous reset or none.
+synchronous reset or none, and a datapath register that is flushed before
+it is used has none (see the end of this section).
 
 The reset chains and minimum lengths are given in the following table.
 
@@ -151,33 +152,121 @@ A forwarded clock may be stopped while its reset is held. The core then holds
 both read sides in reset from the synchronized reset level alone, so unknown
 fclk-side values never reach the datapath.
 
-The core reset clears every register of a_match and halfband, but after a
-core reset of the minimum length the outputs are the same without that clear.
-Edges are counted here from the first edge at which the leaves are asserted
-(edge 1). The alignment output register and the mixer outputs that feed the
-two units hold zero from edge 1 until the lanes align again, so each register
-of the units takes old data at edge 1 at most and zeros after it. The readers
-(balance, snapshot and east_port) stay in reset through edge 16 and first
-sample these outputs at edge 17. The last edge at which an output of each
-unit can still depend on old contents is given in the following table, for
-``N_TAPS = 6``.
+The core reset leaves the datapath registers of most units without a clear.
+A register keeps its reset where its reset value can be seen at a port or in
+the loop's state. These are the valid and control bits, counters, the
+accumulators, the low-pass states and the lps history, the NCO phase, the
+east output bank (``east_iq`` reads zero from 8 core edges into a core reset
+until the next valid output), FIFO pointers, sticky status and every register
+that is read over AXI. A datapath register whose contents are replaced before
+any output or state uses them has no reset. The flush that replaces them is
+argued below.
 
-========  =====================================  ========  =========
-Unit      Registers                              Depth     Last edge
-========  =====================================  ========  =========
-a_match   line_a, line_b (A' and raw samples)    28        14
-a_match   valid_pipe                             8         8
-halfband  odd_tap, pair_sum, group, filtered     11 + 3    14
-halfband  even_tap, center                       5 + 3     8
-halfband  valid_delay                            3         3
-========  =====================================  ========  =========
+Edges are counted from the first clk_core edge at which the leaves are
+asserted (edge 1). A core reset of the minimum length asserts the leaves at
+edges 1 to 16, so a register with reset holds its reset value after each of
+these edges and first takes new data at edge 17. The flush starts from the
+following registers with reset.
 
-Without the clear, the first halfband group holds the rounding constant
-alone, which gives a zero output as the cleared group does. A core reset of
-15 cycles or more therefore hides a lost clear in these units, and the
-mutant check of sign-off, which leaves the reset length free, keeps the lost
-resets of ``u_a_match`` and ``u_halfband`` as survivors that no test at the
-minimum length can catch.
+- The alignment output register is cleared at edge 1 and holds zero until
+  the lanes align again (section 4.2), which is long after edge 16.
+- The coefficient registers of the bank and the mixer products hold zero
+  after edges 1 to 16.
+- The valid pipes and ``r_valid`` are low from edge 1 until alignment, and
+  lp_enable is set only after 24 aligned cycles (section 4.4).
+- The NCO phase, the low-pass states, the lps history and both accumulators
+  hold their reset values after edges 1 to 16.
+
+The last edge of a register is the last edge after which its contents can
+still depend on what it held before edge 1. A reader that first samples it
+at edge 17 sees flushed contents when the last edge is 15 or less. The
+registers without reset, the cleared register that starts their flush,
+their depth in cycles from it and their last edge are given in the
+following table, for ``N_TAPS = 6``.
+
+==========  ===========================================  ================  =====  =========
+Unit        Registers                                    Cleared source    Depth  Last edge
+==========  ===========================================  ================  =====  =========
+gain_b      low_e, low_o, high_e, high_o                 alignment output  1      1
+gain_b      bg_e, bg_o                                   alignment output  2      2
+frac_delay  line (23 samples)                            alignment output  3-14   14
+frac_delay  window                                       alignment output  15     15
+frac_delay  partial_sum, partial_cy                      coefficients      1      1
+frac_delay  product_e, product_o                         coefficients      2      2
+frac_delay  high_sum, high_carry, low_carry              coefficients      3      3
+frac_delay  bp_e, bp_o (B')                              coefficients      4      4
+a_match     line_a, line_b (A' taps and raw samples)     alignment output  1-14   14
+balance     r_e, r_o, rp, sp                             alignment output  14     14
+nco         phase_top                                    phase             1      1
+nco         cosine, minus_sine                           phase             2      2
+mixer       delayed_e, delayed_o                         r_valid           1-3    3
+mixer       partial                                      r_valid           4      4
+mixer       high_sum, high_carry, low_carry              r_valid           5      5
+halfband    odd_tap, pair_sum, group, filtered           mixer products    11+3   14
+halfband    even_tap, center                             mixer products    5+3    8
+lms         lpr_scaled, lps_scaled, lds_limited          low-pass states   1      1
+lms         gain_part, delay_part                        low-pass states   2      2
+lms         step_g, step_d                               low-pass states   3      3
+lms         dint                                         delay_acc         1      1
+==========  ===========================================  ================  =====  =========
+
+The window can still hold old samples after edge 15, but the multipliers
+see zero coefficients after edges 1 to 16. A carry-save row with a zero
+coefficient is a constant, so the partial products taken at edges 2 to 17
+do not depend on the window, and those taken from edge 18 on use a window
+registered at edge 17 or later. The coefficient registers and the mixer
+products therefore keep their reset, because the flush of frac_delay and of
+halfband is argued from them.
+
+The readers use these registers as follows.
+
+- balance samples A' and B' at edge 17, after both have flushed.
+- The mixer takes r only through the select of ``r_valid``, so zeros enter
+  its sample delay from edge 2 on. The NCO outputs are multiplied by these
+  zeros. The mixer products take the carry-save words at edge 17, after
+  they have flushed.
+- The east bank samples ``hb_i`` and ``hb_q`` at edge 17. The halfband
+  outputs hold zero from edge 15 on, because a group of zero samples holds
+  the rounding constant alone, so ``east_iq`` reads zero until the next
+  valid output.
+- The low-pass states take rp and sp, and the accumulators take the steps,
+  only while lp_enable is set. A firmware load of an accumulator does not
+  read the step. The copies of ``LMS_CFG`` (lp_shift, gain_shift,
+  delay_shift and both limit masks) have no reset either. They follow the
+  register file every cycle, which a core reset leaves in place, and are
+  read only with the steps.
+- The snapshot writes words only while it captures. The cfg side answers
+  every core-side access with SLVERR until the leaves are released, so an
+  arm reaches the snapshot after edge 16 at the earliest, and the first word
+  written holds r and raw samples registered at edge 17 or later.
+- The pattern checkers read the popped word fields (pw_word, pw_frame,
+  pw_locked and pw_frame_pos) only while ``pw_valid`` is high, which the pop
+  that loads them sets. A checked word needs the primed flag, which only a
+  locked word sets, and that word also loads the last ramp sample
+  (last_sample). These fields have no reset and no last edge.
+
+The largest last edge read at edge 17 is 14 (a_match, balance and
+halfband), and the window, which meets zero coefficients through edge 17,
+has 15. A core reset of 15 cycles therefore still flushes every unit, and
+one of 14 cycles need not.
+
+The registers without reset are all clocked by clk_core, and a reset of
+clk_cfg or of a forwarded clock clears none of them. A reset of a
+forwarded clock alone, in mid-traffic, restarts the read sides, so the
+alignment output register feeds zeros as it does between any two
+alignments. A reset of clk_cfg alone changes the register file, which the
+LMS copies follow one cycle later as they follow a write. A core reset in
+mid-traffic leaves arbitrary samples in every register of the table, which
+the last edges allow for.
+
+An access in the first cycle after a core reset reaches the core after edge
+16. An accumulator load changes dint one cycle later, and the window then
+selected comes from a line flushed by edge 14. A coefficient write or read
+acts on the inactive set, and a swap makes the coefficient registers take
+macro data, so neither reads a register without reset. A snapshot arm is
+covered above. After a reset of clk_cfg or of a forwarded clock, the core is
+not in reset, so an access in the first cycle meets the datapath as in
+normal operation.
 
 3.3 Modes
 ---------
