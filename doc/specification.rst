@@ -680,13 +680,16 @@ and from the power split above, as follows.
   firmware reads. A datapath register whose content is flushed before any
   output or state uses it loses its reset. Section 3.2 gives the flush
   argument per unit at the minimum reset lengths.
-- Adders. Synthesis extracts the full adders of every adder, multiplier
-  array and carry-save tree and maps each onto the kit's FAx1 cell (RVT)
-  with an inverter on each of its inverted outputs, in place of four to
-  six XOR, XNOR and majority gates. A full adder with a constant input is
+- Adders. The full adders of the carry-save products of frac_delay
+  (section 8.2, edge e+1) are mapped onto the kit's FAx1 cell (RVT), with
+  an inverter on each of its inverted outputs, in place of four to six XOR,
+  XNOR and majority gates. These products are explicit trees of 3:2
+  compressors of at most six levels. A full adder with a constant input is
   left to ABC, because the kit's half adder is on the don't-use list. The
-  carry-save products of frac_delay (section 8.2, edges e+1 and e+2) stay
-  as they are, so no stage moves and the loop stays at 12 of 13 cycles.
+  other units keep ABC's mapping of their adders. With FAx1 on every full
+  adder that synthesis finds, the carry-propagate adders and multiplier
+  arrays became adder chains, and placement began its repair at -653.5 ps
+  in lms. No stage moves, so the loop stays at 12 of 13 cycles.
 - Clock gates. Register banks that hold for many cycles take the clock
   gate wrapper where one enable covers enough flops to pay for the gate
   (section 10.5).

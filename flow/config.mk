@@ -21,16 +21,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 888.9
 
 # ---------------------------------------------------------------- synthesis
 # The adder map is empty, so ABC maps the adders of every unit in its delay
-# script. The full adders of the frac_delay products alone go onto FAx1
-# in the canonicalize step. The operator arguments are set so that the flow
-# leaves out its Kogge-Stone carry map and carry-propagate adders keep
-# Yosys's Brent-Kung network. The first Vt gives the clock buffers.
+# script, and carry-propagate adders take the flow's Kogge-Stone network.
+# The full adders of the frac_delay products alone go onto FAx1, in the
+# canonicalize step. The first Vt gives the clock buffers.
 
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
-export SYNTH_OPERATIONS_ARGS   = -noabc
 export ASAP7_USE_VT            = LVT RVT SLVT
 export CORNER                  = WC
 

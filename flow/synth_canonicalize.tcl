@@ -12,9 +12,10 @@ memory -nowiden -nordff
 # ---------------------------------------------------------------- carry-save products
 # The full adders of the carry-save products go onto FAx1 here, before the
 # rest of synthesis, because the flow's adder map applies to every module.
-# On the multiplier arrays of lms, mixer and gain_b, FAx1 chains left
-# placement 653 ps short of setup, while these products are balanced trees
-# of at most six adder levels.
+# With that map on every unit, the full adders found in carry-propagate
+# adders and multiplier arrays became FAx1 chains, and placement began its
+# repair at -653.5 ps in lms (1,319 failing endpoints, -53.3 ps in release
+# 1.0). The products here are balanced trees of at most six adder levels.
 
 set products [tee -q -s result.string select -list-mod carry_save_multiply*]
 if {[llength $products] == 0} {
