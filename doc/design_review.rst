@@ -189,6 +189,55 @@ named by their ``+test=`` argument.
      - moderate
      - Text corrected. No design change.
      - floorplan check (fence positions and pins beside their fence)
+   * - DR-19
+     - With the datapath resets removed, a core reset of 16 cycles in
+       mid-traffic leaves the alignment output, the mixer outputs and the
+       balance outputs stale, the halfband takes stale data until edge
+       30 or later, and east_iq reads non-zero from edge 17 while
+       east_iq_valid is low.
+     - serious
+     - The alignment output register, the mixer products and the
+       coefficient registers keep their reset. With zero coefficients an
+       old window gives B' = 0 from edge 4, so balance, the mixer and the
+       halfband flush by edge 15. Section 3.2 gives the last edge of every
+       register group that has no reset.
+     - ``resets_min`` and ``toggles`` with the east_iq zero check; the
+       same runs fail with the mixer product reset removed; gatesim from
+       three random starts and all ones on the synthesized netlist
+   * - DR-20
+     - FAx1 on every full adder breaks the one-cycle recursions (low-pass
+       step e+6, accumulator e+10): 24-bit FAx1 chains need about
+       1,200 ps.
+     - serious
+     - FAx1 only in the carry-save products of frac_delay and in the
+       project's other explicit carry-save trees. Carry-propagate adders
+       keep the Kogge-Stone network.
+     - placement with the flow's adder map on every unit began repair at
+       -653.5 ps in lms (run R16); placed and routed slack of runs R17 on
+   * - DR-21
+     - The recovery plan gives no area or power figure per change, and
+       RVT flops alone give at most 4.7 mW if no flop goes back to a
+       faster Vt.
+     - moderate
+     - Section 8.5 gives each unit's area, cells and power before and
+       after, from synthesis and sign-off power.
+     - ``make unit-figures`` in ``make signoff``
+   * - DR-22
+     - The east bank flops must be SLVT (section 10.2) while every scan
+       flop becomes RVT.
+     - moderate
+     - The clock tree stage swaps the east output flops to SDFHx4 SLVT
+       after the scan swap, as in release 1.0. Section 8.4 states it.
+     - clock report and east output slack at sign-off
+   * - DR-23
+     - A zero product hides an old value only in two-state simulation. An
+       unreset register under an enable (lps history) gives X at the first
+       adaptation edge in a four-state run.
+     - moderate
+     - Registers that hold under an enable keep their reset (lps history,
+       accumulators, low-pass states). The products are AND and XOR
+       arrays, so an unknown window bit meets a zero coefficient as 0.
+     - four-state reset simulation (``make reset-sim``)
 
 DR-16 to DR-18 come from a reading of the changed floorplan (section 9 of
 the specification: coefficient row from the west core edge, both lane
@@ -197,6 +246,15 @@ reader with no part in the change. It confirmed the outline, the height and
 width conditions, the macro positions, the fence positions and the pin
 groups, and did not check the power grid or the congestion east of the
 fences, which global routing of run R11 shows.
+
+DR-19 to DR-23 come from a reading of the recovery plan of release 1.1
+(specification section 8.4, with sections 3.2, 8.2, 10 and 13) against the
+requirements and the record of runs R14 and R15, by a reader with no part in
+the plan, who worked concrete cases on paper. Cases worked without a fault:
+a clk_cfg or forwarded-clock reset alone, an AXI access in the first cycle
+after each reset, the loop at 12 of 13 cycles, the east input window with
+the bank at 215 ps, and the capture window with RVT flops (budget margins
+256 ps setup and 43 ps hold).
 
 At commit 51ea703 every bench run named above passes. DR-3 was not met
 after the clock tree of run R05. It is met on the routed design from run

@@ -331,7 +331,8 @@ While the lanes are not aligned, the datapath receives zero samples.
 
 The datapath is defined register by register. Let the aligned pair
 (A_e, A_o, B_e, B_o) of pair index u be in the alignment output register
-after edge t. Every datapath register is cleared by the core reset.
+after edge t. The registers that keep a core reset, and the flush of those
+that have none, are given in section 3.2.
 
 =======  ================================================================
 Edge     Register contents
@@ -583,9 +584,10 @@ The units with multipliers came out at two to three times their estimates
 empty adder map of synthesis each full adder of a multiplier array becomes
 four to six XOR, XNOR and majority gates, and the split of each multiplier
 into registered partial products added a second carry-propagate adder.
-Every datapath register also carries a synchronous reset gate, because every
-datapath register is cleared at core reset (section 3.2), and this weighs
-most in the units made mostly of registers (a_match, lane_capture). Even
+In release 1.0 every datapath register also carried a synchronous reset
+gate, because every datapath register was cleared at core reset, and this
+weighed most in the units made mostly of registers (a_match). Release 1.1
+removes both causes where timing allows (section 8.4). Even
 six taps, the smallest count of the accepted range, leave the design far
 above 50,000 cells.
 
