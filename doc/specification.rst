@@ -106,7 +106,8 @@ port and released once that clock is stable. Each reset input is registered
 once (the first stage) and then passes a registered chain whose last stage is
 one register in each unit (the leaf). Reset therefore takes effect a fixed
 number of cycles after the port. Every clock gate's enable includes the reset
-of its domain, so gated banks are reset too. Every flip-flop has a
+of its domain, so gated banks with a reset are reset too, and the lane FIFO
+entry gates are closed by it (section 10.5). Every flip-flop has a
 synchronous reset or none, and a datapath register that is flushed before
 it is used has none (see the end of this section).
 
@@ -250,7 +251,20 @@ halfband), and the window, which meets zero coefficients through edge 17,
 has 15. A core reset of 15 cycles therefore still flushes every unit, and
 one of 14 cycles need not.
 
-The registers without reset are all clocked by clk_core, and a reset of
+In the lane capture, coefficient bank and snapshot units only the control
+state is reset: the write pointers and overflow flag, the set select and
+swap flags, the read-in-flight flags, the snapshot trigger and sample
+counter, and the pending, complete and response flags, with the coefficient
+registers as above. The capture register, the FIFO entries, the
+coefficient and snapshot read data registers, and the snapshot write word
+and address have no reset. The register file takes read data only in the
+response to a read, after the register was loaded. The snapshot word and
+address are used only in the cycle after a sampling cycle. A FIFO entry is
+read only if it was written after its read side last restarted, and every
+reset of either domain restarts both read sides with their pointers at
+zero.
+
+The registers of the table are all clocked by clk_core, and a reset of
 clk_cfg or of a forwarded clock clears none of them. A reset of a
 forwarded clock alone, in mid-traffic, restarts the read sides, so the
 alignment output register feeds zeros as it does between any two
@@ -1023,10 +1037,57 @@ buffer and one capture flop, placed in a column beside the pins.
 10.5 Clock gates
 ----------------
 
-Clock gates are used only on register banks that idle (counters, staging
-registers, register file write banks), never in the sample path. Every gate's
-enable includes its domain's reset, and its test enable is driven by
-``scan_en``.
+Clock gates are placed on register banks that hold for many cycles
+(counters, staging and read data registers, register file write banks, the
+snapshot write word and the lane FIFO entries), never on a register that
+loads every cycle in the sample path. A gate is used where its enable covers
+at least 8 flops. Every gate's enable includes its domain's reset, and its
+test enable is driven by ``scan_en``, so every gated flop shifts in scan
+mode. The reset opens every gate except the FIFO entry gates, which it
+closes (below).
+
+The gates are listed in the following table. Flop counts are RTL bits. In the
+snapshot word, the seven upper bits of each sign-extended residual repeat
+bit 36 and are merged by synthesis (37 flops per word).
+
+=====================================================  =====  =======  ========================================
+Gate                                                   Clock  Flops    Enable
+=====================================================  =====  =======  ========================================
+``u_cfg/u_gate_context``                               cfg    47       reset or write accepted
+``u_cfg/u_gate_fcw``                                   cfg    32       reset or register write to ``NCO_FCW``
+``u_cfg/u_gate_fixed``                                 cfg    20       reset or register write to
+                                                                       ``PATTERN_FIXED``
+``u_cfg/u_gate_scratch``                               cfg    32       reset or register write to ``SCRATCH``
+``u_cfg/g_staging[0..3].u_gate_staging``               cfg    4 x 32   reset, staging load, or register write
+                                                                       to its ``COEF_DATA`` word
+``u_cfg/u_gate_snap``                                  cfg    64       reset or snapshot data load
+``u_cfg/u_gate_read``                                  cfg    32       reset or read data stage
+``u_pattern_check_a/bank_gate``, ``_b``                core   2 x 336  reset, any error bit, or counter clear
+``u_coef_bank/u_gate_read_data``                       core   128      reset or ``read_waiting``
+``u_snapshot/u_gate_read_data``                        core   64       reset or ``read_data_ready``
+``u_snapshot/u_gate_write``                            core   96       reset or ``sampling``
+``u_lane_capture_a/entries[k].u_gate_entry``, ``_b``   fclk   32 x 21  no reset and write pointer equal to
+                                                                       the entry
+=====================================================  =====  =======  ========================================
+
+The read data registers of ``u_coef_bank`` and ``u_snapshot``, the snapshot
+write word and address, and the FIFO entries have no reset. The register
+file takes coefficient or snapshot read data only in the response to a read,
+after the register was loaded. The snapshot word and its address are written
+to the macro in the cycle after a ``sampling`` cycle and are not used
+otherwise. A FIFO entry is popped only when the synchronized write pointer
+shows that it was written since the read side last restarted. After a lane
+reset asserts, the read sides stop popping two clk_core edges after the
+port, while the write side reset takes effect at the third fclk edge. The
+two are close for some phases of the clocks, so the write side reset closes
+the entry gates and no entry changes while a read side may still pop it.
+
+The entry gates must be driven from the forwarded-clock tree of their lane,
+inside the lane fence, and not from the branch of the capture column, which
+is not gated. Entry k of lane B is placed as its lane A twin, like every
+other cell of the lane. Their insertion delay clocks the entries later than the
+capture column, which reduces the hold margin of the paths from the capture
+register to the entries.
 
 11 Power grid
 =============

@@ -204,6 +204,7 @@ module alvinella_lnc #(
         .fclk      (fclk_a),
         .rst       (fclk_a_rst),
         .core_rst  (lane_rst_state),
+        .scan_en   (scan_en),
         .adc_data  (adc_a_data),
         .adc_frame (adc_a_frame),
         .rd_gray   (rd_gray_a),
@@ -218,6 +219,7 @@ module alvinella_lnc #(
         .fclk      (fclk_b),
         .rst       (fclk_b_rst),
         .core_rst  (lane_rst_state),
+        .scan_en   (scan_en),
         .adc_data  (adc_b_data),
         .adc_frame (adc_b_frame),
         .rd_gray   (rd_gray_b),
@@ -379,6 +381,7 @@ module alvinella_lnc #(
     ) u_coef_bank (
         .clk            (clk_core),
         .rst            (core_rst),
+        .scan_en        (scan_en),
         .phase_addr     (phase_addr),
         .swap_at_strobe (swap_at_strobe),
         .frame_strobe_q (frame_strobe_q),
@@ -537,6 +540,7 @@ module alvinella_lnc #(
     snapshot u_snapshot (
         .clk            (clk_core),
         .rst            (core_rst),
+        .scan_en        (scan_en),
         .r_e            (r_e),
         .r_o            (r_o),
         .raw_a_e        (raw_a_e),

@@ -10,6 +10,7 @@ module coef_bank #(
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic [7:0]        phase_addr,
   input  logic              swap_at_strobe,
   input  logic              frame_strobe_q,
@@ -142,6 +143,9 @@ module coef_bank #(
 
   logic filter_set;
 
+  // The coefficient registers keep their reset. Zero coefficients through
+  // a core reset are what flush the fractional-delay filter, whose window
+  // and products have none.
   always_ff @(posedge clk) begin
     if (rst_leaf) begin
       filter_set <= 1'b0;
@@ -168,12 +172,19 @@ module coef_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_leaf) begin
-      coef_rdata <= '0;
-    end else if (read_waiting) begin
-      coef_rdata <= read_data[{read_set, read_lane}];
-    end
+  // Read data is taken by the register file only after a read, so it has no
+  // reset and its gate opens for the data cycle alone.
+  logic read_data_clock;
+
+  clock_gate u_gate_read_data (
+    .clk         (clk),
+    .enable      (rst_leaf | read_waiting),
+    .test_enable (scan_en),
+    .gclk        (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
+    coef_rdata <= read_data[{read_set, read_lane}];
   end
 
 endmodule

@@ -7,6 +7,7 @@ module lane_capture (
   input  logic        fclk,
   input  logic        rst,
   input  logic        core_rst,
+  input  logic        scan_en,
   input  logic [19:0] adc_data,
   input  logic        adc_frame,
   input  logic [4:0]  rd_gray,
@@ -20,7 +21,7 @@ module lane_capture (
   localparam int DEPTH = 16;
 
   logic [20:0] capture_word;
-  logic [20:0] storage [DEPTH];
+  logic [DEPTH-1:0][20:0] storage;
   logic [4:0]  wr_bin;
   logic [4:0]  wr_next;
   logic [4:0]  rd_gray_sync;
@@ -70,9 +71,21 @@ module lane_capture (
     end
   end
 
-  always_ff @(posedge fclk) begin
-    if (!rst_leaf) begin
-      storage[wr_bin[3:0]] <= capture_word;
+  // One gate per entry, opened by the write pointer. The entries have no
+  // reset and the reset closes every gate, so the entries hold through a
+  // write side reset while a read side may still be popping.
+  logic [DEPTH-1:0] entry_clock;
+
+  for (genvar k = 0; k < DEPTH; k++) begin : entries
+    clock_gate u_gate_entry (
+      .clk         (fclk),
+      .enable      (!rst_leaf && wr_bin[3:0] == 4'(k)),
+      .test_enable (scan_en),
+      .gclk        (entry_clock[k])
+    );
+
+    always_ff @(posedge entry_clock[k]) begin
+      storage[k] <= capture_word;
     end
   end
 

@@ -6,6 +6,7 @@
 module snapshot (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic signed [16:0] r_e,
   input  logic signed [16:0] r_o,
   input  logic [9:0]         raw_a_e,
@@ -98,19 +99,29 @@ module snapshot (
   logic [7:0]  write_address;
   logic [43:0] word_e;
   logic [43:0] word_o;
+  logic        write_clock;
 
   always_ff @(posedge clk) begin
     if (rst_leaf) begin
       write_pending <= 1'b0;
-      write_address <= '0;
-      word_e <= '0;
-      word_o <= '0;
     end else begin
       write_pending <= sampling;
-      write_address <= sample_count;
-      word_e <= {24'(r_e), raw_b_e, raw_a_e};
-      word_o <= {24'(r_o), raw_b_o, raw_a_o};
     end
+  end
+
+  // The word and its address are used only in the cycle after sampling, so
+  // they are clocked only while sampling and have no reset.
+  clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (rst_leaf | sampling),
+    .test_enable (scan_en),
+    .gclk        (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_address <= sample_count;
+    word_e <= {24'(r_e), raw_b_e, raw_a_e};
+    word_o <= {24'(r_o), raw_b_o, raw_a_o};
   end
 
   always_ff @(posedge clk) begin
@@ -181,12 +192,19 @@ module snapshot (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_leaf) begin
-      snap_rdata <= '0;
-    end else if (read_data_ready) begin
-      snap_rdata <= read_odd ? rdata_o : rdata_e;
-    end
+  // Read data is taken by the register file only after a read, so it has no
+  // reset.
+  logic read_data_clock;
+
+  clock_gate u_gate_read_data (
+    .clk         (clk),
+    .enable      (rst_leaf | read_data_ready),
+    .test_enable (scan_en),
+    .gclk        (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
+    snap_rdata <= read_odd ? rdata_o : rdata_e;
   end
 
   assign snap_armed = armed;
