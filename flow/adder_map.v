@@ -4,7 +4,10 @@
 // ============================================================================
 
 // FAx1 gives both outputs inverted. A full adder with a constant input is
-// left as gates, since the kit's half adder is on the do-not-use list.
+// left as gates, since the kit's half adder is on the do-not-use list. The
+// cell is SLVT: with RVT cells the six adder levels of a product began
+// placement repair at -253.7 ps. The clock tree stage takes the adders of
+// paths with a wide margin back to LVT.
 
 (* techmap_celltype = "$fa" *)
 module adder_map_fa (A, B, C, X, Y);
@@ -30,7 +33,7 @@ module adder_map_fa (A, B, C, X, Y);
       end else begin : cell
         wire carry_n;
         wire sum_n;
-        FAx1_ASAP7_75t_R adder (
+        FAx1_ASAP7_75t_SL adder (
           .A   (A[i]),
           .B   (B[i]),
           .CI  (C[i]),
