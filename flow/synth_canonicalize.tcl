@@ -17,16 +17,16 @@ memory -nowiden -nordff
 # repair at -653.5 ps in lms (1,319 failing endpoints, -53.3 ps in release
 # 1.0). The products here are balanced trees of at most six adder levels.
 
-set products [tee -q -s result.string select -list-mod carry_save_multiply*]
+set products [tee -q -s result.string select -list-mod carry_save_*]
 if {[llength $products] == 0} {
-  error "synth_canonicalize: no carry_save_multiply module"
+  error "synth_canonicalize: no carry_save module"
 }
-yosys proc carry_save_multiply*
-opt_expr carry_save_multiply*
-opt_clean carry_save_multiply*
-techmap carry_save_multiply*
-opt -fast carry_save_multiply*
-extract_fa carry_save_multiply*
-techmap -map flow/adder_map.v carry_save_multiply*
-techmap carry_save_multiply*
-opt -fast -purge carry_save_multiply*
+yosys proc carry_save_*
+opt_expr carry_save_*
+opt_clean carry_save_*
+techmap carry_save_*
+opt -fast carry_save_*
+extract_fa carry_save_*
+techmap -map flow/adder_map.v carry_save_*
+techmap carry_save_*
+opt -fast -purge carry_save_*
