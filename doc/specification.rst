@@ -720,9 +720,14 @@ and from the power split above, as follows.
 - Clock gates. Register banks that hold for many cycles take the clock
   gate wrapper where one enable covers enough flops to pay for the gate
   (section 10.5).
-- Flop Vt. The scan flops are RVT. At the workload activity an RVT SDFHx2
-  draws about 0.8 uW against about 1.5 uW for LVT, and timing repair
-  swaps the flops of critical paths back to a faster Vt.
+- Flop Vt. The clock tree stage takes every LVT scan flop to RVT whose
+  launched and captured paths both keep 60 ps of setup margin. At the
+  workload activity an RVT SDFHx2 draws about 0.8 uW against about 1.5 uW
+  for LVT, while RVT costs about 20 ps of clock to output and 11 ps of
+  setup at SS. The east bank (SDFHx4 SLVT, section 10.2), the capture
+  column and the synchronizers keep their Vt. With every scan flop RVT
+  from the scan swap, placement ended at -99.3 ps on the lms correlator
+  products.
 
 The clock tree buffers stay SLVT, since the clk_core tree must reach the
 east bank inside its window (section 10.2). Each change is judged by its

@@ -150,6 +150,28 @@ puts "cts: clk_core trunk stages taken out: [expr {[llength $bypassed] ? [join $
 # Each macro gets its own buffer beside its clock pin, fed from the net above
 # the nearest leaf, since the 25 fF pin would slow a leaf net by 50 ps.
 
+# A leaf below a clock gate runs only while its gate is open, so a macro
+# never takes its clock from one. In a trial of the gated snapshot write
+# word, the snapshot macro nearest that gate's tree was clocked from it.
+proc behind_clock_gate {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 proc clock_leaf_drivers {root_port} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -157,7 +179,7 @@ proc clock_leaf_drivers {root_port} {
       continue
     }
     set driver [driver_of $net]
-    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL" || [behind_clock_gate $net]} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -574,6 +596,40 @@ foreach item $recovered {
   replace_cell {*}$item
 }
 puts "cts: [llength $recovered] SLVT cells taken back to LVT"
+estimate_parasitics -placement
+
+# LVT scan flops go to RVT where both the paths they launch and the path
+# they capture keep a margin. At the workload activity of run R15 an RVT
+# SDFHx2 drew 0.82 uW against 1.48 uW for LVT, nearly all of it at the
+# clock pin, and the flops drew 9.5 of the 22.6 mW outside the macros. The
+# east bank, the capture column and the synchronizers keep their Vt.
+set slow_flops {}
+foreach cell [get_cells -hierarchical *] {
+  set master [get_property $cell ref_name]
+  if {![string match SDFH*_ASAP7_75t_L $master]} {
+    continue
+  }
+  set name [get_name $cell]
+  if {[string match u_east_port/* $name] || [string match u_lane_capture_*/capture_word* $name] || [string match *sync*/* $name] || [string match u_reset_chain* $name]} {
+    continue
+  }
+  set rvt [lindex [get_lib_cells -quiet */[string range $master 0 end-1]R] 0]
+  if {$rvt eq ""} {
+    continue
+  }
+  set slack 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [expr {min($slack, [get_property $pin slack_max])}]
+  }
+  set slack [expr {min($slack, [get_property [get_pins -of_objects $cell -filter "lib_pin_name == D"] slack_max])}]
+  if {$slack > $flop_rvt_slack_ps} {
+    lappend slow_flops [list $cell $rvt]
+  }
+}
+foreach item $slow_flops {
+  replace_cell {*}$item
+}
+puts "cts: [llength $slow_flops] LVT flops taken to RVT"
 estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100 -max_passes 6 -max_utilization 70

@@ -25,20 +25,14 @@ set tie_net    [odb::dbNet_create $block scan_tie_low]
 # ---------------------------------------------------------------- swap
 # swapMaster refuses masters with more pins (ODB-0045), so each flop is
 # rebuilt under its own name, module and fence with the same nets.
-# Every scan flop takes RVT whatever the synthesized Vt. At the workload
-# activity of run R15 an RVT SDFHx2 drew 0.82 uW against 1.48 uW for LVT,
-# nearly all of it at the clock pin, and the flops drew 9.5 of the 22.6 mW
-# outside the macros. Timing repair swaps flops on critical paths back.
-
-set scan_flop_vt R
 
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_\w+$} $master -> drive]} {
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} $master -> drive vt]} {
     continue
   }
-  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$scan_flop_vt]
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
   if {$scan_master eq "NULL"} {
     error "scan: no scan flop for $master"
   }

@@ -128,3 +128,7 @@ set route_end_iteration    64
 set bank_delay_buffer      BUFx2_ASAP7_75t_SL
 set bank_delay_step_ps     8
 set slvt_recovery_slack_ps 80
+# An LVT flop whose launched and captured paths both keep this margin (ps)
+# becomes RVT in the clock tree stage. RVT costs about 20 ps of clock to
+# output and 11 ps of setup at SS.
+set flop_rvt_slack_ps      60

@@ -9,13 +9,13 @@
 # -nordff leaves read registers as the RTL's own flops for the same reason.
 memory -nowiden -nordff
 
-# ---------------------------------------------------------------- carry-save products
-# The full adders of the carry-save products go onto FAx1 here, before the
+# ---------------------------------------------------------------- carry-save trees
+# The full adders of the carry-save trees go onto FAx1 here, before the
 # rest of synthesis, because the flow's adder map applies to every module.
 # With that map on every unit, the full adders found in carry-propagate
 # adders and multiplier arrays became FAx1 chains, and placement began its
 # repair at -653.5 ps in lms (1,319 failing endpoints, -53.3 ps in release
-# 1.0). The products here are balanced trees of at most six adder levels.
+# 1.0). The carry_save modules are balanced trees of 3:2 compressors.
 
 set products [tee -q -s result.string select -list-mod carry_save_*]
 if {[llength $products] == 0} {
