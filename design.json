@@ -11,8 +11,6 @@
     "rtl/pattern_check.sv",
     "rtl/gain_b.sv",
     "rtl/carry_save_multiply.sv",
-    "rtl/carry_save_add.sv",
-    "rtl/carry_save_multiply_unsigned.sv",
     "rtl/frac_delay.sv",
     "rtl/coef_bank.sv",
     "rtl/a_match.sv",

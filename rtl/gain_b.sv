@@ -18,46 +18,22 @@ module gain_b (
   // The 10 x 16 multiply is split on the gain bytes, so each cycle holds one
   // half of it.
 
+  logic signed [8:0]  gain_low;
+  logic signed [8:0]  gain_high;
   logic signed [18:0] low_e;
   logic signed [18:0] low_o;
   logic signed [18:0] high_e;
   logic signed [18:0] high_o;
-  logic signed [9:0]  sample [4];
-  logic [7:0]         factor [4];
-  logic signed [18:0] partial [4];
 
-  assign sample[0] = b_e;
-  assign sample[1] = b_o;
-  assign sample[2] = b_e;
-  assign sample[3] = b_o;
-  assign factor[0] = gain[7:0];
-  assign factor[1] = gain[7:0];
-  assign factor[2] = gain[15:8];
-  assign factor[3] = gain[15:8];
+  assign gain_low = $signed({1'b0, gain[7:0]});
+  assign gain_high = $signed({1'b0, gain[15:8]});
 
-  for (genvar k = 0; k < 4; k++) begin : products
-    logic [18:0] sum;
-    logic [18:0] carry;
-
-    carry_save_multiply_unsigned #(
-      .A_WIDTH (10),
-      .B_WIDTH (8)
-    ) multiply (
-      .a     (sample[k]),
-      .b     (factor[k]),
-      .sum   (sum),
-      .carry (carry)
-    );
-
-    always_ff @(posedge clk) begin
-      partial[k] <= sum + carry;
-    end
+  always_ff @(posedge clk) begin
+    low_e <= b_e * gain_low;
+    low_o <= b_o * gain_low;
+    high_e <= b_e * gain_high;
+    high_o <= b_o * gain_high;
   end
-
-  assign low_e = partial[0];
-  assign low_o = partial[1];
-  assign high_e = partial[2];
-  assign high_o = partial[3];
 
   // ==========================================================================
   // Final add and shift

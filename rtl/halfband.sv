@@ -30,31 +30,6 @@ module halfband (
   localparam logic signed [SUM_WIDTH-1:0] ROUND = SUM_WIDTH'(262144);
 
   // ==========================================================================
-  // Signed digit rows
-  // ==========================================================================
-  // A digit row holds x or ~x with the sign bit inverted, and the tree
-  // shifts it. Its offset collects the rest of the sign extension and the +1
-  // of a negated row, so the rows stay 19 bits wide in the trees. The
-  // offsets of a group are added into one constant row.
-
-  function automatic logic [18:0] digit(input logic [18:0] value, input logic negate);
-    logic [18:0] bits;
-    bits = negate ? ~value : value;
-    bits[18] = !bits[18];
-    return bits;
-  endfunction
-
-  function automatic logic [SUM_WIDTH-1:0] offset(input int shift, input logic negate);
-    return (negate ? SUM_WIDTH'(1) << shift : SUM_WIDTH'(0)) - (SUM_WIDTH'(1) << (shift + 18));
-  endfunction
-
-  localparam logic [SUM_WIDTH-1:0] CONSTANT_0 = ROUND + offset(3, 1'b0) + offset(6, 1'b1) + offset(3, 1'b0) + offset(5, 1'b1) + offset(9, 1'b0);
-  localparam logic [SUM_WIDTH-1:0] CONSTANT_1 = offset(0, 1'b0) + offset(3, 1'b1) + offset(6, 1'b0) + offset(8, 1'b0) + offset(11, 1'b1) + offset(16, 1'b0);
-  localparam logic [SUM_WIDTH-1:0] CONSTANT_2 = offset(0, 1'b1) + offset(2, 1'b1) + offset(9, 1'b0) + offset(12, 1'b0);
-  localparam logic [SUM_WIDTH-1:0] CONSTANT_3 = offset(0, 1'b1) + offset(2, 1'b1) + offset(5, 1'b1) + offset(10, 1'b0) + offset(12, 1'b0) + offset(14, 1'b1);
-  localparam logic [SUM_WIDTH-1:0] CONSTANT_4 = offset(0, 1'b0) + offset(6, 1'b0) + offset(8, 1'b1) + offset(13, 1'b0) + offset(15, 1'b0);
-
-  // ==========================================================================
   // Reset leaf
   // ==========================================================================
 
@@ -85,17 +60,9 @@ module halfband (
     logic signed [17:0]          even_tap [1:5];
     logic signed [18:0]          pair_sum [6];
     logic signed [17:0]          center;
-    logic [4:0][18:0]            rows_0;
-    logic [5:0][18:0]            rows_1;
-    logic [3:0][18:0]            rows_2;
-    logic [5:0][18:0]            rows_3;
-    logic [4:0][18:0]            rows_4;
-    logic [SUM_WIDTH-1:0]        group_sum [5];
-    logic [SUM_WIDTH-1:0]        group_carry [5];
+    logic signed [SUM_WIDTH-1:0] term [6];
+    logic signed [SUM_WIDTH-1:0] center_term;
     logic signed [SUM_WIDTH-1:0] group [5];
-    logic [4:0][SUM_WIDTH-1:0]   group_rows;
-    logic [SUM_WIDTH-1:0]        total_sum;
-    logic [SUM_WIDTH-1:0]        total_carry;
     logic signed [SUM_WIDTH-1:0] total;
 
     // Sample history
@@ -119,126 +86,31 @@ module halfband (
       center <= even_tap[5];
     end
 
+    for (genvar j = 0; j < 6; j++) begin : widen
+      assign term[j] = SUM_WIDTH'(pair_sum[j]);
+    end
+    assign center_term = SUM_WIDTH'(center);
+
     // Coefficients in canonical signed digits
-
-    // -56 and 488, with the rounding constant
-    assign rows_0[0] = digit(pair_sum[0], 1'b0);
-    assign rows_0[1] = digit(pair_sum[0], 1'b1);
-    assign rows_0[2] = digit(pair_sum[1], 1'b0);
-    assign rows_0[3] = digit(pair_sum[1], 1'b1);
-    assign rows_0[4] = digit(pair_sum[1], 1'b0);
-
-    // -1735, with the center tap
-    assign rows_1[0] = digit(pair_sum[2], 1'b0);
-    assign rows_1[1] = digit(pair_sum[2], 1'b1);
-    assign rows_1[2] = digit(pair_sum[2], 1'b0);
-    assign rows_1[3] = digit(pair_sum[2], 1'b0);
-    assign rows_1[4] = digit(pair_sum[2], 1'b1);
-    assign rows_1[5] = digit(19'(center), 1'b0);
-
-    // 4603
-    assign rows_2[0] = digit(pair_sum[3], 1'b1);
-    assign rows_2[1] = digit(pair_sum[3], 1'b1);
-    assign rows_2[2] = digit(pair_sum[3], 1'b0);
-    assign rows_2[3] = digit(pair_sum[3], 1'b0);
-
-    // -11301
-    assign rows_3[0] = digit(pair_sum[4], 1'b1);
-    assign rows_3[1] = digit(pair_sum[4], 1'b1);
-    assign rows_3[2] = digit(pair_sum[4], 1'b1);
-    assign rows_3[3] = digit(pair_sum[4], 1'b0);
-    assign rows_3[4] = digit(pair_sum[4], 1'b0);
-    assign rows_3[5] = digit(pair_sum[4], 1'b1);
-
-    // 40769
-    assign rows_4[0] = digit(pair_sum[5], 1'b0);
-    assign rows_4[1] = digit(pair_sum[5], 1'b0);
-    assign rows_4[2] = digit(pair_sum[5], 1'b1);
-    assign rows_4[3] = digit(pair_sum[5], 1'b0);
-    assign rows_4[4] = digit(pair_sum[5], 1'b0);
-
-    // Group trees
-    carry_save_add #(
-      .WIDTH     (SUM_WIDTH),
-      .COUNT     (5),
-      .ROW_WIDTH (19),
-      .SHIFTS    ({8'd9, 8'd5, 8'd3, 8'd6, 8'd3}),
-      .CONSTANT  (CONSTANT_0)
-    ) reduce_0 (
-      .operands (rows_0),
-      .sum      (group_sum[0]),
-      .carry    (group_carry[0])
-    );
-
-    carry_save_add #(
-      .WIDTH     (SUM_WIDTH),
-      .COUNT     (6),
-      .ROW_WIDTH (19),
-      .SHIFTS    ({8'd16, 8'd11, 8'd8, 8'd6, 8'd3, 8'd0}),
-      .CONSTANT  (CONSTANT_1)
-    ) reduce_1 (
-      .operands (rows_1),
-      .sum      (group_sum[1]),
-      .carry    (group_carry[1])
-    );
-
-    carry_save_add #(
-      .WIDTH     (SUM_WIDTH),
-      .COUNT     (4),
-      .ROW_WIDTH (19),
-      .SHIFTS    ({8'd12, 8'd9, 8'd2, 8'd0}),
-      .CONSTANT  (CONSTANT_2)
-    ) reduce_2 (
-      .operands (rows_2),
-      .sum      (group_sum[2]),
-      .carry    (group_carry[2])
-    );
-
-    carry_save_add #(
-      .WIDTH     (SUM_WIDTH),
-      .COUNT     (6),
-      .ROW_WIDTH (19),
-      .SHIFTS    ({8'd14, 8'd12, 8'd10, 8'd5, 8'd2, 8'd0}),
-      .CONSTANT  (CONSTANT_3)
-    ) reduce_3 (
-      .operands (rows_3),
-      .sum      (group_sum[3]),
-      .carry    (group_carry[3])
-    );
-
-    carry_save_add #(
-      .WIDTH     (SUM_WIDTH),
-      .COUNT     (5),
-      .ROW_WIDTH (19),
-      .SHIFTS    ({8'd15, 8'd13, 8'd8, 8'd6, 8'd0}),
-      .CONSTANT  (CONSTANT_4)
-    ) reduce_4 (
-      .operands (rows_4),
-      .sum      (group_sum[4]),
-      .carry    (group_carry[4])
-    );
-
     always_ff @(posedge clk) begin
-      for (int g = 0; g < 5; g++) begin
-        group[g] <= group_sum[g] + group_carry[g];
-      end
+      // -56 and 488, with the rounding constant
+      group[0] <= (term[0] <<< 3) - (term[0] <<< 6)
+                + (term[1] <<< 3) - (term[1] <<< 5) + (term[1] <<< 9)
+                + ROUND;
+      // -1735, with the center tap
+      group[1] <= term[2] - (term[2] <<< 3) + (term[2] <<< 6) + (term[2] <<< 8) - (term[2] <<< 11)
+                + (center_term <<< 16);
+      // 4603
+      group[2] <= -term[3] - (term[3] <<< 2) + (term[3] <<< 9) + (term[3] <<< 12);
+      // -11301
+      group[3] <= -term[4] - (term[4] <<< 2) - (term[4] <<< 5) + (term[4] <<< 10) + (term[4] <<< 12)
+                - (term[4] <<< 14);
+      // 40769
+      group[4] <= term[5] + (term[5] <<< 6) - (term[5] <<< 8) + (term[5] <<< 13) + (term[5] <<< 15);
     end
 
     // Final sum
-    for (genvar g = 0; g < 5; g++) begin : final_rows
-      assign group_rows[g] = group[g];
-    end
-
-    carry_save_add #(
-      .WIDTH (SUM_WIDTH),
-      .COUNT (5)
-    ) reduce_total (
-      .operands (group_rows),
-      .sum      (total_sum),
-      .carry    (total_carry)
-    );
-
-    assign total = total_sum + total_carry;
+    assign total = group[0] + group[1] + group[2] + group[3] + group[4];
 
     always_ff @(posedge clk) begin
       filtered[c] <= 16'(total >>> 19);

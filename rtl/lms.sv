@@ -166,69 +166,16 @@ module lms (
   // parts, the two low parts unsigned. They are added and shifted by mu in
   // the next cycle.
 
-  logic signed [24:0] gain_part [3];
+  logic signed [24:0] gain_part  [3];
   logic signed [24:0] delay_part [3];
 
-  for (genvar k = 0; k < 2; k++) begin : low_parts
-    logic [24:0] gain_sum;
-    logic [24:0] gain_carry;
-    logic [24:0] delay_sum;
-    logic [24:0] delay_carry;
-
-    carry_save_multiply_unsigned #(
-      .A_WIDTH (18),
-      .B_WIDTH (6)
-    ) multiply_gain (
-      .a     (lpr_scaled),
-      .b     (lps_scaled[6*k +: 6]),
-      .sum   (gain_sum),
-      .carry (gain_carry)
-    );
-
-    carry_save_multiply_unsigned #(
-      .A_WIDTH (18),
-      .B_WIDTH (6)
-    ) multiply_delay (
-      .a     (lpr_scaled),
-      .b     (lds_limited[6*k +: 6]),
-      .sum   (delay_sum),
-      .carry (delay_carry)
-    );
-
-    always_ff @(posedge clk) begin
-      gain_part[k] <= gain_sum + gain_carry;
-      delay_part[k] <= delay_sum + delay_carry;
-    end
-  end
-
-  logic [23:0] gain_high_sum;
-  logic [23:0] gain_high_carry;
-  logic [23:0] delay_high_sum;
-  logic [23:0] delay_high_carry;
-
-  carry_save_multiply #(
-    .A_WIDTH (18),
-    .B_WIDTH (6)
-  ) multiply_gain_high (
-    .a     (lpr_scaled),
-    .b     (lps_scaled[17:12]),
-    .sum   (gain_high_sum),
-    .carry (gain_high_carry)
-  );
-
-  carry_save_multiply #(
-    .A_WIDTH (18),
-    .B_WIDTH (6)
-  ) multiply_delay_high (
-    .a     (lpr_scaled),
-    .b     (lds_limited[17:12]),
-    .sum   (delay_high_sum),
-    .carry (delay_high_carry)
-  );
-
   always_ff @(posedge clk) begin
-    gain_part[2] <= 25'($signed(24'(gain_high_sum + gain_high_carry)));
-    delay_part[2] <= 25'($signed(24'(delay_high_sum + delay_high_carry)));
+    for (int k = 0; k < 2; k++) begin
+      gain_part[k] <= lpr_scaled * $signed({1'b0, lps_scaled[6*k +: 6]});
+      delay_part[k] <= lpr_scaled * $signed({1'b0, lds_limited[6*k +: 6]});
+    end
+    gain_part[2] <= lpr_scaled * $signed(lps_scaled[17:12]);
+    delay_part[2] <= lpr_scaled * $signed(lds_limited[17:12]);
   end
 
   // ==========================================================================
@@ -242,50 +189,8 @@ module lms (
   logic signed [24:0] step_g;
   logic signed [24:0] step_d;
 
-  // The two low parts hold their sign bits inverted, and the constant row
-  // takes the rest of their sign extension. The high part reaches bit 35.
-  localparam logic [35:0] PART_CONSTANT = -(36'd1 << 30) - (36'd1 << 24);
-
-  logic [2:0][24:0] gain_rows;
-  logic [2:0][24:0] delay_rows;
-  logic [35:0]      gain_product_sum;
-  logic [35:0]      gain_product_carry;
-  logic [35:0]      delay_product_sum;
-  logic [35:0]      delay_product_carry;
-
-  assign gain_rows[0] = {!gain_part[0][24], gain_part[0][23:0]};
-  assign gain_rows[1] = {!gain_part[1][24], gain_part[1][23:0]};
-  assign gain_rows[2] = gain_part[2];
-  assign delay_rows[0] = {!delay_part[0][24], delay_part[0][23:0]};
-  assign delay_rows[1] = {!delay_part[1][24], delay_part[1][23:0]};
-  assign delay_rows[2] = delay_part[2];
-
-  carry_save_add #(
-    .WIDTH     (36),
-    .COUNT     (3),
-    .ROW_WIDTH (25),
-    .SHIFTS    ({8'd12, 8'd6, 8'd0}),
-    .CONSTANT  (PART_CONSTANT)
-  ) reduce_gain (
-    .operands (gain_rows),
-    .sum      (gain_product_sum),
-    .carry    (gain_product_carry)
-  );
-
-  carry_save_add #(
-    .WIDTH     (36),
-    .COUNT     (3),
-    .ROW_WIDTH (25),
-    .SHIFTS    ({8'd12, 8'd6, 8'd0}),
-    .CONSTANT  (PART_CONSTANT)
-  ) reduce_delay (
-    .operands (delay_rows),
-    .sum      (delay_product_sum),
-    .carry    (delay_product_carry)
-  );
-
-  assign gain_product = gain_product_sum + gain_product_carry;
-  assign delay_product = delay_product_sum + delay_product_carry;
+  assign gain_product = (36'(gain_part[2]) <<< 12) + (36'(gain_part[1]) <<< 6) + 36'(gain_part[0]);
+  assign delay_product = (36'(delay_part[2]) <<< 12) + (36'(delay_part[1]) <<< 6) + 36'(delay_part[0]);
   assign gain_shifted = 25'(gain_product >>> gain_shift);
   assign delay_shifted = 25'(delay_product >>> delay_shift);
 

@@ -83,6 +83,7 @@ module mixer (
 
   logic signed [16:0] sample [4];
   logic signed [15:0] factor [4];
+  logic signed [32:0] round_constant [4];
   logic signed [17:0] product_out [4];
   logic               partial_valid;
   logic               save_valid;
@@ -95,82 +96,49 @@ module mixer (
   assign factor[1] = minus_sin_e;
   assign factor[2] = cos_o;
   assign factor[3] = minus_sin_o;
+  assign round_constant[0] = ROUND_I;
+  assign round_constant[1] = ROUND_Q;
+  assign round_constant[2] = ROUND_I;
+  assign round_constant[3] = ROUND_Q;
 
   for (genvar m = 0; m < 4; m++) begin : multiplier
-    logic [20:0]        high_product_sum;
-    logic [20:0]        high_product_carry;
+    logic signed [4:0]  nibble [4];
     logic signed [21:0] partial [4];
-    logic [3:0][21:0]   rows;
-    logic [32:0]        save_sum;
-    logic [32:0]        save_carry;
+    logic signed [32:0] save_sum   [5];
+    logic signed [32:0] save_carry [5];
     logic [17:0]        high_sum;
     logic [17:0]        high_carry;
     logic               low_carry;
     logic               low_carry_next;
 
-    // Nibble products
-    for (genvar k = 0; k < 3; k++) begin : low_products
-      logic [21:0] sum;
-      logic [21:0] carry;
+    for (genvar k = 0; k < 3; k++) begin : low_nibbles
+      assign nibble[k] = $signed({1'b0, factor[m][4*k +: 4]});
+    end
 
-      carry_save_multiply_unsigned #(
-        .A_WIDTH (17),
-        .B_WIDTH (4)
-      ) multiply (
-        .a     (sample[m]),
-        .b     (factor[m][4*k +: 4]),
-        .sum   (sum),
-        .carry (carry)
-      );
+    assign nibble[3] = 5'($signed(factor[m][15:12]));
 
-      always_ff @(posedge clk) begin
-        partial[k] <= sum + carry;
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < 4; k++) begin
+        partial[k] <= sample[m] * nibble[k];
       end
     end
 
-    carry_save_multiply #(
-      .A_WIDTH (17),
-      .B_WIDTH (4)
-    ) multiply_high (
-      .a     (sample[m]),
-      .b     (factor[m][15:12]),
-      .sum   (high_product_sum),
-      .carry (high_product_carry)
-    );
-
-    always_ff @(posedge clk) begin
-      partial[3] <= 22'($signed(21'(high_product_sum + high_product_carry)));
+    // carry-save reduction
+    always_comb begin
+      save_sum[0] = round_constant[m];
+      save_carry[0] = '0;
+      for (int k = 0; k < 4; k++) begin
+        save_sum[k+1] = save_sum[k] ^ save_carry[k] ^ (33'(partial[k]) <<< (4 * k));
+        save_carry[k+1] = ((save_sum[k] & save_carry[k]) | (save_sum[k] & (33'(partial[k]) <<< (4 * k))) | (save_carry[k] & (33'(partial[k]) <<< (4 * k)))) <<< 1;
+      end
     end
-
-    // Each partial row holds its sign bit inverted, and the constant row
-    // takes the rest of the sign extension. The top row reaches bit 32, so
-    // it needs none.
-    localparam logic [32:0] ROW_CONSTANT = (m % 2 == 0 ? ROUND_I : ROUND_Q) - (33'd1 << 21) - (33'd1 << 25) - (33'd1 << 29);
-
-    for (genvar k = 0; k < 3; k++) begin : extended_rows
-      assign rows[k] = {!partial[k][21], partial[k][20:0]};
-    end
-
-    assign rows[3] = partial[3];
-
-    carry_save_add #(
-      .WIDTH     (33),
-      .COUNT     (4),
-      .ROW_WIDTH (22),
-      .SHIFTS    ({8'd12, 8'd8, 8'd4, 8'd0}),
-      .CONSTANT  (ROW_CONSTANT)
-    ) reduce (
-      .operands (rows),
-      .sum      (save_sum),
-      .carry    (save_carry)
-    );
 
     // carry out of the low 15 bits, a + b >= 2^15 written as a > ~b
-    assign low_carry_next = save_sum[14:0] > ~save_carry[14:0];
+    assign low_carry_next = save_sum[4][14:0] > ~save_carry[4][14:0];
 
     always_ff @(posedge clk) begin
-      high_sum <= save_sum[32:15];
-      high_carry <= save_carry[32:15];
+      high_sum <= save_sum[4][32:15];
+      high_carry <= save_carry[4][32:15];
       low_carry <= low_carry_next;
     end
 
