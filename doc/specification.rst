@@ -696,27 +696,25 @@ and from the power split above, as follows.
   firmware reads. A datapath register whose content is flushed before any
   output or state uses it loses its reset. Section 3.2 gives the flush
   argument per unit at the minimum reset lengths.
-- Adders. Every multiplier and every sum of more than two operands in
-  frac_delay, mixer, halfband, gain_b, lms and balance is written as an
-  explicit tree of 3:2 compressors in a carry_save module, and the full
-  adders of these trees are mapped onto the kit's FAx1 cell (RVT), with an
-  inverter on each of its inverted outputs, in place of four to six XOR,
-  XNOR and majority gates. Each tree is followed in the same cycle by the
-  carry-propagate add of release 1.0, which is left to ABC with the
-  Kogge-Stone network. Shifts and constant rows are parameters of a tree,
-  because constants do not cross the kept hierarchy. A full adder with a
-  constant input is left to ABC, because the kit's half adder is on the
-  don't-use list. The low-pass step (e+6) and the accumulators (e+10) keep
-  ABC's adders. With FAx1 on every full adder that synthesis finds, the
-  carry-propagate adders and multiplier arrays became adder chains, and
-  placement began its repair at -653.5 ps in lms. No stage moves, so the
-  loop stays at 12 of 13 cycles. The products of frac_delay (e+1) take
-  1,209 um2 of cells at synthesis against 1,927 um2 before. The nibble
-  products and the rounding sum bring mixer from 1,138 to 949 um2. The
-  signed-digit groups and the final sum bring halfband from 1,269 to
-  1,136 um2. The byte products bring gain_b from 278 to 236 um2. The
-  correlator parts and their sum bring lms from 985 to 905 um2. The
-  four-input common-mode sum brings balance from 102 to 87 um2.
+- Adders. The full adders of the carry-save products of frac_delay
+  (section 8.2, edge e+1) are mapped onto the kit's FAx1 cell (SLVT, which
+  the clock tree stage takes back to LVT where a path keeps its margin),
+  with an inverter on each of its inverted outputs, in place of four to six
+  XOR, XNOR and majority gates. These products are explicit trees of 3:2
+  compressors whose outputs are registered. A full adder with a constant
+  input is left to ABC, because the kit's half adder is on the don't-use
+  list. The other units keep ABC's mapping of their adders. Two other
+  mappings were tried and missed placed setup. With FAx1 on every full
+  adder that synthesis finds, the carry-propagate adders and multiplier
+  arrays became adder chains, and placement began its repair at -653.5 ps
+  in lms. With the multipliers and adder trees of mixer, halfband, gain_b,
+  balance and lms recoded as carry-save trees on FAx1 (388.5 um2 less at
+  synthesis), placement ended at -76.6 ps, because ABC takes a tree's
+  outputs as arriving at time zero and maps the carry-propagate add that
+  follows it in the same cycle as a ripple of majority gates. No stage
+  moves, so the loop stays at 12 of 13 cycles.
+- ABC's delay target is the 746 ps logic budget of section 13, not the
+  period, since ABC sees neither the flops nor the uncertainty.
 - Clock gates. Register banks that hold for many cycles take the clock
   gate wrapper where one enable covers enough flops to pay for the gate
   (section 10.5).
