@@ -205,10 +205,6 @@ mixer       partial                                      r_valid           4    
 mixer       high_sum, high_carry, low_carry              r_valid           5      5
 halfband    odd_tap, pair_sum, group, filtered           mixer products    11+3   14
 halfband    even_tap, center                             mixer products    5+3    8
-lms         lpr_scaled, lps_scaled, lds_limited          low-pass states   1      1
-lms         gain_part, delay_part                        low-pass states   2      2
-lms         step_g, step_d                               low-pass states   3      3
-lms         dint                                         delay_acc         1      1
 ==========  ===========================================  ================  =====  =========
 
 The window can still hold old samples after edge 15, but the multipliers
@@ -230,12 +226,10 @@ The readers use these registers as follows.
   outputs hold zero from edge 15 on, because a group of zero samples holds
   the rounding constant alone, so ``east_iq`` reads zero until the next
   valid output.
-- The low-pass states take rp and sp, and the accumulators take the steps,
-  only while lp_enable is set. A firmware load of an accumulator does not
-  read the step. The copies of ``LMS_CFG`` (lp_shift, gain_shift,
-  delay_shift and both limit masks) have no reset either. They follow the
-  register file every cycle, which a core reset leaves in place, and are
-  read only with the steps.
+- The low-pass states take rp and sp only while lp_enable is set. Every
+  register of lms keeps its reset, as in release 1.0: without the resets of
+  its correlator pipeline the lms products were mapped to 932 ps of logic
+  against 813 ps before (run R18), the worst path of the design.
 - The snapshot writes words only while it captures. The cfg side answers
   every core-side access with SLVERR until the leaves are released, so an
   arm reaches the snapshot after edge 16 at the earliest, and the first word
@@ -713,8 +707,6 @@ and from the power split above, as follows.
   outputs as arriving at time zero and maps the carry-propagate add that
   follows it in the same cycle as a ripple of majority gates. No stage
   moves, so the loop stays at 12 of 13 cycles.
-- ABC's delay target is the 746 ps logic budget of section 13, not the
-  period, since ABC sees neither the flops nor the uncertainty.
 - Clock gates. Register banks that hold for many cycles take the clock
   gate wrapper where one enable covers enough flops to pay for the gate
   (section 10.5).

@@ -16,12 +16,8 @@ export VERILOG_FILES      := $(shell python3 -c 'import json,sys; print(" ".join
 export SDC_FILE            = $(FLOW_SDC)
 export SYNTH_HDL_FRONTEND  = slang
 
-# ABC's delay target is the logic budget of a register-to-register stage,
-# (864 - 60 - 20) / 1.05 = 746 ps (specification, section 13), since ABC
-# sees neither the flops nor the uncertainty. With the whole period as its
-# target, the lms correlator products mapped to 932 ps of logic after the
-# datapath resets were removed, against 813 ps in release 1.0.
-export ABC_CLOCK_PERIOD_IN_PS = 746
+# ABC reads the period from here, since the SDC sets it from a variable
+export ABC_CLOCK_PERIOD_IN_PS = 888.9
 
 # ---------------------------------------------------------------- synthesis
 # The adder map is empty, so ABC maps the adders of every unit in its delay

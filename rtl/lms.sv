@@ -36,6 +36,8 @@ module lms (
   localparam logic [4:0]  FLUSH_CYCLES  = 5'd24;
   localparam logic [23:0] ACC_RESET     = 24'h400000;
   localparam logic [23:0] DMAX          = 24'h87FFFF;
+  localparam logic [3:0]  LP_SHIFT_RESET = 4'd4;
+  localparam logic [4:0]  MU_RESET       = 5'd12;
 
   // ==========================================================================
   // Reset leaf
@@ -51,10 +53,7 @@ module lms (
   // Configuration copies
   // ==========================================================================
   // The shifts are registered here, so the cfg wires stay out of the low-pass
-  // and correlator paths. A register write takes effect one cycle later. The
-  // copies and the correlator pipeline carry no reset, because their results
-  // enter the low-pass states and accumulators only while lp_enable is set,
-  // which is 24 aligned cycles after any reset.
+  // and correlator paths. A register write takes effect one cycle later.
 
   logic [3:0]  lp_shift;
   logic [4:0]  gain_shift;
@@ -63,11 +62,19 @@ module lms (
   logic [34:0] delay_limit_mask;
 
   always_ff @(posedge clk) begin
-    lp_shift <= lp_k;
-    gain_shift <= mu_g;
-    delay_shift <= mu_d;
-    gain_limit_mask <= '1 << (24 + mu_g);
-    delay_limit_mask <= '1 << (24 + mu_d);
+    if (rst_leaf) begin
+      lp_shift <= LP_SHIFT_RESET;
+      gain_shift <= MU_RESET;
+      delay_shift <= MU_RESET;
+      gain_limit_mask <= '1 << (24 + MU_RESET);
+      delay_limit_mask <= '1 << (24 + MU_RESET);
+    end else begin
+      lp_shift <= lp_k;
+      gain_shift <= mu_g;
+      delay_shift <= mu_d;
+      gain_limit_mask <= '1 << (24 + mu_g);
+      delay_limit_mask <= '1 << (24 + mu_d);
+    end
   end
 
   // ==========================================================================
@@ -142,20 +149,22 @@ module lms (
   always_ff @(posedge clk) begin
     if (rst_leaf) begin
       lps_history <= '0;
-    end else if (lp_enable) begin
-      lps_history <= lps;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    lpr_scaled <= lpr[23:6];
-    lps_scaled <= lps[23:6];
-    if (lds_high) begin
-      lds_limited <= 18'sh1FFFF;
-    end else if (lds_low) begin
-      lds_limited <= -18'sh20000;
+      lpr_scaled <= '0;
+      lps_scaled <= '0;
+      lds_limited <= '0;
     end else begin
-      lds_limited <= lds_next[17:0];
+      if (lp_enable) begin
+        lps_history <= lps;
+      end
+      lpr_scaled <= lpr[23:6];
+      lps_scaled <= lps[23:6];
+      if (lds_high) begin
+        lds_limited <= 18'sh1FFFF;
+      end else if (lds_low) begin
+        lds_limited <= -18'sh20000;
+      end else begin
+        lds_limited <= lds_next[17:0];
+      end
     end
   end
 
@@ -170,12 +179,19 @@ module lms (
   logic signed [24:0] delay_part [3];
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      gain_part[k] <= lpr_scaled * $signed({1'b0, lps_scaled[6*k +: 6]});
-      delay_part[k] <= lpr_scaled * $signed({1'b0, lds_limited[6*k +: 6]});
+    if (rst_leaf) begin
+      for (int k = 0; k < 3; k++) begin
+        gain_part[k] <= '0;
+        delay_part[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        gain_part[k] <= lpr_scaled * $signed({1'b0, lps_scaled[6*k +: 6]});
+        delay_part[k] <= lpr_scaled * $signed({1'b0, lds_limited[6*k +: 6]});
+      end
+      gain_part[2] <= lpr_scaled * $signed(lps_scaled[17:12]);
+      delay_part[2] <= lpr_scaled * $signed(lds_limited[17:12]);
     end
-    gain_part[2] <= lpr_scaled * $signed(lps_scaled[17:12]);
-    delay_part[2] <= lpr_scaled * $signed(lds_limited[17:12]);
   end
 
   // ==========================================================================
@@ -212,8 +228,13 @@ module lms (
   endfunction
 
   always_ff @(posedge clk) begin
-    step_g <= limit_25(gain_product, gain_shifted, gain_limit_mask);
-    step_d <= limit_25(delay_product, delay_shifted, delay_limit_mask);
+    if (rst_leaf) begin
+      step_g <= '0;
+      step_d <= '0;
+    end else begin
+      step_g <= limit_25(gain_product, gain_shifted, gain_limit_mask);
+      step_d <= limit_25(delay_product, delay_shifted, delay_limit_mask);
+    end
   end
 
   // ==========================================================================
@@ -290,7 +311,11 @@ module lms (
   // edge that loads the integer register, so both act on one window.
 
   always_ff @(posedge clk) begin
-    dint <= delay_acc[23:19];
+    if (rst_leaf) begin
+      dint <= ACC_RESET[23:19];
+    end else begin
+      dint <= delay_acc[23:19];
+    end
   end
 
   assign phase_addr = delay_acc[18:11];
