@@ -57,8 +57,13 @@ set core_height [expr {[$core dy] / double($dbu)}]
 set utilization [expr {$area / ($core_width * $core_height)}]
 set aspect      [expr {$core_width / $core_height}]
 puts [format "floorplan: utilization %.4f, aspect %.4f, core %.2f x %.2f um" $utilization $aspect $core_width $core_height]
-if {abs($utilization - $core_utilization) > 0.005} {
-  violation [format "utilization %.4f at floorplan, target %.2f" $utilization $core_utilization]
+# The core was sized from 53% at RTL freeze and is fixed since, so a later
+# netlist may fill it less but never more.
+if {abs($core_width - $frozen_core_width) > 0.001 || abs($core_height - $frozen_core_height) > 0.001} {
+  violation [format "core %.3f x %.3f um, frozen %.3f x %.3f um" $core_width $core_height $frozen_core_width $frozen_core_height]
+}
+if {$utilization > $core_utilization + 0.005} {
+  violation [format "utilization %.4f at floorplan, above the %.2f of RTL freeze" $utilization $core_utilization]
 }
 if {abs($aspect - $core_aspect) > 0.01} {
   violation [format "core aspect %.4f, target %.2f" $aspect $core_aspect]
