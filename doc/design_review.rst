@@ -209,11 +209,13 @@ named by their ``+test=`` argument.
        step e+6, accumulator e+10): 24-bit FAx1 chains need about
        1,200 ps.
      - serious
-     - FAx1 only in the carry-save products of frac_delay and in the
-       project's other explicit carry-save trees. Carry-propagate adders
-       keep the Kogge-Stone network.
+     - FAx1 only in the carry-save products of frac_delay, whose outputs
+       are registered. Carry-propagate adders keep the Kogge-Stone
+       network, and lms keeps the mapping of release 1.0.
      - placement with the flow's adder map on every unit began repair at
-       -653.5 ps in lms (run R16); placed and routed slack of runs R17 on
+       -653.5 ps in lms (run R16); carry-save trees before a
+       carry-propagate add in the same cycle ended placement at -76.6 ps
+       (run R20); sign-off slack of run R22
    * - DR-21
      - The recovery plan gives no area or power figure per change, and
        RVT flops alone give at most 4.7 mW if no flop goes back to a

@@ -711,18 +711,91 @@ and from the power split above, as follows.
   gate wrapper where one enable covers enough flops to pay for the gate
   (section 10.5).
 - Flop Vt. The clock tree stage takes every LVT scan flop to RVT whose
-  launched and captured paths both keep 60 ps of setup margin. At the
-  workload activity an RVT SDFHx2 draws about 0.8 uW against about 1.5 uW
-  for LVT, while RVT costs about 20 ps of clock to output and 11 ps of
-  setup at SS. The east bank (SDFHx4 SLVT, section 10.2), the capture
-  column and the synchronizers keep their Vt. With every scan flop RVT
-  from the scan swap, placement ended at -99.3 ps on the lms correlator
-  products.
+  launched and captured paths both keep 60 ps of setup margin. RVT costs
+  about 20 ps of clock to output and 11 ps of setup at SS. The east bank
+  (SDFHx4 SLVT, section 10.2), the capture column and the synchronizers
+  keep their Vt. With every scan flop RVT from the scan swap, placement
+  ended at -99.4 ps on the lms correlator products. The plan took an RVT
+  flop at about 0.8 uW against 1.5 uW for LVT, from the mean of the six
+  RVT SDFHx2 flops of run R15, two of which sit behind clock gates. In
+  run R22 the 5,886 RVT flops draw 1.48 uW each against 1.53 uW for LVT,
+  so the Vt of a clocked flop changes its power by about 3%.
 
 The clock tree buffers stay SLVT, since the clk_core tree must reach the
 east bank inside its window (section 10.2). Each change is judged by its
 units' cell area at synthesis and by slack at placement before a full run.
 The figures per unit are given in section 8.5.
+
+8.5 Size and power per unit
+---------------------------
+
+The synthesized area and cells of each unit, and its placed cells before
+the clock trees, are given in the following table for release 1.0 (run
+R15) and release 1.1 (run R22). Area is standard cells without the macros,
+and frac_delay includes its twelve products. The figures come from the
+synthesis statistics and from the placed database.
+
+=============  ==========  ==========  =========  =========  ==========  ==========
+Unit           Area 1.0    Area 1.1    Cells 1.0  Cells 1.1  Placed 1.0  Placed 1.1
+               (um2)       (um2)
+=============  ==========  ==========  =========  =========  ==========  ==========
+frac_delay     3,251.0     2,390.8     24,768     19,455     24,116      19,220
+halfband       1,344.6     1,268.7     10,065     9,307      10,077      9,894
+mixer          1,193.8     1,138.3     9,926      9,368      9,545       9,027
+lms            1,023.4     1,030.2     8,690      8,774      9,336       9,063
+nco            566.6       500.9       5,246      4,737      4,825       4,362
+pattern_check  542.9       543.8       4,465      4,480      4,130       4,180
+lane_capture   496.1       348.6       3,696      2,192      3,547       2,192
+cfg            368.2       370.6       3,046      3,107      2,879       2,934
+gain_b         293.6       278.4       2,521      2,350      2,470       2,433
+coef_bank      274.9       253.4       2,505      2,347      2,594       2,437
+a_match        255.8       192.4       1,781      1,158      1,738       1,168
+lane_align     107.7       109.5       860        878        876         895
+balance        104.1       102.3       841        821        820         805
+snapshot       100.7       73.9        839        538        762         565
+east_port      15.4        15.4        109        109        109         108
+other          28.8        37.9        166        201        314         289
+total          9,967.6     8,655.1     79,524     69,822     78,138      69,572
+=============  ==========  ==========  =========  =========  ==========  ==========
+
+The power of each unit at TT with the workload activity, from sign-off's
+power of runs R15 and R22, is given in the following table (mW, macros
+left out). Flops are the scan flops, clock the clock tree buffers, and
+logic every other cell, the clock gates included.
+
+=============  =========  =========  =========  =========  =========  =========  =========  =========
+Unit           Logic 1.0  Logic 1.1  Flops 1.0  Flops 1.1  Clock 1.0  Clock 1.1  Total 1.0  Total 1.1
+=============  =========  =========  =========  =========  =========  =========  =========  =========
+frac_delay          1.22       0.82       2.70       2.61       0.00       0.00       3.92       3.43
+halfband            0.68       0.70       1.91       1.88       0.00       0.00       2.59       2.58
+mixer               1.18       1.12       1.04       1.01       0.00       0.00       2.22       2.13
+nco                 1.93       1.71       0.29       0.28       0.00       0.00       2.22       1.99
+lms                 0.53       0.51       0.72       0.70       0.00       0.00       1.25       1.21
+a_match             0.06       0.02       0.87       0.83       0.00       0.00       0.93       0.86
+coef_bank           0.07       0.09       0.47       0.28       0.00       0.00       0.54       0.37
+lane_capture        0.12       0.14       1.07       0.18       0.00       0.00       1.19       0.32
+lane_align          0.03       0.03       0.27       0.27       0.00       0.00       0.30       0.30
+gain_b              0.13       0.13       0.14       0.14       0.00       0.00       0.27       0.27
+balance             0.05       0.05       0.11       0.11       0.00       0.00       0.16       0.16
+pattern_check       0.02       0.01       0.11       0.10       0.00       0.00       0.13       0.11
+east_port           0.01       0.01       0.10       0.10       0.00       0.00       0.11       0.11
+cfg                 0.03       0.03       0.06       0.06       0.00       0.00       0.09       0.09
+snapshot            0.03       0.01       0.24       0.02       0.00       0.00       0.27       0.04
+other               0.08       0.15       0.01       0.01       6.41       5.89       6.50       6.05
+total               6.16       5.54      10.11       8.59       6.41       5.89      22.68      20.02
+=============  =========  =========  =========  =========  =========  =========  =========  =========
+
+Release 1.1 signs off at 9,661 um2 of standard cells and 20.0 mW outside
+the macros (run R22), 10.7% and 11.5% below release 1.0. Both miss the 15%
+targets of section 8.4 and are listed as open. The area comes mostly from
+the frac_delay products on FAx1 (716 um2 at synthesis), the datapath
+resets (422 um2) and the lane capture, coefficient and snapshot units with
+their clock gates (208 um2). The power comes from the FIFO entry and read
+data gates (1.3 mW), the smaller logic (0.6 mW), the clock tree buffers
+(0.5 mW) and the RVT flops (about 0.3 mW). The next step for area is a
+carry-save pair registered at the end of the stage in mixer, halfband and
+gain_b, as in frac_delay, so that the carry-propagate add moves to the
+next stage and ABC sees it from a register.
 
 9 Floorplan
 ===========
@@ -971,7 +1044,8 @@ east outputs kept the bank at about 160 ps (skew 102.0 ps). Two causes are
 taken out in the tree stage: three buffers in a row at the tree's root
 (below), and the bank flop's clock to QN. In run R14 the latest other sink
 arrives at 226.4 ps, 20.9 ps after the bank's latest, and the skew is
-54.3 ps at SS and 63.2 ps at FF (53.6 and 62.6 ps in run R13).
+54.3 ps at SS and 63.2 ps at FF (53.6 and 62.6 ps in run R13), and in
+release 1.1 (run R22) 68.4 and 67.8 ps.
 
 The tree is built as follows. The macro clock pins and the bank are taken
 off the clock net, and the tree builder makes a tree over the remaining
@@ -1034,7 +1108,9 @@ the fclk pin to the flop. With one input buffer (D_data about 30 ps) and
 t_hold about 10 ps, D_clk may reach (182 - 10 + 28.5) / 1.05 = 191 ps. The
 insertion to the capture column is capped at 150 ps, which keeps 43 ps of
 hold margin, so the column is driven from the first branch of its lane
-tree.
+tree. In release 1.1 the FIFO entries hang on clock gates, the tree builder
+balances the column with them, and the column reached 159.7 ps at SS in
+run R22 (worst capture hold margin 37.9 ps). This stays open.
 
 Within each lane, the data-minus-clock delay of the 21 bits must spread by
 at most 40 ps at both corners. Each data pin therefore drives one input
@@ -1370,4 +1446,8 @@ SNAP_DATA0 and SNAP_DATA1 documented   the bench found the register-side hold
 as register-side registers that keep   through a core reset, which the map did
 their word through a core reset        not state (interface section 3); no RTL
                                        change
+release 1.1: no reset on datapath      area and power targets of release 1.1
+registers that flush before use        (section 8.4); function, outline and
+(section 3.2), clock gates on idle     pins unchanged, the locked bench passes
+banks (section 10.5)                   on the RTL and both netlists (run R22)
 =====================================  ========================================

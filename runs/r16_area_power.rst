@@ -87,17 +87,79 @@ Runs
   6,343 LVT flops went to RVT at 60 ps of margin, setup repair ended at
   -1.5 ps (R15: -1.7 ps) and hold repair added 1,375 buffers (R15:
   1,918).
-- R21 (``make signoff`` from a clean checkout of e26b231): see below.
+- R21 (``make signoff`` from a clean checkout of e26b231: the recode taken
+  back, ABC's delay target set to the 746 ps logic budget). Its
+  synthesized netlist equals R19's bit for bit: ORFS's ABC speed script
+  has no delay target in it, so the ``-D`` option changes nothing, and
+  the setting was taken back. Stopped in placement.
 
-The lms correlator products were the worst path from R18 on, also with the
-lms RTL of release 1.0. With the period as ABC's delay target they mapped
-to 932 ps of logic in R18 (30 cells), against 813 ps (27 cells) at the same
-endpoint in R15, since ABC sees neither the flops nor the uncertainty. From
-e26b231 ABC's target is the 746 ps logic budget of section 13 of the
-specification.
+The lms correlator products were the worst path from R18 on (75 failing
+endpoints in R19, every other unit within -10.2 ps with RVT flops). They
+mapped to 932 ps of logic in R18 (30 cells) against 813 ps (27 cells) at
+the same endpoint in R15. The only change in lms was the removal of the
+resets of its correlator pipeline and configuration copies, which left ABC
+a different network to map. lms keeps every reset of release 1.0 from
+1e8e5bd on, which costs 38.8 um2 at synthesis.
 
-R21
+R22
 ---
 
-Run R21 is ``make signoff`` from a clean checkout of e26b231 placed beside
-the locked copy of the limits, on 8 threads.
+Run R22 is ``make signoff`` from a clean checkout of 1e8e5bd placed beside
+the locked copy of the limits, on 8 threads, 1 h 54 min. Before its own
+scripts ran, the checkout was brought to 32a9253, which changes only the
+floorplan check: with the frozen core, 1.1 fills the floorplan to 48.7%,
+and the check had held utilization to 53% within 0.5%, so CI failed it.
+The check now holds the core to the frozen one and utilization to at most
+the 53% of RTL freeze.
+
+The stages went as follows (slow corner, the stage's own parasitics).
+
+==================  ===========  ===========
+Stage               R15 (1.0)    R22 (1.1)
+==================  ===========  ===========
+placement WNS       0.0 ps       +0.1 ps
+placed cells        78,138       69,572
+placed cell area    10,390.5     9,200.2
+clock tree WNS      -1.7 ps      -3.7 ps
+hold buffers (CTS)  1,918        1,862
+global route WNS    -30.4 ps     -27.7 ps
+routed WNS          +2.6 ps      +0.9 ps
+routed hold         -1.2 ps      +4.2 ps
+ECO                 23 cells     no repair needed
+==================  ===========  ===========
+
+The clock tree stage took 10,258 SLVT cells back to LVT and 5,880 LVT
+flops to RVT. Sign-off in the run passed every check, the lock check
+included (3 of 3 items), except the record::
+
+    fail cell_area_um2: 9661, recorded as 10814 (within 216)
+    fail power_mw: 64.99, recorded as 67.648 (within 1.35)
+    fail synth_cells: 69826, recorded as 79528 (within 1.59e+03)
+    fail wire_length_um: 4.0754e+05, recorded as 4.5264e+05 (within 9.05e+03)
+
+``signoff run --record`` on the same final database gave ``SIGNOFF PASS
+alvinella_lnc: 28 passed`` and wrote ``runs/signoff.csv``. The own scripts
+passed except the clock report::
+
+    capture insertion max                       159.7 ps   limit  150.0 ps   FAIL
+    capture insertion max                       158.9 ps   limit  150.0 ps   FAIL
+    clock report FAIL, 2 of 16 limits missed
+
+The capture column was at 84.5 ps in R15. The FIFO entries now hang on 16
+clock gates per lane, and the tree builder balances the column with them.
+Every other clock limit meets (fclk skew 21.2 and 23.8 ps, spread 13.1 and
+11.1 ps at SS), and the capture table stays positive on all 42 bits
+(worst 236.1 ps setup and 37.9 ps hold at SS). The fix is to drive the
+column from the first branch of its lane tree, as section 10.4 of the
+specification states; it was not run.
+
+Power at TT with the workload activity was 64.99 mW, of which 44.97 mW in
+the macros, so 20.0 mW outside them (22.6 mW in R15): flops 8.59 mW
+(10.11), clock tree buffers 6.05 mW (6.41), other logic 5.38 mW (6.16).
+The 5,886 RVT flops drew 1.48 uW each and the 1,603 LVT flops 1.53 uW.
+Standard-cell area was 9,661 um2 (10,814). Both miss the release's targets
+and stand in ``signoff/pending``.
+
+Not run in R22: a second ``make signoff`` with the renewed record, the
+clock tree fix for the capture column, and a DRC deck on the die's other
+294 windows.

@@ -11,7 +11,10 @@ are at the slow corner in mode ``func`` unless stated, and area is
 standard-cell area without the macros. A dash means that the stage was not
 reached or the figure not read. From R06 to R08, timing is at global
 route, R09's and R11's are sign-off's on the routed database, and R12's and
-R13's to R15's are sign-off's on the final database. R13's DRC figure is the
+R13's to R15's and R22's are sign-off's on the final database. R16 to R21
+were stopped in placement or after the clock tree stage; their WNS is the
+placement stage's, at the start of its repair for R16 and R17, and their
+area is the placed cell area. R13's DRC figure is the
 router's own count after the ECO's whole reroute, while sign-off's routing
 and drc checks passed on it. The DRC count is the
 detailed router's after its last finished pass (for R06 to R09 the fourth,
@@ -38,6 +41,13 @@ R12    2dbf2d7     final  +5.6       0         5.2       0         0      10,750
 R13    c694d6a     final  +1.3       0         4.5       0         291    10,820      r13_clock_and_enable_trees
 R14    2e1fbc1     final  +2.6       0         5.6       0         0      10,814      r14_eco_route
 R15    bc183cc     final  +2.6       0         5.6       0         0      10,814      r14_eco_route
+R16    trial       place  -653.5     -         -         -         -      -           r16_area_power
+R17    7e43b74     place  -253.7     -         -         -         -      -           r16_area_power
+R18    2346ee6     cts    -111.0     -2.06     -         -         -      9,465       r16_area_power
+R19    4eba646     place  -99.4      -1.64     -         -         -      9,395       r16_area_power
+R20    8c851ac     place  -76.6      -0.62     -         -         -      8,761       r16_area_power
+R21    e26b231     place  -          -         -         -         -      -           r16_area_power
+R22    1e8e5bd     final  +0.9       0         3.5       0         0      9,661       r16_area_power
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
 
 Releases
@@ -51,4 +61,8 @@ Release  Commit      Run    Verdict
 =======  ==========  =====  ==============================================
 1.0      5216811     R15    SIGNOFF PASS, 28 checks, every own script
                             passes (lock check N/A in that run's checkout)
+1.1      @@COMMIT@@     R22    SIGNOFF PASS, 28 checks with the lock check
+                            (record renewed with --record); clock report
+                            open on the capture column, area and power
+                            targets open (signoff/pending)
 =======  ==========  =====  ==============================================
