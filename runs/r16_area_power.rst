@@ -138,7 +138,9 @@ included (3 of 3 items), except the record::
     fail wire_length_um: 4.0754e+05, recorded as 4.5264e+05 (within 9.05e+03)
 
 ``signoff run --record`` on the same final database gave ``SIGNOFF PASS
-alvinella_lnc: 28 passed`` and wrote ``runs/signoff.csv``. The own scripts
+alvinella_lnc: 28 passed`` and wrote ``runs/signoff.csv``. ``signoff run
+--release`` on the same database, with the new record and the pending rows
+of release 1.1, gave ``SIGNOFF PASS alvinella_lnc: 29 passed``. The own scripts
 passed except the clock report::
 
     capture insertion max                       159.7 ps   limit  150.0 ps   FAIL

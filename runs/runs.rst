@@ -61,8 +61,9 @@ Release  Commit      Run    Verdict
 =======  ==========  =====  ==============================================
 1.0      5216811     R15    SIGNOFF PASS, 28 checks, every own script
                             passes (lock check N/A in that run's checkout)
-1.1      0d4643d     R22    SIGNOFF PASS, 28 checks with the lock check
-                            (record renewed with --record); clock report
+1.1      0d4643d     R22    SIGNOFF PASS, 29 checks with --release, lock
+                            and record included (record renewed with
+                            --record); clock report
                             open on the capture column, area and power
                             targets open (signoff/pending)
 =======  ==========  =====  ==============================================
