@@ -1340,9 +1340,11 @@ leaves 1777.8 - 800 - 25 = 953 ps inside.
 
 Synthesis is OpenROAD-flow-scripts with the project's configuration. It is
 hierarchical, with an empty adder map and the ``-noabc`` option, and uses
-the Vt list LVT, RVT and SLVT. The first Vt in the list gives the flops and
-clock buffers, and the list is chosen so that SLVT stays at or below 28% of
-the cells. Scan flops and clock gates are on the synthesis don't-use list.
+the Vt list LVT, RVT and SLVT. Its canonicalize step maps the full adders
+of the frac_delay products onto FAx1 (section 8.4). The first Vt in the
+list gives the flops and clock buffers, and the list is chosen so that SLVT
+stays at or below 28% of the cells. The clock tree stage takes flops with
+a margin to RVT. Scan flops and clock gates are on the synthesis don't-use list.
 The scan flops are inserted by the flow and the clock gates are instantiated
 in the RTL.
 
@@ -1360,8 +1362,8 @@ Stage  Work                                                Database
 5      global placement, chain stitch, repair,             5_place.odb
        legalization
 6      clock trees, macro and bank clocks, clk_cfg         6_cts.odb
-       balance, SLVT recovery, setup and hold repair in
-       both modes
+       balance, SLVT recovery, RVT flops, setup and hold
+       repair in both modes
 7      global route, then repair of design rules, setup,   7_grt.odb
        hold and setup again, each in an incremental route
 8      detailed route, fill                                7_route.odb
@@ -1412,6 +1414,8 @@ clock report                    skew and insertion per clock at both corners,
 capture window table            setup and hold margin of each lane bit against
                                 the pin window at both corners
 Vt share                        SLVT cells over all cells, at most 28%
+per-unit figures                synthesized area and cells and sign-off power
+                                of each unit
 utilization                     cell and macro area over core area
 scan shift                      a pattern shifted through every chain
 four-state reset simulation     no control output unknown after reset, with a
