@@ -240,6 +240,30 @@ named by their ``+test=`` argument.
        accumulators, low-pass states). The products are AND and XOR
        arrays, so an unknown window bit meets a zero coefficient as 0.
      - four-state reset simulation (``make reset-sim``)
+   * - DR-24
+     - Without the halfband pre-add, both samples of each pair enter every
+       signed digit: 50 rows of 35 bits a channel against 25, 379 um2 more
+       at synthesis and the group sum beyond one cycle.
+     - serious
+     - Change withdrawn. The halfband keeps its pre-add stage.
+     - placement of the trial began repair at -299.7 ps on
+       ``u_halfband`` group registers (trial run R23a)
+   * - DR-25
+     - A ring of clock-gated entries in place of the a_match lines adds
+       12 pointer flops, 12 gates and a 40-bit read AND-OR (29.1 um2 more
+       at synthesis) while it saves about 0.6 mW.
+     - moderate
+     - Change withdrawn: with the ring's twelve gates the tree builder
+       clocked every gated bank of clk_core 30 to 50 ps after the latest
+       free register, beyond what the east bank can follow.
+     - clock tree stage of trial run R23b
+   * - DR-26
+     - The flush table of section 3.2 and its text still name the
+       mixer's partial products and carry-save words.
+     - moderate
+     - Rows and text give the mixer's new registers (high words and low
+       carry at depth 4, product_add at depth 5).
+     - four-state reset simulation and gatesim of run R24
 
 DR-16 to DR-18 come from a reading of the changed floorplan (section 9 of
 the specification: coefficient row from the west core edge, both lane
@@ -257,6 +281,15 @@ a clk_cfg or forwarded-clock reset alone, an AXI access in the first cycle
 after each reset, the loop at 12 of 13 cycles, the east input window with
 the bank at 215 ps, and the capture window with RVT flops (budget margins
 256 ps setup and 43 ps hold).
+
+DR-24 to DR-26 come from a reading of three unit changes proposed after
+release 1.1 (a mixer on one carry-save tree a product, a halfband without
+its pre-add stage, an a_match ring of gated entries) by a reader with no
+part in them. The reader simulated old against new RTL in Icarus: a_match
+over 20,000 cycles with core resets for N_TAPS 6 to 10, mixer and halfband
+over 200,000 cycles with full-range operands, all bit-exact, and worked the
+widths, the flush edges and the clock gate rules on paper. Only the mixer
+change was kept.
 
 At commit 51ea703 every bench run named above passes. DR-3 was not met
 after the clock tree of run R05. It is met on the routed design from run

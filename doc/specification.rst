@@ -201,8 +201,8 @@ balance     r_e, r_o, rp, sp                             alignment output  14   
 nco         phase_top                                    phase             1      1
 nco         cosine, minus_sine                           phase             2      2
 mixer       delayed_e, delayed_o                         r_valid           1-3    3
-mixer       partial                                      r_valid           4      4
-mixer       high_sum, high_carry, low_carry              r_valid           5      5
+mixer       high_sum, high_carry, low_carry              r_valid           4      4
+mixer       product_add                                  r_valid           5      5
 halfband    odd_tap, pair_sum, group, filtered           mixer products    11+3   14
 halfband    even_tap, center                             mixer products    5+3    8
 ==========  ===========================================  ================  =====  =========
@@ -220,8 +220,8 @@ The readers use these registers as follows.
 - balance samples A' and B' at edge 17, after both have flushed.
 - The mixer takes r only through the select of ``r_valid``, so zeros enter
   its sample delay from edge 2 on. The NCO outputs are multiplied by these
-  zeros. The mixer products take the carry-save words at edge 17, after
-  they have flushed.
+  zeros. The mixer products take product_add at edge 17, after it has
+  flushed.
 - The east bank samples ``hb_i`` and ``hb_q`` at edge 17. The halfband
   outputs hold zero from edge 15 on, because a group of zero samples holds
   the rounding constant alone, so ``east_iq`` reads zero until the next
@@ -706,7 +706,18 @@ and from the power split above, as follows.
   synthesis), placement ended at -76.6 ps, because ABC takes a tree's
   outputs as arriving at time zero and maps the carry-propagate add that
   follows it in the same cycle as a ripple of majority gates. No stage
-  moves, so the loop stays at 12 of 13 cycles.
+  moves, so the loop stays at 12 of 13 cycles. After run R22 the mixer's
+  four 17 x 16 products were recoded. Each was four registered nibble
+  products, a carry-save reduction with the rounding constant and the
+  final add. It is now one carry-save tree on FAx1 (the module of the
+  frac_delay products), one more level of full adders for the rounding
+  constant, the registered high words and low carry, the final add and a
+  plain register, which keeps the mixer's three cycles with 280 flops
+  fewer. Two other changes of the same trial were withdrawn (design review
+  DR-24 and DR-25): a halfband without its pre-add stage, 379 um2 larger at
+  synthesis and 299.7 ps short at placement, and an a_match ring of 12
+  gated entries in place of its lines, which saves about 0.6 mW but made
+  the tree builder clock every gated bank of clk_core 30 to 50 ps late.
 - Clock gates. Register banks that hold for many cycles take the clock
   gate wrapper where one enable covers enough flops to pay for the gate
   (section 10.5).
@@ -1050,7 +1061,12 @@ release 1.1 (run R22) 68.4 and 67.8 ps.
 The tree is built as follows. The macro clock pins and the bank are taken
 off the clock net, and the tree builder makes a tree over the remaining
 sinks, with SLVT buffers, clusters of at most 30 sinks within 60 um, and
-its own rule of double spacing on the root nets. A BUFx24 at the clk_core
+its own rule of double spacing on the root nets. The leaf buffers are
+BUFx12f. At a leaf's 40 to 50 fF it is as fast as BUFx16f, with 27% less
+internal energy a transition at TT and 18% less area, and in run R22 the
+BUFx16f leaves drew 3.0 of the 5.9 mW of the trees. Every cell that drives
+a clock net keeps SLVT, the tree builder's delay buffers included, which
+the SLVT recovery of the clock tree stage took to LVT until run R22. A BUFx24 at the clk_core
 pin then drives the trunk to the tree's root. The register tree's first
 buffer is then driven from the trunk itself: the tree builder's root
 buffer, which drives only that buffer 0.5 um away, is taken out, and so is
@@ -1108,9 +1124,14 @@ the fclk pin to the flop. With one input buffer (D_data about 30 ps) and
 t_hold about 10 ps, D_clk may reach (182 - 10 + 28.5) / 1.05 = 191 ps. The
 insertion to the capture column is capped at 150 ps, which keeps 43 ps of
 hold margin, so the column is driven from the first branch of its lane
-tree. In release 1.1 the FIFO entries hang on clock gates, the tree builder
-balances the column with them, and the column reached 159.7 ps at SS in
-run R22 (worst capture hold margin 37.9 ps). This stays open.
+tree. In release 1.1 the FIFO entries hang on clock gates, and the tree
+builder balanced the column with them, to 159.7 ps at SS in run R22 (worst
+capture hold margin 37.9 ps). The clock tree stage therefore holds the
+column off the tree and hangs it on a buffer of its own at the column's
+centre, inside the lane fence. Its feed is the net of the lane tree, ahead
+of every gate, that brings the column nearest to 40 ps before the lane's
+latest other sink, and never above 135 ps at the placement estimate, which
+leaves 15 ps for the change to extracted parasitics.
 
 Within each lane, the data-minus-clock delay of the 21 bits must spread by
 at most 40 ps at both corners. Each data pin therefore drives one input
@@ -1454,4 +1475,8 @@ release 1.1: no reset on datapath      area and power targets of release 1.1
 registers that flush before use        (section 8.4); function, outline and
 (section 3.2), clock gates on idle     pins unchanged, the locked bench passes
 banks (section 10.5)                   on the RTL and both netlists (run R22)
+release 1.1: mixer products on one     area and power targets missed in run
+carry-save tree each (section 8.4)     R22 (section 8.5); the locked bench
+                                       passes on the RTL and both netlists
+                                       (run R24)
 =====================================  ========================================

@@ -39,10 +39,14 @@ proc clock_pin_of {inst} {
 # ---------------------------------------------------------------- sinks held off the tree
 # The macros' clock pins and the east bank are taken off their nets, so the
 # tree builder neither puts the macros on a tree of their own nor balances
-# the bank to the rest. Both are hung back on below.
+# the bank to the rest. Both are hung back on below. So is each lane's
+# capture column: with the FIFO entries behind their gates, the tree
+# builder balanced the column to the gated entries, and the column's
+# insertion read 159.7 ps at SS against the 150 ps cap (run R22).
 
-set macro_sinks {}
-set bank_sinks  {}
+set macro_sinks  {}
+set bank_sinks   {}
+set column_sinks {}
 foreach inst [$block getInsts] {
   set iterm [clock_pin_of $inst]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -54,9 +58,18 @@ foreach inst [$block getInsts] {
   } elseif {[string match $bank_pattern [$inst getName]]} {
     lappend bank_sinks [list $inst [[$iterm getNet] getName]]
     $iterm disconnect
+  } elseif {[string match $column_pattern [$inst getName]]} {
+    dict lappend column_sinks [string index [lindex [split [$inst getName] /] 0] end] $inst
+    $iterm disconnect
   }
 }
 puts "cts: [llength $macro_sinks] macro clock pins and [llength $bank_sinks] east bank flops held off the tree"
+foreach lane {a b} {
+  if {![dict exists $column_sinks $lane] || [llength [dict get $column_sinks $lane]] != 21} {
+    error "cts: lane $lane capture column has [expr {[dict exists $column_sinks $lane] ? [llength [dict get $column_sinks $lane]] : 0}] flops, expected 21"
+  }
+}
+puts "cts: capture columns of 21 flops a lane held off the tree"
 
 # ---------------------------------------------------------------- trees
 
@@ -66,6 +79,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size         $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
+  -sink_clustering_buffer       $clock_leaf_buffer \
   -library                      $clock_library \
   -dont_use_dummy_load \
   -repair_clock_nets
@@ -521,6 +535,126 @@ foreach master $bank_buffer_steps {
 }
 puts [format "cts: east bank buffer %s, insertion %.1f ps" [[$bank_buffer getMaster] getName] $best_insertion]
 
+# ---------------------------------------------------------------- capture columns
+# Each lane's column gets its own buffer at its centre, inside the lane
+# fence. Its feed is the net of the lane's tree, ahead of every clock gate,
+# that brings the column nearest its target: the lane's latest other sink
+# less the column window, and never above the column cap, which keeps
+# capture hold margin (specification, section 10.4). Feeds are ranked by
+# their own arrival plus the buffer's delay, and the nearest few are tried
+# on the slow corner.
+
+foreach lane {a b} {
+  set clock   fclk_$lane
+  set flops   [dict get $column_sinks $lane]
+  set pattern "u_lane_capture_${lane}/capture_word*"
+  set group   [[lindex $flops 0] getGroup]
+
+  set column_net [odb::dbNet_create $block clk_column_$lane]
+  $column_net setSigType CLOCK
+  set column_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $column_buffer_master] clkbuf_column_$lane]
+  [$column_buffer findITerm Y] connect $column_net
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    set iterm [clock_pin_of $flop]
+    $iterm connect $column_net
+    lassign [pin_location $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $column_buffer setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+  $column_buffer setPlacementStatus PLACED
+  if {$group ne "NULL"} {
+    $group addInst $column_buffer
+  }
+
+  set latest 0.0
+  dict for {pin time} [clock_latency_ps $clock] {
+    if {![string match $pattern $pin] && $time > $latest} {
+      set latest $time
+    }
+  }
+  set target [expr {min($column_cap_ps - $column_margin_ps, $latest - $column_window_ps)}]
+
+  set port_net [[$block findBTerm $clock] getNet]
+  set feeds [list $port_net]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $column_net || [behind_clock_gate $net]} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set source [[[$driver getInst] findITerm A] getNet]
+    set reaches_port 0
+    for {set depth 0} {$depth < 32 && $source ne "NULL"} {incr depth} {
+      if {$source eq $port_net} {
+        set reaches_port 1
+        break
+      }
+      set up [driver_of $source]
+      if {$up eq "NULL" || [[$up getInst] findITerm A] eq "NULL"} {
+        break
+      }
+      set source [[[$up getInst] findITerm A] getNet]
+    }
+    if {$reaches_port} {
+      lappend feeds $net
+    }
+  }
+  puts [format "cts: %s latest other sink %.1f ps, column target %.1f ps, %d feeds" $clock $latest $target [llength $feeds]]
+
+  [$column_buffer findITerm A] connect $port_net
+  estimate_parasitics -placement
+  set ranked {}
+  foreach net $feeds {
+    if {$net eq $port_net} {
+      set arrival 0.0
+    } else {
+      set driver [driver_of $net]
+      set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+    }
+    lappend ranked [list [expr {abs($arrival + $column_buffer_ps - $target)}] $net]
+  }
+
+  set best ""
+  set best_error 0
+  foreach item [lrange [lsort -real -index 0 $ranked] 0 4] {
+    set net [lindex $item 1]
+    [$column_buffer findITerm A] disconnect
+    [$column_buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set column {}
+    dict for {pin time} [clock_latency_ps $clock] {
+      if {[string match $pattern $pin]} {
+        lappend column $time
+      }
+    }
+    set insertion [tcl::mathfunc::max {*}$column]
+    puts [format "cts: %s column from %s, insertion %.1f to %.1f ps" $clock [$net getName] [tcl::mathfunc::min {*}$column] $insertion]
+    if {$insertion > $column_cap_ps - $column_margin_ps} {
+      continue
+    }
+    set error [expr {abs($insertion - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+      set best_insertion $insertion
+    }
+  }
+  if {$best eq ""} {
+    set best $port_net
+    set best_insertion 0.0
+    puts "cts: $clock no feed keeps the column under its cap, column on the port net"
+  }
+  [$column_buffer findITerm A] disconnect
+  [$column_buffer findITerm A] connect $best
+  puts [format "cts: %s column fed from %s, insertion %.1f ps" $clock [$best getName] $best_insertion]
+}
+estimate_parasitics -placement
+
 # ---------------------------------------------------------------- clk_cfg balance
 # clk_cfg has the smaller tree. Delay buffers go in at its root until its
 # mean arrival is within half the allowed 40 ps of clk_core's.
@@ -567,11 +701,18 @@ foreach clock {clk_core clk_cfg fclk_a fclk_b} {
 # ---------------------------------------------------------------- repair
 # SLVT cells whose paths keep a wide setup margin go back to LVT of the
 # same footprint, since synthesis and placement repair leave SLVT above its
-# 28% share. Setup repair then takes back only what the paths need.
+# 28% share. Setup repair then takes back only what the paths need. Cells
+# that drive a clock net keep SLVT: the tree builder's delay buffers
+# (delaybuf*) went to LVT in run R22 and in a trial of the capture column,
+# which moved the column 13 ps later than the feed chosen for it.
 set recovered {}
 foreach cell [get_cells -hierarchical *] {
   set master [get_property $cell ref_name]
   if {![string match *_ASAP7_75t_SL $master] || [string match clk* [get_name $cell]]} {
+    continue
+  }
+  set output [[sta::sta_to_db_inst $cell] findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
     continue
   }
   if {![info exists lvt_of($master)]} {
@@ -599,10 +740,10 @@ puts "cts: [llength $recovered] SLVT cells taken back to LVT"
 estimate_parasitics -placement
 
 # LVT scan flops go to RVT where both the paths they launch and the path
-# they capture keep a margin. At the workload activity of run R15 an RVT
-# SDFHx2 drew 0.82 uW against 1.48 uW for LVT, nearly all of it at the
-# clock pin, and the flops drew 9.5 of the 22.6 mW outside the macros. The
-# east bank, the capture column and the synchronizers keep their Vt.
+# they capture keep a margin. At the workload activity of run R22 a clocked
+# RVT SDFHx1 drew about 1.4 uW against 1.5 uW for LVT, nearly all of it at
+# the clock pin. The east bank, the capture column and the synchronizers
+# keep their Vt.
 set slow_flops {}
 foreach cell [get_cells -hierarchical *] {
   set master [get_property $cell ref_name]

@@ -76,9 +76,24 @@ set sync_module_pattern  {sync_2ff* reset_chain*}
 set clock_wire_layer       M5
 set clock_buffers          {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer      BUFx16f_ASAP7_75t_SL
+# The leaves take BUFx12f. At a leaf's 40 to 50 fF it is as fast as
+# BUFx16f, with 27% less internal energy a transition at TT and 18% less
+# area, and the leaf buffers drew 3.0 of the 5.9 mW of the clock trees in
+# run R22.
+set clock_leaf_buffer      BUFx12f_ASAP7_75t_SL
 set clock_cluster_size     30
 set clock_cluster_diameter 60
 set bank_pattern           u_east_port/*
+# Each lane's capture column hangs on a buffer of its own (see cts.tcl).
+# The cap is the specification's (section 10.4), the margin covers the
+# change from the placement estimate to sign-off's parasitics, and the
+# window keeps the column near the rest of its lane's tree.
+set column_pattern         u_lane_capture_*/capture_word*
+set column_buffer_master   BUFx8_ASAP7_75t_SL
+set column_buffer_ps       20
+set column_cap_ps          150
+set column_margin_ps       15
+set column_window_ps       40
 set bank_buffer_master     BUFx12f_ASAP7_75t_SL
 # Weaker bank buffers broke sign-off's 60 ps clock slew limit at TT: BUFx6f
 # 62.6 ps (run R11), BUFx10 68.6 ps (run R12), while the placement estimate

@@ -76,17 +76,18 @@ module mixer (
   // ==========================================================================
   // Multipliers
   // ==========================================================================
-  // Each 17 x 16 product is split on the nibbles of the table value, the
-  // three low nibbles unsigned. The partial products and the rounding
-  // constant are reduced to a sum and a carry word in the next cycle, and
-  // the words above bit 15 are added in the third.
+  // Each 17 x 16 product is reduced to a sum and a carry word by a tree of
+  // full adders, and one more level adds the rounding constant. The words
+  // above bit 15 and the carry out of the low 15 bits are registered, the
+  // words are added in the second cycle, and the third cycle registers the
+  // product again, which keeps the mixer's three cycles.
 
   logic signed [16:0] sample [4];
   logic signed [15:0] factor [4];
   logic signed [32:0] round_constant [4];
   logic signed [17:0] product_out [4];
-  logic               partial_valid;
   logic               save_valid;
+  logic               add_valid;
 
   assign sample[0] = delayed_e[NCO_LATENCY - 1];
   assign sample[1] = delayed_e[NCO_LATENCY - 1];
@@ -102,44 +103,43 @@ module mixer (
   assign round_constant[3] = ROUND_Q;
 
   for (genvar m = 0; m < 4; m++) begin : multiplier
-    logic signed [4:0]  nibble [4];
-    logic signed [21:0] partial [4];
-    logic signed [32:0] save_sum   [5];
-    logic signed [32:0] save_carry [5];
-    logic [17:0]        high_sum;
-    logic [17:0]        high_carry;
-    logic               low_carry;
-    logic               low_carry_next;
+    logic [32:0] product_sum;
+    logic [32:0] product_carry;
+    logic [32:0] rounded_sum;
+    logic [32:0] rounded_carry;
+    logic [32:0] round_word;
+    logic [17:0] high_sum;
+    logic [17:0] high_carry;
+    logic        low_carry;
+    logic        low_carry_next;
+    logic [17:0] product_add;
 
-    for (genvar k = 0; k < 3; k++) begin : low_nibbles
-      assign nibble[k] = $signed({1'b0, factor[m][4*k +: 4]});
-    end
+    carry_save_multiply #(
+      .A_WIDTH (17),
+      .B_WIDTH (16)
+    ) u_multiply (
+      .a     (sample[m]),
+      .b     (factor[m]),
+      .sum   (product_sum),
+      .carry (product_carry)
+    );
 
-    assign nibble[3] = 5'($signed(factor[m][15:12]));
-
-    always_ff @(posedge clk) begin
-      for (int k = 0; k < 4; k++) begin
-        partial[k] <= sample[m] * nibble[k];
-      end
-    end
-
-    // carry-save reduction
-    always_comb begin
-      save_sum[0] = round_constant[m];
-      save_carry[0] = '0;
-      for (int k = 0; k < 4; k++) begin
-        save_sum[k+1] = save_sum[k] ^ save_carry[k] ^ (33'(partial[k]) <<< (4 * k));
-        save_carry[k+1] = ((save_sum[k] & save_carry[k]) | (save_sum[k] & (33'(partial[k]) <<< (4 * k))) | (save_carry[k] & (33'(partial[k]) <<< (4 * k)))) <<< 1;
-      end
-    end
+    // rounding constant, one level of full adders
+    assign round_word = round_constant[m];
+    assign rounded_sum = product_sum ^ product_carry ^ round_word;
+    assign rounded_carry = ((product_sum & product_carry) | (product_sum & round_word) | (product_carry & round_word)) << 1;
 
     // carry out of the low 15 bits, a + b >= 2^15 written as a > ~b
-    assign low_carry_next = save_sum[4][14:0] > ~save_carry[4][14:0];
+    assign low_carry_next = rounded_sum[14:0] > ~rounded_carry[14:0];
 
     always_ff @(posedge clk) begin
-      high_sum <= save_sum[4][32:15];
-      high_carry <= save_carry[4][32:15];
+      high_sum <= rounded_sum[32:15];
+      high_carry <= rounded_carry[32:15];
       low_carry <= low_carry_next;
+    end
+
+    always_ff @(posedge clk) begin
+      product_add <= high_sum + high_carry + 18'(low_carry);
     end
 
     // The products keep their reset, because the halfband history is not
@@ -148,7 +148,7 @@ module mixer (
       if (rst_leaf) begin
         product_out[m] <= '0;
       end else begin
-        product_out[m] <= high_sum + high_carry + 18'(low_carry);
+        product_out[m] <= product_add;
       end
     end
   end
@@ -159,13 +159,13 @@ module mixer (
 
   always_ff @(posedge clk) begin
     if (rst_leaf) begin
-      partial_valid <= 1'b0;
       save_valid <= 1'b0;
+      add_valid <= 1'b0;
       iq_valid <= 1'b0;
     end else begin
-      partial_valid <= delayed_valid[NCO_LATENCY - 1];
-      save_valid <= partial_valid;
-      iq_valid <= save_valid;
+      save_valid <= delayed_valid[NCO_LATENCY - 1];
+      add_valid <= save_valid;
+      iq_valid <= add_valid;
     end
   end
 
