@@ -231,7 +231,8 @@ check-floorplan: $(STAGES)/5_place.odb
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off run, then the project's own scripts for what it does
 # not measure. Each script runs even when an earlier one fails, and the
-# target fails if any did.
+# target fails if any did. RECORD=1 renews runs/signoff.csv from this run
+# (signoff run --record), after a change that moves the main figures.
 
 SIGNOFF_OUT := build/signoff/alvinella_lnc
 CLOCK_REPORT := build/clock_report
@@ -270,7 +271,7 @@ vt-share: $(FINAL)/alvinella_lnc.gds
 	DB=$(FINAL)/alvinella_lnc.odb SLVT_LIMIT_PCT=28 $(OPENROAD) scripts/vt_share.tcl | tee build/vt_share.txt
 
 signoff: power-sources
-	-signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc.toml --out $(SIGNOFF_OUT) | tee build/signoff.txt
+	-signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc.toml $(if $(RECORD),--record) --out $(SIGNOFF_OUT) | tee build/signoff.txt
 	@failed=0; for step in $(OWN_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FINAL)/alvinella_lnc.v; then echo "OWN PASS $$step"; \
 	  else failed=$$((failed + 1)); echo "OWN FAIL $$step"; fi; \

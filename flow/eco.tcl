@@ -210,7 +210,11 @@ for {set round 0} {$round < 4} {incr round} {
 
 set_max_transition 320 [current_design]
 
-repair_timing -setup -repair_tns 100 -max_passes 6 -max_utilization 72
+# Setup repair keeps a margin, as hold repair does. In run R24 it closed
+# setup at 0 ps, and the route of the 566 nets that it touched left one
+# endpoint at -0.6 ps on sign-off's extraction.
+set eco_setup_margin_ps 5
+repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_passes 6 -max_utilization 72
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization 72
 unset_case_analysis [get_ports scan_en]
 read_sdc constraints/shift.sdc
