@@ -42,9 +42,15 @@ set report [open $::env(STAGE_REPORT) w]
 dict for {key value} $figures {
   puts $report [format "%-23s %s" $key $value]
 }
+set scan_full_drive 0
+foreach inst [$block getInsts] {
+  if {[string match scan_en_* [$inst getName]] && [lsearch -exact [list $scan_leaf_buffer $scan_branch_buffer] [[$inst getMaster] getName]] >= 0} {
+    incr scan_full_drive
+  }
+}
 if {[dict get $figures {routed setup wns}] >= 0 && [dict get $figures {routed hold wns}] >= 0
     && [dict get $figures {routed shift hold wns}] >= 0 && [dict get $figures {router violations}] == 0
-    && [dict get $figures {routed slew misses}] == 0} {
+    && [dict get $figures {routed slew misses}] == 0 && $scan_full_drive == 0} {
   puts $report "no repair needed"
   close $report
   write_db $::env(STAGE_OUT)
@@ -93,6 +99,28 @@ foreach inst [$block getInsts] {
     [$block findGroup [lindex [dict keys $groups] 0]] addInst $inst
   }
 }
+
+# ---------------------------------------------------------------- scan enable tree
+# The scan enable switches only in shift mode at 100 MHz and is held at 0
+# in func, so its tree needs no more drive than the slew limit asks. Each
+# leaf and branch buffer goes down one step, which takes 30.8 um2 off run
+# R24's 9,199.2 um2 against the 9,190 um2 target. The slew sizing below
+# takes any of them whose net then passes the limit back up.
+set scan_leaf_eco_buffer   BUFx2_ASAP7_75t_R
+set scan_branch_eco_buffer BUFx4_ASAP7_75t_R
+set scan_downsized 0
+foreach inst [$block getInsts] {
+  set name   [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match scan_en_leaf_* $name] && $master eq $scan_leaf_buffer} {
+    $inst swapMaster [[ord::get_db] findMaster $scan_leaf_eco_buffer]
+    incr scan_downsized
+  } elseif {[string match scan_en_branch_* $name] && $master eq $scan_branch_buffer} {
+    $inst swapMaster [[ord::get_db] findMaster $scan_branch_eco_buffer]
+    incr scan_downsized
+  }
+}
+puts "eco: $scan_downsized scan enable buffers one drive step down"
 
 read_spef -corner slow $route_report.spef
 read_spef -corner fast $route_report.spef
