@@ -30,9 +30,13 @@ def fail(text):
 
 
 def unit_of_module(name):
-    module = name.split("$")[0]
+    module, _, path = name.partition("$")
     if module in ("carry_save_multiply",):
-        return "frac_delay"
+        # Named after its instance path, as in carry_save_multiply$top.u_mixer...
+        owner = path.split(".")[1] if "." in path else ""
+        if not owner.startswith("u_"):
+            fail(f"no owning unit in the product module name {name}")
+        return UNIT_OF_INSTANCE.get(owner, owner[2:])
     if module in ("clock_gate", "sync_2ff", "reset_chain", "alvinella_lnc"):
         return TOP
     if module in ("coef_ram", "snap_ram"):
