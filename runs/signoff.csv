@@ -4,16 +4,16 @@ alvinella_lnc,bench_in_samples_per_cycle,2
 alvinella_lnc,bench_out_samples_per_cycle,1
 alvinella_lnc,bench_workload_from_ns,27786.1
 alvinella_lnc,bench_workload_to_ns,33019.9
-alvinella_lnc,cell_area_um2,9661.01
+alvinella_lnc,cell_area_um2,9162.32
 alvinella_lnc,core_area_um2,32190.3
 alvinella_lnc,die_area_um2,33790.8
 alvinella_lnc,excepted_endpoints,994
 alvinella_lnc,exceptions,22
-alvinella_lnc,hold_slack_ns,0.003464
+alvinella_lnc,hold_slack_ns,0.006335
 alvinella_lnc,max_delays_ns,6.7778
 alvinella_lnc,period_ns,0.8889
-alvinella_lnc,power_mw,64.99
-alvinella_lnc,setup_slack_ns,0.000877
-alvinella_lnc,synth_cells,69826
-alvinella_lnc,timed_endpoints,39330
-alvinella_lnc,wire_length_um,407543
+alvinella_lnc,power_mw,63.1915
+alvinella_lnc,setup_slack_ns,0.002882
+alvinella_lnc,synth_cells,66747
+alvinella_lnc,timed_endpoints,37990
+alvinella_lnc,wire_length_um,384973
