@@ -18,13 +18,13 @@ one complex sample per core cycle to the carrier-recovery block on its east
 edge. Firmware reaches it through an AXI4-Lite port on the north edge.
 
 The block is a flat ASAP7 hard macro of 223.884 x 150.93 um with six SRAM
-macros and 69,572 placed cells before the clock trees in release 1.1
+macros and 66,581 placed cells before the clock trees in release 1.1
 (alvinella_lnc specification, section 8.5). Its behaviour is defined in the alvinella_lnc
 specification, and its ports and registers in the alvinella_lnc interface.
 
 Figures measured on a routed database come from one run and are collected in
-section 9. They are from run R22, whose final database signs off
-(release 1.1, with the open items of the README).
+section 9. They are from run R25, whose final database signs off
+(release 1.1).
 
 2 Pins and layers
 =================
@@ -59,7 +59,7 @@ The pin map below is generated from the final database by
 refreshes this copy. It is not edited by hand. The script stops with an
 error when a port has no pin or a pin does not lie on the die edge. The copy
 included here was generated from the final database of run R12; the final
-databases of runs R13, R14 and R22 give the same map.
+databases of runs R13, R14, R22 and R25 give the same map.
 
 .. include:: pin_map.rst
 
@@ -169,8 +169,9 @@ Each lane's data and frame marker must be valid at the block's pins from
 chip routes from the ADCs must keep this window at the pins, so the 21 data
 wires and the clock wire of a lane must be matched. Inside the block the
 forwarded-clock insertion to the capture flops is limited to 150 ps at the
-slow corner (159.7 ps in run R22, an open item), and the spread of the data-minus-clock delay over the 21 bits
-of a lane to 40 ps. The margin of every bit against the window at SS and FF, with
+slow corner (116.0 and 117.7 ps in run R25), and the spread of the
+data-minus-clock delay over the 21 bits of a lane to 40 ps. The margin of
+every bit against the window at SS and FF, with
 each lane's clock insertion, skew and spread, is given in the alvinella_lnc
 capture margins, which ``make capture-table`` generates from the sign-off
 output and the clock report.
@@ -306,16 +307,16 @@ these documents.
 =============
 
 The figures that come from a routed database are listed below, all from the
-whole sign-off run of run R22.
+whole sign-off run of run R25.
 
 =================================  ====================  =====
 Figure                             Value                 Run
 =================================  ====================  =====
-Static IR drop, VDD                0.97% (6.81 mV)       R22
-Static IR drop, VSS                0.82% (5.71 mV)       R22
-Power at TT, workload activity     65.0 mW               R22
-of which the six SRAM macros       45.0 mW               R22
-Mean clk_cfg insertion, SS / FF    217.3 / 137.0 ps      R22
+Static IR drop, VDD                0.96% (6.75 mV)       R25
+Static IR drop, VSS                0.81% (5.67 mV)       R25
+Power at TT, workload activity     63.2 mW               R25
+of which the six SRAM macros       45.0 mW               R25
+Mean clk_cfg insertion, SS / FF    189.4 / 115.7 ps      R25
 =================================  ====================  =====
 
 10 Estimates

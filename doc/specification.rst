@@ -742,71 +742,71 @@ The figures per unit are given in section 8.5.
 
 The synthesized area and cells of each unit, and its placed cells before
 the clock trees, are given in the following table for release 1.0 (run
-R15) and release 1.1 (run R22). Area is standard cells without the macros,
-and frac_delay includes its twelve products. The figures come from the
-synthesis statistics and from the placed database.
+R15) and release 1.1 (run R25). Area is standard cells without the macros.
+Each unit includes its own carry-save products (twelve in frac_delay, four
+in the mixer). The figures come from the synthesis statistics and from
+the placed database.
 
 =============  ==========  ==========  =========  =========  ==========  ==========
 Unit           Area 1.0    Area 1.1    Cells 1.0  Cells 1.1  Placed 1.0  Placed 1.1
                (um2)       (um2)
 =============  ==========  ==========  =========  =========  ==========  ==========
-frac_delay     3,251.0     2,390.8     24,768     19,455     24,116      19,220
-halfband       1,344.6     1,268.7     10,065     9,307      10,077      9,894
-mixer          1,193.8     1,138.3     9,926      9,368      9,545       9,027
-lms            1,023.4     1,030.2     8,690      8,774      9,336       9,063
-nco            566.6       500.9       5,246      4,737      4,825       4,362
-pattern_check  542.9       543.8       4,465      4,480      4,130       4,180
-lane_capture   496.1       348.6       3,696      2,192      3,547       2,192
-cfg            368.2       370.6       3,046      3,107      2,879       2,934
-gain_b         293.6       278.4       2,521      2,350      2,470       2,433
-coef_bank      274.9       253.4       2,505      2,347      2,594       2,437
-a_match        255.8       192.4       1,781      1,158      1,738       1,168
-lane_align     107.7       109.5       860        878        876         895
-balance        104.1       102.3       841        821        820         805
-snapshot       100.7       73.9        839        538        762         565
+frac_delay     3,251.0     2,391.6     24,768     19,456     24,116      19,243
+halfband       1,344.6     1,269.7     10,065     9,333      10,077      9,580
+mixer          1,193.8     666.3       9,926      5,869      9,545       6,025
+lms            1,023.4     1,030.2     8,690      8,774      9,336       9,077
+nco            566.6       544.7       5,246      5,091      4,825       4,672
+pattern_check  542.9       545.1       4,465      4,483      4,130       4,188
+lane_capture   496.1       348.6       3,696      2,192      3,547       2,191
+cfg            368.2       371.6       3,046      3,143      2,879       2,969
+gain_b         293.6       278.4       2,521      2,350      2,470       2,346
+coef_bank      274.9       253.4       2,505      2,347      2,594       2,451
+a_match        255.8       192.4       1,781      1,158      1,738       1,156
+lane_align     107.7       109.5       860        878        876         892
+balance        104.1       102.3       841        821        820         800
+snapshot       100.7       73.9        839        538        762         591
 east_port      15.4        15.4        109        109        109         108
-other          28.8        37.9        166        201        314         289
-total          9,967.6     8,655.1     79,524     69,822     78,138      69,572
+other          28.8        37.9        166        201        314         292
+total          9,967.6     8,231.1     79,524     66,743     78,138      66,581
 =============  ==========  ==========  =========  =========  ==========  ==========
 
 The power of each unit at TT with the workload activity, from sign-off's
-power of runs R15 and R22, is given in the following table (mW, macros
+power of runs R15 and R25, is given in the following table (mW, macros
 left out). Flops are the scan flops, clock the clock tree buffers, and
 logic every other cell, the clock gates included.
 
 =============  =========  =========  =========  =========  =========  =========  =========  =========
 Unit           Logic 1.0  Logic 1.1  Flops 1.0  Flops 1.1  Clock 1.0  Clock 1.1  Total 1.0  Total 1.1
 =============  =========  =========  =========  =========  =========  =========  =========  =========
-frac_delay          1.22       0.82       2.70       2.61       0.00       0.00       3.92       3.43
-halfband            0.68       0.70       1.91       1.88       0.00       0.00       2.59       2.58
-mixer               1.18       1.12       1.04       1.01       0.00       0.00       2.22       2.13
-nco                 1.93       1.71       0.29       0.28       0.00       0.00       2.22       1.99
+frac_delay          1.22       0.83       2.70       2.62       0.00       0.00       3.92       3.44
+halfband            0.68       0.65       1.91       1.87       0.00       0.00       2.59       2.52
+mixer               1.18       0.52       1.04       0.60       0.00       0.00       2.22       1.12
+nco                 1.93       1.83       0.29       0.27       0.00       0.00       2.22       2.10
 lms                 0.53       0.51       0.72       0.70       0.00       0.00       1.25       1.21
-a_match             0.06       0.02       0.87       0.83       0.00       0.00       0.93       0.86
-coef_bank           0.07       0.09       0.47       0.28       0.00       0.00       0.54       0.37
+a_match             0.06       0.02       0.87       0.84       0.00       0.00       0.93       0.86
+coef_bank           0.07       0.08       0.47       0.28       0.00       0.00       0.54       0.37
 lane_capture        0.12       0.14       1.07       0.18       0.00       0.00       1.19       0.32
 lane_align          0.03       0.03       0.27       0.27       0.00       0.00       0.30       0.30
-gain_b              0.13       0.13       0.14       0.14       0.00       0.00       0.27       0.27
+gain_b              0.13       0.13       0.14       0.13       0.00       0.00       0.27       0.26
 balance             0.05       0.05       0.11       0.11       0.00       0.00       0.16       0.16
-pattern_check       0.02       0.01       0.11       0.10       0.00       0.00       0.13       0.11
+pattern_check       0.02       0.02       0.11       0.10       0.00       0.00       0.13       0.12
 east_port           0.01       0.01       0.10       0.10       0.00       0.00       0.11       0.11
 cfg                 0.03       0.03       0.06       0.06       0.00       0.00       0.09       0.09
-snapshot            0.03       0.01       0.24       0.02       0.00       0.00       0.27       0.04
-other               0.08       0.15       0.01       0.01       6.41       5.89       6.50       6.05
-total               6.16       5.54      10.11       8.59       6.41       5.89      22.68      20.02
+snapshot            0.03       0.02       0.24       0.02       0.00       0.00       0.27       0.04
+other               0.08       0.17       0.01       0.01       6.41       5.02       6.50       5.20
+total               6.16       5.04      10.11       8.16       6.41       5.02      22.68      18.22
 =============  =========  =========  =========  =========  =========  =========  =========  =========
 
-Release 1.1 signs off at 9,661 um2 of standard cells and 20.0 mW outside
-the macros (run R22), 10.7% and 11.5% below release 1.0. Both miss the 15%
-targets of section 8.4 and are listed as open. The area comes mostly from
-the frac_delay products on FAx1 (716 um2 at synthesis), the datapath
-resets (422 um2) and the lane capture, coefficient and snapshot units with
-their clock gates (208 um2). The power comes from the FIFO entry and read
-data gates (1.3 mW), the smaller logic (0.6 mW), the clock tree buffers
-(0.5 mW) and the RVT flops (about 0.3 mW). The next step for area is a
-carry-save pair registered at the end of the stage in mixer, halfband and
-gain_b, as in frac_delay, so that the carry-propagate add moves to the
-next stage and ABC sees it from a register.
+Release 1.1 signs off at 9,162.3 um2 of standard cells and 18.2 mW outside
+the macros (run R25), 15.3% and 19.4% below release 1.0, which meets both
+targets of section 8.4. The area was recovered mostly by the carry-save
+products on FAx1 in frac_delay (716 um2 less at synthesis) and in the mixer
+(527 um2 less), the datapath resets (422 um2), the lane capture,
+coefficient and snapshot units with their clock gates (208 um2), and the
+scan enable tree's smaller buffers (36.9 um2 at the ECO). The power was
+recovered by the FIFO entry and read data gates (about 1.3 mW), the clock
+trees with BUFx12f leaves (1.4 mW against release 1.0, 0.9 mW against run
+R22), the mixer (1.1 mW) and the rest of the logic (about 0.5 mW).
 
 9 Floorplan
 ===========
@@ -1066,8 +1066,8 @@ BUFx12f. At a leaf's 40 to 50 fF it is as fast as BUFx16f, with 27% less
 internal energy a transition at TT and 18% less area, and in run R22 the
 BUFx16f leaves drew 3.0 of the 5.9 mW of the trees. Every cell that drives
 a clock net keeps SLVT, the tree builder's delay buffers included, which
-the SLVT recovery of the clock tree stage took to LVT until run R22. A BUFx24 at the clk_core
-pin then drives the trunk to the tree's root. The register tree's first
+the SLVT recovery of the clock tree stage took to LVT until run R22. A
+BUFx24 at the clk_core pin then drives the trunk to the tree's root. The register tree's first
 buffer is then driven from the trunk itself: the tree builder's root
 buffer, which drives only that buffer 0.5 um away, is taken out, and so is
 the repeater that its clock net repair puts at the trunk's end for the
@@ -1131,7 +1131,9 @@ column off the tree and hangs it on a buffer of its own at the column's
 centre, inside the lane fence. Its feed is the net of the lane tree, ahead
 of every gate, that brings the column nearest to 40 ps before the lane's
 latest other sink, and never above 135 ps at the placement estimate, which
-leaves 15 ps for the change to extracted parasitics.
+leaves 15 ps for the change to extracted parasitics. In run R25 the
+columns read 116.0 and 117.7 ps at SS on sign-off's parasitics, with fclk
+skew at 58.2 and 55.8 ps, and the worst capture hold margin is 80.2 ps.
 
 Within each lane, the data-minus-clock delay of the 21 bits must spread by
 at most 40 ps at both corners. Each data pin therefore drives one input
@@ -1388,8 +1390,9 @@ Stage  Work                                                Database
 7      global route, then repair of design rules, setup,   7_grt.odb
        hold and setup again, each in an incremental route
 8      detailed route, fill                                7_route.odb
-9      timing ECO on extracted parasitics: slew sizing,    8_eco_repair.odb
-       setup and hold repair, incremental global route
+9      timing ECO on extracted parasitics: scan enable     8_eco_repair.odb
+       tree one drive step down, slew sizing, setup and
+       hold repair, incremental global route
 10     detailed route of the touched nets in a new         8_eco.odb
        process (whole route in a third one where it
        stops), fill
@@ -1400,10 +1403,16 @@ Placement aims at a density of 0.50, and legalization keeps one free site on
 each side of every cell outside the lane fences, for pin access on M1 and M2.
 Global routing reserves a quarter of each layer's tracks for the detailed
 router. The ECO stage repairs setup and hold in both modes on
-parasitics extracted from the routed layout and routes again only the nets
-of cells that it added, resized or moved. It leaves the database unchanged
-when nothing fails. Its detailed route runs in a process of its own on the
-repaired database: in run R13 the route in the repair's own session
+parasitics extracted from the routed layout, each with a 5 ps margin, and
+routes again only the nets of cells that it added, resized or moved, and of
+their neighbours within a micron. Without the setup margin, the route of
+the touched nets left one endpoint at -0.6 ps in run R24. The stage also
+takes the scan enable tree's leaf and branch buffers one drive step down
+(BUFx4 to BUFx2, BUFx8 to BUFx4, 36.9 um2 in run R25), since the enable
+switches only in shift at 100 MHz, and its slew sizing takes back up any
+whose net then passes the limit (none in run R25). It leaves the database
+unchanged when nothing fails and the scan enable tree is already down. Its
+detailed route runs in a process of its own on the repaired database: in run R13 the route in the repair's own session
 stopped twice on DRT-1231 at an SI pin that the repair had not touched, and
 the whole route taken again in that session stalled at 291 violations.
 The cause was found on R13's route: the route stage had split the pin's

@@ -119,5 +119,45 @@ over the target.
 Two changes followed for the ECO stage, both in ``flow/eco.tcl`` so that
 every earlier stage keeps its content. Setup repair keeps a 5 ps margin,
 and the scan enable tree's leaf and branch buffers go down one drive step
-(BUFx4 to BUFx2, BUFx8 to BUFx4, 30.8 um2), since the enable switches only
+(BUFx4 to BUFx2, BUFx8 to BUFx4), since the enable switches only
 in shift at 100 MHz and is held at 0 in func.
+
+Run R25
+-------
+
+R25 is ``make signoff RECORD=1`` on R24's checkout brought to 62e91f1. Only
+``flow/eco.tcl`` differs from a33ec78 among the stage inputs, so every stage
+up to the route kept its content hash and was not rebuilt. The ECO took 852
+scan enable buffers one step down (576 leaves to BUFx2, 276 branch buffers
+and repeaters to BUFx4), repaired setup with its 5 ps margin and hold, and
+with the neighbours of the 867 changed cells routed 27,942 nets again. The
+incremental detailed route went from 17,386 violations after its first
+pass to 0, in 38.6 minutes and 27.7 GB.
+
+=========================  ===============  ===============
+Figure                     R24              R25
+=========================  ===============  ===============
+ECO setup WNS              -0.6 ps          +2.9 ps
+ECO hold WNS               +5.8 ps          +6.3 ps
+sign-off setup WNS, SS     -0.622 ps        +2.882 ps
+sign-off hold WNS, FF      +5.775 ps        +6.335 ps
+cell area                  9,199.2 um2      9,162.3 um2
+power, TT                  63.197 mW        63.192 mW
+worst slew, SS             -                0.3024 ns
+clock pin slew, TT         -                53.7 ps
+=========================  ===============  ===============
+
+Sign-off gave ``SIGNOFF PASS`` with 28 checks, the lock check included, and
+wrote ``runs/signoff.csv``. Every project script passed: clock report
+(clk_core skew 52.3 ps SS and 48.6 ps FF, capture columns 116.0 and
+117.7 ps, bank window 47.2 ps), capture table (42 of 42 bits, worst 196.9 ps
+setup and 80.2 ps hold at SS), Vt share (11.6% SLVT), unit figures, scan
+shift, reset simulation, floorplan check and views. The scan enable buffers
+took 36.9 um2 off, more than the 30.8 um2 estimated in the ECO's comment,
+which counted 192 branch buffers where the tree has 276 with its
+repeaters. Power outside the macros is 18.22 mW.
+
+R25's own unit figures step ran the script of 62e91f1, which counted the
+mixer's four products to frac_delay. The per-unit tables of the
+specification come from the script of 3703bce on R25's synthesis
+statistics and power table.

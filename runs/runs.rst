@@ -11,10 +11,12 @@ are at the slow corner in mode ``func`` unless stated, and area is
 standard-cell area without the macros. A dash means that the stage was not
 reached or the figure not read. From R06 to R08, timing is at global
 route, R09's and R11's are sign-off's on the routed database, and R12's and
-R13's to R15's and R22's are sign-off's on the final database. R16 to R21
-were stopped in placement or after the clock tree stage; their WNS is the
-placement stage's, at the start of its repair for R16 and R17, and their
-area is the placed cell area. R13's DRC figure is the
+R13's to R15's, R22's, R24's and R25's are sign-off's on the final
+database. R16 to R21 and R23a to R23c were stopped in placement or after
+the clock tree or global route stage; their WNS is that stage's, at the
+start of its repair for R16, R17 and R23a, and their area is the placed
+cell area. R25 is R24's checkout brought to 62e91f1, which changes only
+the ECO stage, so its stages up to the route are R24's. R13's DRC figure is the
 router's own count after the ECO's whole reroute, while sign-off's routing
 and drc checks passed on it. The DRC count is the
 detailed router's after its last finished pass (for R06 to R09 the fourth,
@@ -48,6 +50,11 @@ R19    4eba646     place  -99.4      -1.64     -         -         -      9,395 
 R20    8c851ac     place  -76.6      -0.62     -         -         -      8,761       r16_area_power
 R21    e26b231     place  -          -         -         -         -      -           r16_area_power
 R22    1e8e5bd     final  +0.9       0         3.5       0         0      9,661       r16_area_power
+R23a   trial       place  -299.7     -         -         -         -      -           r23_mixer_columns
+R23b   trial       grt    -21.2      -         -         0         -      8,842       r23_mixer_columns
+R23c   trial       cts    -3.7       -0.006    10.0      -         -      -           r23_mixer_columns
+R24    a33ec78     final  -0.6       -0.001    5.8       0         0      9,199       r23_mixer_columns
+R25    62e91f1     final  +2.9       0         6.3       0         0      9,162       r23_mixer_columns
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
 
 Releases
@@ -61,9 +68,12 @@ Release  Commit      Run    Verdict
 =======  ==========  =====  ==============================================
 1.0      5216811     R15    SIGNOFF PASS, 28 checks, every own script
                             passes (lock check N/A in that run's checkout)
-1.1      0d4643d     R22    SIGNOFF PASS, 29 checks with --release, lock
-                            and record included (record renewed with
-                            --record); clock report
-                            open on the capture column, area and power
-                            targets open (signoff/pending)
+1.1      0d4643d     R22    superseded: SIGNOFF PASS, 29 checks with
+(first)                     --release, but the clock report failed on the
+                            capture columns and the area and power
+                            targets were missed
+1.1      8657650     R25    SIGNOFF PASS, 28 checks with RECORD=1 (record
+                            renewed in the run), every own script passes,
+                            every target met; 29 checks with --release,
+                            lock and record included
 =======  ==========  =====  ==============================================
