@@ -103,8 +103,9 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------- scan enable tree
 # The scan enable switches only in shift mode at 100 MHz and is held at 0
 # in func, so its tree needs no more drive than the slew limit asks. Each
-# leaf and branch buffer goes down one step, which takes 30.8 um2 off run
-# R24's 9,199.2 um2 against the 9,190 um2 target. The slew sizing below
+# leaf and branch buffer goes down one step: in run R25 that was 852
+# buffers (576 leaves, 276 branches) and 36.9 um2 off run R24's 9,199.2 um2
+# against the 9,190 um2 target. The slew sizing below
 # takes any of them whose net then passes the limit back up.
 set scan_leaf_eco_buffer   BUFx2_ASAP7_75t_R
 set scan_branch_eco_buffer BUFx4_ASAP7_75t_R
