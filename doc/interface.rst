@@ -79,7 +79,8 @@ following table.
 Addr    Name            Type  Side   Reset       Contents
 ======  ==============  ====  =====  ==========  =================================
 0x000   ID              RO    cfg    0x414C4E43  block identifier
-0x004   PARAMS          RO    cfg    see text    [7:0] N_TAPS, [15:8] CW
+0x004   PARAMS          RO    cfg    see text    [7:0] N_TAPS, [15:8] CW,
+                                                 [23:16] revision (release 1.2)
 0x008   CONTROL         RW    cfg    0           [0] freeze, [1] NCO strobe reset
                                                  enable, [2] swap at strobe,
                                                  [3] snapshot at strobe
@@ -90,7 +91,8 @@ Addr    Name            Type  Side   Reset       Contents
 0x018   PATTERN_FIXED   RW    cfg    0           [19:0] expected word
 0x01C   SCRATCH         RW    cfg    0           no function
 0x020   STATUS          RO    core   0           see below
-0x024   STICKY          W1C   core   0           see below
+0x024   STICKY          W1C   core   0           see below, [6:5] from
+                                                 release 1.2
 0x028   COMMAND         WO    core   -           see below
 0x030   GAIN            RW    core   0x400000    [23:0] g_acc; a write loads it
 0x034   DELAY           RW    core   0x400000    [23:0] d_acc; a write loads it
@@ -116,9 +118,22 @@ STATUS holds [0] lane A locked, [1] lane B locked, [2] aligned, [3] adapting,
 [4] active coefficient set, [5] swap pending, [6] snapshot armed, [7]
 snapshot capturing, [8] snapshot complete, [11:9] measured skew c.
 
+PARAMS holds N_TAPS in [7:0], CW in [15:8] and the revision in [23:16].
+The revision is 1 from release 1.2 and reads 0 in release 1.1. Bits [31:24]
+read zero. At ``N_TAPS = 6`` PARAMS therefore reads 0x00011006 in release 1.2
+and 0x00001006 in release 1.1.
+
 STICKY holds [0] lane A lock lost, [1] lane B lock lost, [2] skew error,
 [3] lane A FIFO overflow or underflow, [4] lane B FIFO overflow or underflow.
-Writing a one clears a bit. A set in the same cycle wins.
+From release 1.2 it also holds [5] gain railed and [6] delay railed, which
+read 0 in release 1.1. Bit 5 is set by an LMS update whose gain sum left the
+range 0 to 2^24 - 1, so that the saturation acted, and bit 6 by an update
+whose delay difference left the range 0 to DMAX, so that the clamp acted. A
+result exactly at a limit sets nothing, and a GAIN or DELAY load never sets
+a bit. The edge at which each bit is set is given in the alvinella_lnc
+specification, section 4.4.1. Writing a one clears a bit. A set in the same
+cycle wins. Bits [6:5] are read through the same path as bits [4:0], with
+the same timing, and bits [31:7] read zero.
 
 COMMAND bits, written as ones: [0] swap coefficient sets, [1] arm snapshot,
 [2] clear lane A counters, [3] clear lane B counters.
@@ -137,8 +152,15 @@ Requests                                        Outcome
 ==============================================  ==================================
 write and read accepted in one cycle            the write acts first
 GAIN or DELAY load against an LMS update        the load wins
+GAIN or DELAY load against an update that       the load wins and sets no flag,
+would rail the same accumulator (release 1.2)   while an update of the other
+                                                accumulator can still set its own
 counter clear against an increment              the counter is zero
 STICKY clear against a new event                the bit is set
+STICKY clear of bit 5 or 6 against an update    the bit is set
+that rails its accumulator (release 1.2)
+core reset or clk_cfg reset with STICKY [6:5]   the core reset clears both bits,
+set (release 1.2)                               a clk_cfg reset alone leaves them
 coefficient access to the active set            SLVERR, nothing changes
 swap command against a coefficient access       the swap waits for the access in
 in flight                                       flight; an access after the swap

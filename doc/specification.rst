@@ -127,8 +127,9 @@ rst_fclk_b_n   3            16 fclk_b cycles   as rst_fclk_a_n
 A reset of one domain alone has the effects below.
 
 - ``rst_core_n``: the whole core datapath, lane read sides, alignment, LMS
-  accumulators (to their reset values), pattern counters, coefficient set
-  select, snapshot control and the core side of the bridge are reset. The
+  accumulators (to their reset values), the rail flags of release 1.2,
+  pattern counters, coefficient set select, snapshot control and the core
+  side of the bridge are reset. The
   fclk write sides are held in reset through a synchronizer of the core's
   reset state, so both FIFOs empty and both lanes relock after release. The
   cfg register file keeps its contents. From the first core reset stage on,
@@ -162,6 +163,17 @@ until the next valid output), FIFO pointers, sticky status and every register
 that is read over AXI. A datapath register whose contents are replaced before
 any output or state uses them has no reset. The flush that replaces them is
 argued below.
+
+Release 1.2 adds two registers, both read over AXI, so both keep a core
+reset. They are reset from the leaf of the lms unit, like the accumulators,
+and are given in the following table.
+
+===================  ====  ===========  ==========  =====  ==========  ===============
+Register             Unit  Read as      Reset leaf  Value  rst_core_n  rst_cfg_n alone
+===================  ====  ===========  ==========  =====  ==========  ===============
+``u_lms/railed[0]``  lms   STICKY [5]   lms         0      cleared     kept
+``u_lms/railed[1]``  lms   STICKY [6]   lms         0      cleared     kept
+===================  ====  ===========  ==========  =====  ==========  ===============
 
 Edges are counted from the first clk_core edge at which the leaves are
 asserted (edge 1). A core reset of the minimum length asserts the leaves at
@@ -399,6 +411,62 @@ takes effect one core cycle later than a direct use would.
 The gain and delay update use the signs of section 4.3: the gain accumulator
 adds mu_g x lp(r) x lp(s) and the delay accumulator subtracts
 mu_d x lp(r) x lp(ds), so that a B' that is late is moved earlier.
+
+4.4.1 Rail flags
+~~~~~~~~~~~~~~~~
+
+From release 1.2 the LMS unit holds two rail flags, ``railed[0]`` (gain
+railed, STICKY [5]) and ``railed[1]`` (delay railed, STICKY [6]). A flag
+records an update that the limit of section 4.3 changed. Edges are those of
+section 4.3, and every condition below is taken at the same edge n.
+
+The gain flag is set at edge n when adaptation is enabled at n, no GAIN
+load acts at n, and the unlimited sum g_acc + step_g, from the values held
+before n, is below 0 or above 2^24 - 1. This is edge e+10, at which g_acc
+takes the saturated value, so the flag and the limited g_acc appear after
+the same edge. The delay flag is set likewise when adaptation is enabled,
+no DELAY load acts, and the unlimited difference d_acc - step_d is below 0
+or above DMAX, at the edge at which d_acc takes the clamped value.
+
+A sum or difference that equals a limit exactly (a sum of 0 or 2^24 - 1, a
+difference of 0 or DMAX) is taken unchanged and sets nothing. A firmware
+load never sets a flag, a DELAY load above DMAX included. Because a load
+wins over an update in the same cycle, a railing update discarded by a load
+sets nothing. A GAIN load leaves the delay flag to its own update, and a
+DELAY load the gain flag.
+
+A STICKY write with bit 5 or bit 6 set reaches the core as one request
+pulse with the STICKY-clear operation, as for bits [4:0]. The named flags
+clear at the edge at which that pulse acts, unless the same edge sets
+them, in which case the set wins. While adaptation is disabled (lanes
+aligned for fewer than 24 cycles, ``freeze`` or the registered
+``east_lms_freeze``) no update takes place, so a flag neither sets nor
+clears by itself and a flag that is set stays set. A STICKY write still
+clears it. The lms reset leaf clears both flags at every edge at which it
+is asserted, and a reset of clk_cfg alone leaves them as they are
+(section 3.2).
+
+The value of a flag after edge n is given in the following table for the
+gain flag, without and with a STICKY clear of its bit at the same edge. A
+railing update is an update at an edge with adaptation enabled and no GAIN
+load, whose sum is below 0 or above 2^24 - 1. The delay flag follows the
+same table with d_acc - step_d, DMAX and the DELAY load.
+
+==============================================  ==========  ===============
+Condition at edge n                             No clear    Clear of bit 5
+==============================================  ==========  ===============
+lms reset leaf asserted                         0           0
+railing update                                  1           1
+update with a sum from 0 to 2^24 - 1, the       unchanged   0
+limits included
+GAIN load, a railing update discarded or not    unchanged   0
+DELAY load and a railing gain update            1           1
+adaptation disabled                             unchanged   0
+==============================================  ==========  ===============
+
+The STICKY read value is {25'b0, delay railed, gain railed, bits [4:0]},
+taken through the same cfg read multiplexer and read data register as the
+lane bits, so the flags have the read timing of bits [4:0].
 
 4.5 Downconversion
 ------------------
@@ -1488,4 +1556,155 @@ release 1.1: mixer products on one     area and power targets missed in run
 carry-save tree each (section 8.4)     R22 (section 8.5); the locked bench
                                        passes on the RTL and both netlists
                                        (run R24)
+release 1.2: rail flags in STICKY      functional change of release 1.2, made
+[6:5] and the revision in PARAMS       as an ECO on the final database of
+(sections 4.4.1 and 16), as the        release 1.1 (section 16)
+patch set ``eco/rail_flags``, which
+is applied to a copy, while the RTL
+of release 1.1 in ``rtl/`` stays
+unchanged
 =====================================  ========================================
+
+16 Release 1.2 functional ECO
+=============================
+
+16.1 Change
+-----------
+
+Release 1.1 (commit 8657650) is frozen. Release 1.2 adds the two rail flags
+of section 4.4.1 to STICKY [6:5] and a revision field, which reads 1, to
+PARAMS [23:16] (alvinella_lnc interface, section 3). No port, pin, macro,
+clock or mode changes. The RTL, bench, test cases and flow scripts of
+release 1.1 stay as they are, so that the flow still rebuilds its database.
+The RTL change is a patch set that the Makefile applies to a copy of the
+sources, and the ECO is a script that runs on the final database of release
+1.1. Release 1.2 has its own sign-off configuration, with the limits of
+release 1.1, a frozen table against that database and the targets of
+section 16.4. Its equivalence check compares the ECO netlist with the
+synthesized patched copy.
+
+16.2 Cones
+----------
+
+The ECO changes the next state of five registers. The two flags are new
+clk_core flops in lms, and three bits of the cfg read data register, which
+stay in the bank of ``u_cfg/u_gate_read`` (section 10.5), get a new fan-in.
+The registers and the nets of the release 1.1 netlist that their cones
+start from are given in the following table.
+
+=======================  ========  ========  =====================================
+Register                 Clock     D logic   Fan-in cone
+=======================  ========  ========  =====================================
+``u_lms/railed[0]``      clk_core  new       saturate selects of the gain add
+                                             (sum bits 25 and 24), adapt enable,
+                                             GAIN load decode, STICKY-clear
+                                             decode of the core request with
+                                             write data bit 5, lms reset leaf
+``u_lms/railed[1]``      clk_core  new       clamp selects of the delay
+                                             difference (bit 25 and the
+                                             above-DMAX decode), adapt enable,
+                                             DELAY load decode, STICKY-clear
+                                             decode with write data bit 6, lms
+                                             reset leaf
+``u_cfg/read_data[5]``   clk_cfg   changed   read multiplexer of bit 5 with a
+                                             STICKY term from
+                                             ``u_lms/railed[0]``
+``u_cfg/read_data[6]``   clk_cfg   changed   read multiplexer of bit 6 with a
+                                             STICKY term from
+                                             ``u_lms/railed[1]``
+``u_cfg/read_data[16]``  clk_cfg   changed   read multiplexer of bit 16 with a
+                                             PARAMS term (bit 0 of the
+                                             revision, a constant 1)
+=======================  ========  ========  =====================================
+
+Every input of these cones is a signal that the release 1.1 netlist already
+forms, so the cut of section 16.3 finds most of them as existing nets. The
+saturate and clamp selects are the nets that choose the limited value of
+g_acc and d_acc at edge e+10, so each gains one gate input of load and no
+new logic enters the accumulator recursion or any other stage of the loop.
+The STICKY-clear decode is the one that the lane bits [4:0] use. The path
+from a flag to the read data register is a clk_core to clk_cfg path timed at
+one core period, like that of the lane bits (section 13).
+
+16.3 Method
+-----------
+
+The ECO is a functional ECO on the final database of release 1.1, in the
+following steps.
+
+1. The patched copy is synthesized with the synthesis settings of release
+   1.1 (section 14.1).
+2. The fan-in cone of each register of section 16.2 is copied from the new
+   netlist into the database. Registers are matched by name, and a cone is
+   cut wherever one of its nets equals an existing net of the database, so
+   the copy reuses the logic that release 1.1 already holds.
+3. Gates left without a load by the new cones are swept.
+4. The fillers are removed. The new cells are placed in free sites beside
+   their cones while every cell of release 1.1 is locked in place.
+5. The two new flops join the clk_core scan chain that passes nearest to
+   them, one after the other between two of its flops. Their scan enable
+   pins join the nearest leaf of the scan enable tree, and their clock pins
+   the nearest clk_core leaf net. The chain grows by two inverting flops, so
+   its shift polarity stays the same.
+6. The touched nets are routed incrementally, globally and then in detail,
+   with the route fallback of the ECO stage (section 14.1).
+7. Antennas on the touched nets are repaired, and the rows are filled again.
+8. Setup and hold are repaired only if the timing on extracted parasitics
+   misses, with the 5 ps margins of the ECO stage. The repair may size a
+   cell or add a buffer but never moves a cell.
+9. The views of release 1.2 are written from the database (GDS, LEF,
+   Liberty, netlist, SPEF and SDC). The constraints are those of release 1.1.
+
+16.4 Targets
+------------
+
+The ECO is held to its own targets, which are given in the following table
+beside the limits that it shares with release 1.1.
+
+======================================  ==============================================
+Target                                  Release 1.2
+======================================  ==============================================
+Cells moved                             0
+Cells added                             at most 200, with the derived bound of 60
+                                        below
+Cells removed                           only cells of the replaced cones
+Ports, pins, pin order and outline      unchanged
+Placement                               every cell of release 1.1 in its place,
+                                        except the cells removed
+Clock tree                              cells, places and sinks of release 1.1, with
+                                        the two new flops as added sinks
+Adaptation loop latency                 12 cycles of 13, unchanged
+Targets of the requirements             each unchanged (timing, skew and insertion,
+                                        capture windows, SLVT share, IR drop)
+Area and power                          reported beside release 1.1 (9,162.3 um2 and
+                                        18.2 mW outside the macros, section 8.5)
+======================================  ==============================================
+
+The bound on added cells is derived from the logic of section 4.4.1. A flag
+takes D = (railed and not clear) or event, where the event is the AND of the
+adapt enable, the inverted load decode and the OR of the low and high
+selects, and the reset leaf gates the result. The estimate per item is
+given in the following table.
+
+==============================================  ================  =====
+Item                                            Per item          Cells
+==============================================  ================  =====
+flops ``u_lms/railed[1:0]``                     1 scan flop       2
+OR of the low and high selects                  1 per flag        2
+event AND of adapt, not load and the OR         2 per flag        4
+(AND3 and an inverter of the load decode)
+hold and set with the clear bit and the reset   3 per flag        6
+(NAND, AND-OR, reset gate)
+STICKY-clear decode of the request              shared, 2 if not  2
+read multiplexer terms of read_data[5], [6]     2 per bit         6
+and [16] (AND-OR term, merge into the tree)
+buffers and hold cells of repair                allowance         4
+total                                                             26
+==============================================  ================  =====
+
+The estimate is 26 cells. The bound is set at 60, a little over twice the
+estimate, to leave room for a mapping that differs from the one above, and
+stays well inside the target of 200. A count above 60 points to a cone
+that was not cut at an existing net. The run record gives the measured
+figures (cells added, removed and moved, area, power and slack) beside
+those of release 1.1.
