@@ -165,31 +165,45 @@ VIEW_LIBS_SS = $(call ORFS_VAR,WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 VIEW_LIBS_TT = $(call ORFS_VAR,TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 VIEW_LIBS_FF = $(call ORFS_VAR,BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
-views: $(FINAL)/alvinella_lnc.gds pin-map
-	STAGE_IN=$(FINAL)/alvinella_lnc.odb FINAL_LEF=$(FINAL)/alvinella_lnc.lef \
-	  FINAL_PHYSICAL_NETLIST=$(FINAL)/alvinella_lnc_physical.v $(OPENROAD) flow/abstract.tcl
-	cp constraints/func.sdc constraints/shift.sdc $(FINAL)/
-	grep -v '^set_driving_cell' constraints/func.sdc > $(FINAL)/model.sdc
-	for corner in SS TT FF; do cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(FINAL)/alvinella_lnc_$$corner.spef; done
-	STAGE_IN=$(FINAL)/alvinella_lnc.odb CORNER=SS CORNER_LIB_FILES='$(VIEW_LIBS_SS)' MODEL_SDC=$(FINAL)/model.sdc \
-	  SPEF=$(FINAL)/alvinella_lnc_SS.spef MODEL_OUT=$(FINAL)/alvinella_lnc_SS.lib $(OPENROAD) flow/timing_model.tcl
-	STAGE_IN=$(FINAL)/alvinella_lnc.odb CORNER=TT CORNER_LIB_FILES='$(VIEW_LIBS_TT)' MODEL_SDC=$(FINAL)/model.sdc \
-	  SPEF=$(FINAL)/alvinella_lnc_TT.spef MODEL_OUT=$(FINAL)/alvinella_lnc_TT.lib $(OPENROAD) flow/timing_model.tcl
-	STAGE_IN=$(FINAL)/alvinella_lnc.odb CORNER=FF CORNER_LIB_FILES='$(VIEW_LIBS_FF)' MODEL_SDC=$(FINAL)/model.sdc \
-	  SPEF=$(FINAL)/alvinella_lnc_FF.spef MODEL_OUT=$(FINAL)/alvinella_lnc_FF.lib $(OPENROAD) flow/timing_model.tcl
+# ---------------------------------------------------------------- release under check
+# The views and the own checks act on one release's final database, 1.1's
+# unless the RELEASE_ variables name another (make signoff does so for the
+# rail flag ECO). DOC_COPIES=0 keeps the generated tables out of doc/.
+
+RELEASE_TAG        ?=
+RELEASE_FINAL      ?= $(FINAL)
+RELEASE_SIGNOFF    ?= build/signoff/alvinella_lnc
+RELEASE_SYNTH_STAT ?= $(BUILD)/reports/asap7/alvinella_lnc/base/synth_stat.txt
+RELEASE_PLACED     ?= $(STAGES)/5_place.odb
+RELEASE_DESIGN     ?= design.json
+RELEASE_RESET_BENCH ?= tests/reset_sim/reset_sim_tb.sv
+DOC_COPIES         ?= 1
+
+views: $(RELEASE_FINAL)/alvinella_lnc.gds pin-map
+	STAGE_IN=$(RELEASE_FINAL)/alvinella_lnc.odb FINAL_LEF=$(RELEASE_FINAL)/alvinella_lnc.lef \
+	  FINAL_PHYSICAL_NETLIST=$(RELEASE_FINAL)/alvinella_lnc_physical.v $(OPENROAD) flow/abstract.tcl
+	cp constraints/func.sdc constraints/shift.sdc $(RELEASE_FINAL)/
+	grep -v '^set_driving_cell' constraints/func.sdc > $(RELEASE_FINAL)/model.sdc
+	for corner in SS TT FF; do cp $(RELEASE_SIGNOFF)/parasitics/$$corner.spef $(RELEASE_FINAL)/alvinella_lnc_$$corner.spef; done
+	for corner in SS TT FF; do \
+	  case $$corner in SS) libs='$(VIEW_LIBS_SS)' ;; TT) libs='$(VIEW_LIBS_TT)' ;; FF) libs='$(VIEW_LIBS_FF)' ;; esac; \
+	  STAGE_IN=$(RELEASE_FINAL)/alvinella_lnc.odb CORNER=$$corner CORNER_LIB_FILES="$$libs" MODEL_SDC=$(RELEASE_FINAL)/model.sdc \
+	    SPEF=$(RELEASE_FINAL)/alvinella_lnc_$$corner.spef MODEL_OUT=$(RELEASE_FINAL)/alvinella_lnc_$$corner.lib \
+	    $(OPENROAD) flow/timing_model.tcl || exit 1; \
+	done
 
 # ---------------------------------------------------------------- pin map
 # The map is copied into doc/, where the integration notes include it. The
 # script must also fail on a copy with the adc_a_frame pin moved 5 um into
 # the die.
 
-PIN_MAP := build/pin_map
+PIN_MAP = build/pin_map$(RELEASE_TAG)
 
-pin-map: $(FINAL)/alvinella_lnc.gds
+pin-map: $(RELEASE_FINAL)/alvinella_lnc.gds
 	@mkdir -p $(PIN_MAP)
-	DB=$(FINAL)/alvinella_lnc.odb OUT=$(PIN_MAP)/pin_map.rst $(OPENROAD) scripts/pin_map.tcl | tee $(PIN_MAP)/pin_map.txt
-	cp $(PIN_MAP)/pin_map.rst doc/pin_map.rst
-	printf '%s\n' 'read_db $(FINAL)/alvinella_lnc.odb' \
+	DB=$(RELEASE_FINAL)/alvinella_lnc.odb OUT=$(PIN_MAP)/pin_map.rst $(OPENROAD) scripts/pin_map.tcl | tee $(PIN_MAP)/pin_map.txt
+	$(if $(filter 1,$(DOC_COPIES)),cp $(PIN_MAP)/pin_map.rst doc/pin_map.rst)
+	printf '%s\n' 'read_db $(RELEASE_FINAL)/alvinella_lnc.odb' \
 	  'set bterm [[ord::get_db_block] findBTerm adc_a_frame]' \
 	  'set bpin [lindex [$$bterm getBPins] 0]' \
 	  'set box [lindex [$$bpin getBoxes] 0]' \
@@ -207,44 +221,43 @@ pin-map: $(FINAL)/alvinella_lnc.gds
 
 # ---------------------------------------------------------------- power feed points
 # The feed points follow the final M7 straps and stand at the end of the
-# sign-off configuration, after its [power] line.
+# shared sign-off settings, after their [power] line. The rail flag ECO adds
+# no strap, so both releases take the same points.
 
 power-sources: $(FINAL)/alvinella_lnc.gds
 	DB=$(FINAL)/alvinella_lnc.odb OUT=$(FINAL)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
-	python3 scripts/splice_sources.py signoff/alvinella_lnc.toml $(FINAL)/power_sources.toml
+	python3 scripts/splice_sources.py signoff/alvinella_lnc.common.toml $(FINAL)/power_sources.toml
 
 # ---------------------------------------------------------------- checks
 # The floorplan check must also fail on a copy whose first coefficient
 # macro is turned over.
 
 FLOORPLAN_CHECK = FLOORPLAN_DB=$(STAGES)/2_floorplan.odb PLACED_DB=$(1) $(OPENROAD) scripts/check_floorplan.tcl
+FLOORPLAN_OUT   = build/check_floorplan$(RELEASE_TAG)
 
-check-floorplan: $(STAGES)/5_place.odb
-	$(call FLOORPLAN_CHECK,$<) | tee $(REPORTS)/check_floorplan.txt
+check-floorplan: $(RELEASE_PLACED)
+	@mkdir -p $(FLOORPLAN_OUT)
+	$(call FLOORPLAN_CHECK,$<) | tee $(FLOORPLAN_OUT)/check_floorplan.txt
 	printf '%s\n' 'read_db $<' \
 	  'foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] getName] eq "fakeram_256x128"} { $$inst setPlacementStatus PLACED ; $$inst setOrient R180 ; break } }' \
-	  'write_db $(STAGES)/perturbed.odb' > $(STAGES)/perturb.tcl
-	$(OPENROAD) $(STAGES)/perturb.tcl
-	! $(call FLOORPLAN_CHECK,$(STAGES)/perturbed.odb) > $(REPORTS)/check_floorplan_perturbed.txt
-	grep -q 'is R180, expected' $(REPORTS)/check_floorplan_perturbed.txt
+	  'write_db $(FLOORPLAN_OUT)/perturbed.odb' > $(FLOORPLAN_OUT)/perturb.tcl
+	$(OPENROAD) $(FLOORPLAN_OUT)/perturb.tcl
+	! $(call FLOORPLAN_CHECK,$(FLOORPLAN_OUT)/perturbed.odb) > $(FLOORPLAN_OUT)/check_floorplan_perturbed.txt
+	grep -q 'is R180, expected' $(FLOORPLAN_OUT)/check_floorplan_perturbed.txt
+	rm $(FLOORPLAN_OUT)/perturbed.odb
 
-# ---------------------------------------------------------------- sign-off
-# The whole sign-off run, then the project's own scripts for what it does
-# not measure. Each script runs even when an earlier one fails, and the
-# target fails if any did. RECORD=1 renews runs/signoff.csv from this run
-# (signoff run --record), after a change that moves the main figures.
+# ---------------------------------------------------------------- own checks of a release
 
-SIGNOFF_OUT := build/signoff/alvinella_lnc
-CLOCK_REPORT := build/clock_report
+CLOCK_REPORT = build/clock_report$(RELEASE_TAG)
 SIGNOFF_JOBS ?= 8
 OWN_STEPS   := clock-report capture-table vt-share unit-figures scan-shift reset-sim check-floorplan views
 
-clock-report: $(FINAL)/alvinella_lnc.gds
+clock-report: $(RELEASE_FINAL)/alvinella_lnc.gds
 	@status=0; for corner in slow fast; do \
 	  case $$corner in slow) spef=SS ;; fast) spef=FF ;; esac; \
 	  mkdir -p $(CLOCK_REPORT)/spef; \
-	  ln -sfn $(abspath $(SIGNOFF_OUT))/parasitics/$$spef.spef $(CLOCK_REPORT)/spef/$$corner.spef; \
-	  $(STAGE_ENV) DB=$(FINAL)/alvinella_lnc.odb SPEF_DIR=$(CLOCK_REPORT)/spef CORNER=$$corner \
+	  ln -sfn $(abspath $(RELEASE_SIGNOFF))/parasitics/$$spef.spef $(CLOCK_REPORT)/spef/$$corner.spef; \
+	  $(STAGE_ENV) DB=$(RELEASE_FINAL)/alvinella_lnc.odb SPEF_DIR=$(CLOCK_REPORT)/spef CORNER=$$corner \
 	    REPORT=$(CLOCK_REPORT)/$$corner.txt $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	done; exit $$status
 
@@ -252,31 +265,143 @@ clock-report: $(FINAL)/alvinella_lnc.gds
 # the clock report, so it runs after clock-report.
 
 capture-table:
-	@mkdir -p build/capture_table
-	python3 scripts/capture_table.py $(SIGNOFF_OUT) $(CLOCK_REPORT) build/capture_table/capture_table.rst doc/capture_table.rst
+	@mkdir -p build/capture_table$(RELEASE_TAG)
+	python3 scripts/capture_table.py $(RELEASE_SIGNOFF) $(CLOCK_REPORT) build/capture_table$(RELEASE_TAG)/capture_table.rst \
+	  $(if $(filter 1,$(DOC_COPIES)),doc/capture_table.rst,build/capture_table$(RELEASE_TAG)/capture_table_doc.rst)
 
 # Per-unit synthesized area and cells beside the sign-off power of each
 # unit. The script must also fail on a statistics file cut short.
 
-SYNTH_STAT := $(BUILD)/reports/asap7/alvinella_lnc/base/synth_stat.txt
+UNIT_FIGURES = build/unit_figures$(RELEASE_TAG)
 
 unit-figures:
-	@mkdir -p build/unit_figures
-	python3 scripts/unit_figures.py $(SYNTH_STAT) $(SIGNOFF_OUT)/power/instances.tsv build/unit_figures/unit_figures.rst
-	head -c 2000 $(SYNTH_STAT) > build/unit_figures/cut.txt
-	! python3 scripts/unit_figures.py build/unit_figures/cut.txt $(SIGNOFF_OUT)/power/instances.tsv build/unit_figures/cut.rst 2> build/unit_figures/cut.log
-	grep -q 'no module areas' build/unit_figures/cut.log
+	@mkdir -p $(UNIT_FIGURES)
+	python3 scripts/unit_figures.py $(RELEASE_SYNTH_STAT) $(RELEASE_SIGNOFF)/power/instances.tsv $(UNIT_FIGURES)/unit_figures.rst
+	head -c 2000 $(RELEASE_SYNTH_STAT) > $(UNIT_FIGURES)/cut.txt
+	! python3 scripts/unit_figures.py $(UNIT_FIGURES)/cut.txt $(RELEASE_SIGNOFF)/power/instances.tsv $(UNIT_FIGURES)/cut.rst 2> $(UNIT_FIGURES)/cut.log
+	grep -q 'no module areas' $(UNIT_FIGURES)/cut.log
 
-vt-share: $(FINAL)/alvinella_lnc.gds
-	DB=$(FINAL)/alvinella_lnc.odb SLVT_LIMIT_PCT=28 $(OPENROAD) scripts/vt_share.tcl | tee build/vt_share.txt
+vt-share: $(RELEASE_FINAL)/alvinella_lnc.gds
+	DB=$(RELEASE_FINAL)/alvinella_lnc.odb SLVT_LIMIT_PCT=28 $(OPENROAD) scripts/vt_share.tcl | tee build/vt_share$(RELEASE_TAG).txt
 
-signoff: power-sources
-	-signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc.toml $(if $(RECORD),--record) --out $(SIGNOFF_OUT) | tee build/signoff.txt
-	@failed=0; for step in $(OWN_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FINAL)/alvinella_lnc.v; then echo "OWN PASS $$step"; \
-	  else failed=$$((failed + 1)); echo "OWN FAIL $$step"; fi; \
-	done; \
-	grep -q '^SIGNOFF PASS' build/signoff.txt && test $$failed -eq 0
+# ---------------------------------------------------------------- rail flag ECO (release 1.2)
+# The patch set in eco/rail_flags is applied to a copy of the sources, which
+# is synthesized as it stands. Its changed registers' cones are copied into
+# 1.1's final database, whose cells all stay where they are, and only the
+# touched nets are routed again.
+
+ECO_DIR      := build/eco/rail_flags
+ECO_BUILD    := $(ECO_DIR)/flow
+ECO_SYNTH    := $(ECO_BUILD)/results/asap7/alvinella_lnc/base
+ECO_STAGES   := $(ECO_DIR)/stages
+ECO_REPORTS  := $(ECO_STAGES)/reports
+ECO_HASHES   := $(ECO_STAGES)/hashes
+ECO_FINAL    := $(ECO_DIR)/final
+ECO_SIGNOFF  := build/signoff/alvinella_lnc_rail_flags
+ECO_VARIANT  := rail_flags
+ECO_ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_BUILD) \
+                NUM_CORES=$(THREADS) DESIGN_JSON=$(ECO_DIR)/design.json FLOW_SDC=$(FLOW_SDC) DONT_USE_CELLS='$(DONT_USE)'
+ECO_RELEASE  := RELEASE_TAG=_rail_flags RELEASE_FINAL=$(ECO_FINAL) RELEASE_SIGNOFF=$(ECO_SIGNOFF) \
+                RELEASE_SYNTH_STAT=$(ECO_BUILD)/reports/asap7/alvinella_lnc/base/synth_stat.txt \
+                RELEASE_PLACED=$(ECO_STAGES)/9_eco_repair.odb RELEASE_DESIGN=$(ECO_DIR)/design.json \
+                RELEASE_RESET_BENCH=$(ECO_DIR)/tests/reset_sim/reset_sim_tb.sv
+
+ECO_SOURCES   = scripts/eco_copy.sh $(wildcard eco/rail_flags/*.patch) design.json $(RTL) tb/alvinella_lnc_tb.sv \
+                $(wildcard model/*.py) $(shell find tests/cases tests/reset_sim -type f | sort)
+
+define eco_hash
+$(ECO_HASHES)/$(1).sha256: FORCE | $(3)
+	@mkdir -p $(ECO_HASHES)
+	@{ sha256sum $(2); echo '$(THREADS)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call eco_hash,copy,$(ECO_SOURCES)))
+$(eval $(call eco_hash,synth,flow/config.mk flow/synth_canonicalize.tcl flow/adder_map.v $(FLOW_SDC) $$$$(shell find $(ECO_DIR)/rtl -type f | sort) $(ECO_DIR)/design.json,$(ECO_DIR)/design.json))
+$(eval $(call eco_hash,cones,scripts/eco_cones.py flow/eco_netlist.tcl $(FINAL)/alvinella_lnc.odb $(ECO_SYNTH)/1_synth.odb,$(FINAL)/alvinella_lnc.gds $(ECO_SYNTH)/1_synth.odb))
+$(eval $(call eco_hash,functional,flow/eco_functional.tcl flow/corners.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) $(ECO_STAGES)/patch.tcl $(FINAL)/alvinella_lnc.odb,$(ECO_STAGES)/patch.tcl))
+$(eval $(call eco_hash,route,flow/eco_route.tcl flow/corners.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) $(ECO_STAGES)/9_eco_repair.odb,$(ECO_STAGES)/9_eco_repair.odb))
+$(eval $(call eco_hash,final,flow/final.tcl $(ECO_STAGES)/9_eco.odb,$(ECO_STAGES)/9_eco.odb))
+
+.PHONY: eco-copy eco-synth eco eco-final
+
+eco-copy: $(ECO_DIR)/design.json
+eco-synth: $(ECO_SYNTH)/1_synth.odb
+eco: $(ECO_STAGES)/9_eco.odb
+eco-final: $(ECO_FINAL)/alvinella_lnc.gds
+
+$(ECO_DIR)/design.json: $(ECO_HASHES)/copy.sha256
+	scripts/eco_copy.sh eco/rail_flags $(ECO_DIR)
+
+$(ECO_SYNTH)/1_synth.odb: $(ECO_HASHES)/synth.sha256
+	$(ECO_ORFS) clean_synth
+	$(ECO_ORFS) synth
+
+$(ECO_STAGES)/patch.tcl: $(ECO_HASHES)/cones.sha256
+	@mkdir -p $(ECO_REPORTS)
+	STAGE_IN=$(FINAL)/alvinella_lnc.odb DUMP_OUT=$(ECO_STAGES)/frozen.tsv $(OPENROAD) flow/eco_netlist.tcl > $(ECO_REPORTS)/dump.log
+	STAGE_IN=$(ECO_SYNTH)/1_synth.odb DUMP_OUT=$(ECO_STAGES)/patched.tsv $(OPENROAD) flow/eco_netlist.tcl >> $(ECO_REPORTS)/dump.log
+	python3 scripts/eco_cones.py $(ECO_STAGES)/frozen.tsv $(ECO_STAGES)/patched.tsv --libs '$(call ORFS_VAR,LIB_FILES)' \
+	  --tcl $@.tmp --report $(ECO_REPORTS)/cones.json | tee $(ECO_REPORTS)/cones.txt
+	mv $@.tmp $@
+
+$(ECO_STAGES)/9_eco_repair.odb: $(ECO_HASHES)/functional.sha256
+	@echo "openroad flow/eco_functional.tcl: $(FINAL)/alvinella_lnc.odb to $@"
+	$(STAGE_ENV) STAGE_IN=$(FINAL)/alvinella_lnc.odb ECO_PATCH=$(ECO_STAGES)/patch.tcl STAGE_OUT=$@.tmp \
+	  STAGE_REPORT=$(ECO_REPORTS)/8_eco_repair.txt \
+	  /usr/bin/time -f '9_eco_repair.odb: %e s, %M kB' $(OPENROAD) flow/eco_functional.tcl 2>&1 | tee $(ECO_REPORTS)/9_eco_repair.log
+	mv $@.tmp $@
+
+# The detailed route is the timing ECO's own stage, which reads the report
+# that eco_functional.tcl wrote beside its own.
+$(ECO_STAGES)/9_eco.odb: $(ECO_HASHES)/route.sha256
+	@echo "openroad flow/eco_route.tcl: $(ECO_STAGES)/9_eco_repair.odb to $@"
+	rm -f $@.tmp $@.tmp.whole $@.tmp.whole.txt
+	$(STAGE_ENV) STAGE_IN=$(ECO_STAGES)/9_eco_repair.odb STAGE_OUT=$@.tmp STAGE_REPORT=$(ECO_REPORTS)/8_eco.txt \
+	  /usr/bin/time -f '9_eco.odb: %e s, %M kB' $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(ECO_REPORTS)/9_eco.log \
+	  || test -f $@.tmp.whole
+	if test -f $@.tmp.whole; then \
+	  $(STAGE_ENV) ECO_WHOLE=1 STAGE_IN=$@.tmp.whole STAGE_OUT=$@.tmp STAGE_REPORT=$(ECO_REPORTS)/8_eco.txt \
+	    /usr/bin/time -f '9_eco.odb whole: %e s, %M kB' $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(ECO_REPORTS)/9_eco_whole.log; \
+	fi
+	mv $@.tmp $@
+	rm -f $@.tmp.whole $@.tmp.whole.txt
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$@ STAGE_REPORT=$(ECO_REPORTS)/9_eco.png $(OPENROAD) flow/picture.tcl
+
+$(ECO_FINAL)/alvinella_lnc.gds: $(ECO_HASHES)/final.sha256
+	@mkdir -p $(ECO_FINAL) $(BUILD)/results/asap7/alvinella_lnc/$(ECO_VARIANT)
+	FINAL_ODB=$(ECO_FINAL)/alvinella_lnc.odb.tmp FINAL_DEF=$(BUILD)/results/asap7/alvinella_lnc/$(ECO_VARIANT)/6_final.def \
+	  FINAL_NETLIST=$(ECO_FINAL)/alvinella_lnc.v STAGE_IN=$(ECO_STAGES)/9_eco.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_REPORTS)/9_final.log
+	mv $(ECO_FINAL)/alvinella_lnc.odb.tmp $(ECO_FINAL)/alvinella_lnc.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) GDS_ALLOW_EMPTY='fakeram.*' do-klayout_tech do-klayout do-gds-merged
+	cp $(BUILD)/results/asap7/alvinella_lnc/$(ECO_VARIANT)/6_1_merged.gds $@
+
+# ---------------------------------------------------------------- sign-off
+# Both releases are signed off, 1.1 from its own build and 1.2 from the ECO
+# on 1.1's final database, and the project's own scripts then run on each
+# for what sign-off does not measure. Each script runs even when an earlier
+# one fails, and the target fails if any did. The generated tables in doc/
+# are 1.2's, the released block's. RECORD=1 renews runs/signoff.csv from
+# these runs (signoff run --record), after a change that moves the figures.
+
+define own_steps
+failed=0; for step in $(OWN_STEPS); do \
+  if $(MAKE) --no-print-directory $$step $(2); then echo "OWN PASS $(1) $$step"; \
+  else failed=$$((failed + 1)); echo "OWN FAIL $(1) $$step"; fi; \
+done; test $$failed -eq 0
+endef
+
+signoff: power-sources eco-final
+	-signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc.toml $(if $(RECORD),--record) --out build/signoff/alvinella_lnc \
+	  | tee build/signoff.txt
+	-signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc_rail_flags.toml $(if $(RECORD),--record) --out $(ECO_SIGNOFF) \
+	  | tee build/signoff_rail_flags.txt
+	@status=0; \
+	{ $(call own_steps,1.1,DOC_COPIES=0); } || status=1; \
+	{ $(call own_steps,1.2,$(ECO_RELEASE)); } || status=1; \
+	grep -q '^SIGNOFF PASS' build/signoff.txt || status=1; \
+	grep -q '^SIGNOFF PASS' build/signoff_rail_flags.txt || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------- continuous integration
 
@@ -295,20 +420,23 @@ check-cases: cases
 
 # It must also fail when the core reset is left out.
 
-reset-sim:
-	RESET_SIM_BUILD=build/reset_sim scripts/reset_sim.sh
-	! RESET_SIM_BUILD=build/reset_sim_bad scripts/reset_sim.sh --no-core-reset
+RESET_SIM_ENV = RESET_SIM_DESIGN=$(RELEASE_DESIGN) RESET_SIM_BENCH=$(RELEASE_RESET_BENCH)
+
+reset-sim: $(if $(filter-out design.json,$(RELEASE_DESIGN)),$(RELEASE_DESIGN))
+	$(RESET_SIM_ENV) RESET_SIM_BUILD=build/reset_sim$(RELEASE_TAG) scripts/reset_sim.sh
+	! $(RESET_SIM_ENV) RESET_SIM_BUILD=build/reset_sim_bad$(RELEASE_TAG) scripts/reset_sim.sh --no-core-reset
 
 # Every chain is shifted on the final netlist. The run must also fail when
 # chain 0 is taken one flop longer than it is.
 
-SCAN_NETLIST ?= $(FINAL)/alvinella_lnc.v
+SCAN_NETLIST ?= $(RELEASE_FINAL)/alvinella_lnc.v
+SCAN_OUT      = build/scan_shift$(RELEASE_TAG)
 
 scan-shift:
-	@mkdir -p build/scan_shift
-	scripts/scan_shift.sh $(SCAN_NETLIST) build/scan_shift | tee build/scan_shift/shift.txt
-	! scripts/scan_shift.sh --long-chain $(SCAN_NETLIST) build/scan_shift > build/scan_shift/long_chain.txt
-	grep -q '^chain  0 .*FAIL' build/scan_shift/long_chain.txt
+	@mkdir -p $(SCAN_OUT)
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_OUT) | tee $(SCAN_OUT)/shift.txt
+	! scripts/scan_shift.sh --long-chain $(SCAN_NETLIST) $(SCAN_OUT) > $(SCAN_OUT)/long_chain.txt
+	grep -q '^chain  0 .*FAIL' $(SCAN_OUT)/long_chain.txt
 
 # In CI the chains are shifted on the netlist of the placed database.
 

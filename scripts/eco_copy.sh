@@ -20,10 +20,10 @@ out=$2
 # ----------------------------------------------------------------------------
 
 cd "$root"
-rm -rf "$out"
+rm -rf "$out/rtl" "$out/tb" "$out/model" "$out/tests" "$out/design.json"
 mkdir -p "$out/tests"
 cp -r rtl tb model "$out/"
-cp -r tests/cases "$out/tests/"
+cp -r tests/cases tests/reset_sim "$out/tests/"
 
 # ----------------------------------------------------------------------------
 # Patches

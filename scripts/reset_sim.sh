@@ -8,7 +8,8 @@ set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${RESET_SIM_BUILD:-$root/build/reset_sim}
-bench=$root/tests/reset_sim/reset_sim_tb.sv
+bench=${RESET_SIM_BENCH:-$root/tests/reset_sim/reset_sim_tb.sv}
+design=${RESET_SIM_DESIGN:-$root/design.json}
 time_limit=120
 start=$SECONDS
 
@@ -46,8 +47,8 @@ kit_verilog=$FLOW_HOME/platforms/asap7/verilog
 cell_model=$(ls "$kit_verilog"/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v 2> /dev/null | head -n 1)
 [ -n "$cell_model" ] || fail "no ASAP7 sequential cell model in $kit_verilog/stdcell"
 
-rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$root/design.json") \
-    || fail "cannot read design.json"
+rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design") \
+    || fail "cannot read $design"
 
 sources=("$bench")
 for file in $rtl; do
