@@ -249,7 +249,7 @@ check-floorplan: $(RELEASE_PLACED)
 # ---------------------------------------------------------------- own checks of a release
 
 CLOCK_REPORT = build/clock_report$(RELEASE_TAG)
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 6
 OWN_STEPS   := clock-report capture-table vt-share unit-figures scan-shift reset-sim check-floorplan views
 
 clock-report: $(RELEASE_FINAL)/alvinella_lnc.gds
@@ -323,7 +323,12 @@ $(eval $(call eco_hash,functional,flow/eco_functional.tcl flow/corners.tcl flow/
 $(eval $(call eco_hash,route,flow/eco_route.tcl flow/corners.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) $(ECO_STAGES)/9_eco_repair.odb,$(ECO_STAGES)/9_eco_repair.odb))
 $(eval $(call eco_hash,final,flow/final.tcl $(ECO_STAGES)/9_eco.odb,$(ECO_STAGES)/9_eco.odb))
 
-.PHONY: eco-copy eco-synth eco eco-final
+.PHONY: eco-copy eco-synth eco eco-final eco-frozen
+
+# The frozen table's exceptions are the registers that the ECO adds and the
+# cells that it removes, by name, and are written into the configuration.
+eco-frozen: $(ECO_FINAL)/alvinella_lnc.gds
+	python3 scripts/frozen_except.py signoff/alvinella_lnc_rail_flags.toml $(ECO_REPORTS)/cones.json $(ECO_REPORTS)/8_eco_repair.txt
 
 eco-copy: $(ECO_DIR)/design.json
 eco-synth: $(ECO_SYNTH)/1_synth.odb
@@ -391,11 +396,14 @@ failed=0; for step in $(OWN_STEPS); do \
 done; test $$failed -eq 0
 endef
 
-signoff: power-sources eco-final
-	-signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc.toml $(if $(RECORD),--record) --out build/signoff/alvinella_lnc \
-	  | tee build/signoff.txt
-	-signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc_rail_flags.toml $(if $(RECORD),--record) --out $(ECO_SIGNOFF) \
-	  | tee build/signoff_rail_flags.txt
+# The two sign-off runs read only the project's files, so they run side by
+# side, except with RECORD=1, since both then write runs/signoff.csv.
+signoff: power-sources eco-frozen
+	{ signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc.toml $(if $(RECORD),--record) --out build/signoff/alvinella_lnc \
+	  > build/signoff.txt 2>&1 || true; } $(if $(RECORD),;,&) \
+	{ signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc_rail_flags.toml $(if $(RECORD),--record) --out $(ECO_SIGNOFF) \
+	  > build/signoff_rail_flags.txt 2>&1 || true; } & \
+	wait; cat build/signoff.txt build/signoff_rail_flags.txt
 	@status=0; \
 	{ $(call own_steps,1.1,DOC_COPIES=0); } || status=1; \
 	{ $(call own_steps,1.2,$(ECO_RELEASE)); } || status=1; \
@@ -405,9 +413,9 @@ signoff: power-sources eco-final
 
 # ---------------------------------------------------------------- continuous integration
 
-CI_STEPS := check-cases reset-sim ci-bench place ci-early check-floorplan scan-shift-placed
+CI_STEPS := check-cases check-eco-cases reset-sim ci-bench ci-eco-bench place ci-early check-floorplan scan-shift-placed
 
-.PHONY: ci-bench ci-early check-cases reset-sim cases scan-shift scan-shift-placed
+.PHONY: ci-bench ci-eco-bench ci-early check-cases check-eco-cases reset-sim cases scan-shift scan-shift-placed survivor-proofs
 
 # ---------------------------------------------------------------- model cases and four-state simulation
 # The committed cases must equal what the model generates now.
@@ -417,6 +425,17 @@ cases:
 
 check-cases: cases
 	git diff --exit-code --stat -- tests/cases
+
+# The patched copy's cases must equal what its own model generates.
+
+check-eco-cases: $(ECO_DIR)/design.json
+	eco/rail_flags/check_cases.sh $(ECO_DIR)
+
+# Two mutants of the valid pipes' resets survive every bench; these proofs
+# show that no input with core resets of the minimum length can see them.
+
+survivor-proofs:
+	PROOF_BUILD=$(abspath build/survivor_proofs) tests/extra/proof/run.sh
 
 # It must also fail when the core reset is left out.
 
@@ -448,6 +467,12 @@ scan-shift-placed: $(STAGES)/5_place.odb
 
 ci-bench:
 	signoff run -j $(THREADS) signoff/alvinella_lnc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+
+# Release 1.2's patch set must apply, and its bench pass on the patched
+# sources.
+
+ci-eco-bench: $(ECO_DIR)/design.json
+	signoff run -j $(THREADS) signoff/alvinella_lnc_rail_flags.toml --only lock,design,bench --out build/signoff-ci-eco
 
 ci-early: $(STAGES)/5_place.odb
 	signoff run -j $(THREADS) signoff/alvinella_lnc.toml --early $(STAGES)/5_place.odb

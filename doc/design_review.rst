@@ -264,6 +264,59 @@ named by their ``+test=`` argument.
      - Rows and text give the mixer's new registers (high words and low
        carry at depth 4, product_add at depth 5).
      - four-state reset simulation and gatesim of run R24
+   * - DR-27
+     - Release 1.2 kept the bench and cases of release 1.1, whose every
+       run rejects PARAMS 0x00011006 (``read_params``), and nothing tested
+       STICKY [6:5] or the new collisions.
+     - serious
+     - The patch set holds a model, case and bench patch written from
+       section 4.4.1 by a writer other than the RTL's: the model tracks
+       both flags per edge, the new case ``rails`` drives both to a limit,
+       and the checks sit inside the twelve existing runs.
+     - sign-off bench, coverage and mutants on the patched copy
+       (``ci-eco-bench``); the unpatched bench fails every run on the
+       patched RTL
+   * - DR-28
+     - No document gave the core edge at which a core-side write acts or
+       the state that a read returns, so a clear or load one edge either
+       side of a railing update had no defined outcome.
+     - serious
+     - Interface section 2 states both, counted from the accepting
+       clk_cfg edge: a write acts at core edge 2, a read returns the state
+       after core edge 3.
+     - ``collisions``, an update enabled for one edge by
+       ``east_lms_freeze`` and swept over a GAIN load and a STICKY clear
+   * - DR-29
+     - A clk_cfg reset that begins while a STICKY clear is in flight still
+       clears the flags, with no response, so "a clk_cfg reset alone keeps
+       the flags" is not true of every cycle.
+     - moderate
+     - Section 4.4.1 says that a request accepted before the cfg reset
+       stage reaches the handshake still acts, for the flags as for the
+       lane bits and every core-side write of release 1.1.
+     - ``resets_alone`` (flags kept through a clk_cfg reset alone with no
+       access in flight); the in-flight case is not run
+   * - DR-30
+     - The flag's D logic hangs on the saturate and clamp selects at the
+       end of the accumulators' one-cycle add, so the new load and gates
+       could miss setup where release 1.1 left little margin.
+     - serious
+     - The ECO takes the selects as they are and its own targets give no
+       slack margin to the accumulators. The paths to ``u_lms/railed*``
+       and to ``u_lms/gain_acc*`` and ``delay_acc*`` are read on 1.2's
+       sign-off timing beside 1.1's.
+     - sign-off slack of release 1.2 at SS, FF and TT (run record of the
+       ECO)
+   * - DR-31
+     - A bound of 60 cells assumed one term merged into the read tree,
+       while the method copies the new netlist from each changed register
+       back to the first equal net, and the frozen exception ``u_cfg/_*``
+       hid about 2,970 cells.
+     - moderate
+     - The bound is derived from the cone that the method copies, and the
+       exceptions list the new registers and the removed cells by name,
+       written from the cone report by ``scripts/frozen_except.py``.
+     - frozen check and goals of release 1.2
 
 DR-16 to DR-18 come from a reading of the changed floorplan (section 9 of
 the specification: coefficient row from the west core edge, both lane
@@ -290,6 +343,15 @@ over 20,000 cycles with core resets for N_TAPS 6 to 10, mixer and halfband
 over 200,000 cycles with full-range operands, all bit-exact, and worked the
 widths, the flush edges and the clock gate rules on paper. Only the mixer
 change was kept.
+
+DR-27 to DR-31 come from a reading of release 1.2's change (sections 3.2,
+4.4.1 and 16 of the specification, sections 2 to 4 of the interface) against
+the requirements and the record of runs R24 and R25, by a reader with no
+part in it, who worked cases cycle by cycle from the RTL patch. Cases worked
+without a fault: the first STICKY read after a core reset (accepted at the
+first cfg edge at least 5 core edges after the port is released, it reads
+[6:5] as 00), exact-limit sums, DMAX and the PARAMS values, and the scan
+chain's inversion with two added flops.
 
 At commit 51ea703 every bench run named above passes. DR-3 was not met
 after the clock tree of run R05. It is met on the routed design from run

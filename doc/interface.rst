@@ -66,6 +66,10 @@ not accepted until the previous response has been taken. A write and a read
 may be in flight together. Addresses are byte addresses, and bits [1:0] are
 ignored.
 
+For a core-side register, let the clk_cfg edge that accepts the access be
+core edge 0. A write acts at core edge 2, and a read returns the state after
+core edge 3.
+
 3 Register map
 ==============
 

@@ -417,8 +417,9 @@ mu_d x lp(r) x lp(ds), so that a B' that is late is moved earlier.
 
 From release 1.2 the LMS unit holds two rail flags, ``railed[0]`` (gain
 railed, STICKY [5]) and ``railed[1]`` (delay railed, STICKY [6]). A flag
-records an update that the limit of section 4.3 changed. Edges are those of
-section 4.3, and every condition below is taken at the same edge n.
+records an update that sat_u24 or the clamp of edge e+10 (section 4.3)
+changed; the sat_25 of the steps and the sat_18 of lds set nothing. Edges are
+those of section 4.3, and every condition below is taken at the same edge n.
 
 The gain flag is set at edge n when adaptation is enabled at n, no GAIN
 load acts at n, and the unlimited sum g_acc + step_g, from the values held
@@ -444,7 +445,14 @@ aligned for fewer than 24 cycles, ``freeze`` or the registered
 clears by itself and a flag that is set stays set. A STICKY write still
 clears it. The lms reset leaf clears both flags at every edge at which it
 is asserted, and a reset of clk_cfg alone leaves them as they are
-(section 3.2).
+(section 3.2). A request already accepted when the cfg reset stage reaches
+the handshake still acts, for the flags as for bits [4:0] and every other
+core-side write, although its response is lost with the reset. A flag shows
+an update that pushed against a limit, not an accumulator that sits at one:
+a zero step at 2^24 - 1 sets nothing.
+
+The rows of the following table are in priority order, the first that
+applies giving the value.
 
 The value of a flag after edge n is given in the following table for the
 gain flag, without and with a STICKY clear of its bit at the same edge. A
@@ -461,6 +469,7 @@ update with a sum from 0 to 2^24 - 1, the       unchanged   0
 limits included
 GAIN load, a railing update discarded or not    unchanged   0
 DELAY load and a railing gain update            1           1
+(the gain flag's own update is kept)
 adaptation disabled                             unchanged   0
 ==============================================  ==========  ===============
 

@@ -366,6 +366,9 @@ foreach line $scan_report {
 foreach item $removed {
   puts $report "removed                 [lindex $item 0] [lindex $item 1]"
 }
+foreach name $fill_removed {
+  puts $report "fill removed            $name"
+}
 foreach inst $new_cells {
   lassign [$inst getLocation] x y
   puts $report [format "added                   %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
