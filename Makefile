@@ -323,12 +323,21 @@ $(eval $(call eco_hash,functional,flow/eco_functional.tcl flow/corners.tcl flow/
 $(eval $(call eco_hash,route,flow/eco_route.tcl flow/corners.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) $(ECO_STAGES)/9_eco_repair.odb,$(ECO_STAGES)/9_eco_repair.odb))
 $(eval $(call eco_hash,final,flow/final.tcl $(ECO_STAGES)/9_eco.odb,$(ECO_STAGES)/9_eco.odb))
 
-.PHONY: eco-copy eco-synth eco eco-final eco-frozen
+.PHONY: eco-copy eco-synth eco eco-final eco-frozen eco-pictures
+
+# Pictures for the documents: the routed block and the ECO's cells in place.
+eco-pictures: $(ECO_FINAL)/alvinella_lnc.gds
+	sed -n 's/^added  *\([^ ]*\) .*/\1/p' $(ECO_REPORTS)/8_eco_repair.txt > $(ECO_REPORTS)/added_cells.txt
+	test -s $(ECO_REPORTS)/added_cells.txt
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$(ECO_FINAL)/alvinella_lnc.odb STAGE_REPORT=$(ECO_REPORTS)/routed.png \
+	  $(OPENROAD) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$(ECO_FINAL)/alvinella_lnc.odb ECO_CELLS=$(ECO_REPORTS)/added_cells.txt \
+	  STAGE_REPORT=$(ECO_REPORTS)/eco_cells.png $(OPENROAD) flow/eco_picture.tcl
 
 # The frozen table's exceptions are the registers that the ECO adds and the
 # cells that it removes, by name, and are written into the configuration.
 eco-frozen: $(ECO_FINAL)/alvinella_lnc.gds
-	python3 scripts/frozen_except.py signoff/alvinella_lnc_rail_flags.toml $(ECO_REPORTS)/cones.json $(ECO_REPORTS)/8_eco_repair.txt
+	python3 scripts/frozen_except.py signoff/alvinella_lnc_rail_flags.toml $(ECO_REPORTS)/cones.json
 
 eco-copy: $(ECO_DIR)/design.json
 eco-synth: $(ECO_SYNTH)/1_synth.odb

@@ -11,10 +11,10 @@ import json
 import re
 import sys
 
-if len(sys.argv) != 4:
-    print("usage: frozen_except.py CONFIG CONES_JSON ECO_REPORT")
+if len(sys.argv) != 3:
+    print("usage: frozen_except.py CONFIG CONES_JSON")
     sys.exit(2)
-config_path, cones_path, report_path = sys.argv[1:]
+config_path, cones_path = sys.argv[1:]
 
 cones = json.load(open(cones_path))
 for key in ("registers_added", "cells_removed"):
@@ -27,20 +27,9 @@ def printed(name):
     return name.replace("\\", "").replace("/", ".")
 
 
-# Fill cells taken out of the new cells' sites are named in the ECO report.
-fill = []
-removed_count = None
-for line in open(report_path):
-    if line.startswith("fill removed "):
-        fill.append(line.split()[2])
-    elif line.startswith("eco fill removed"):
-        removed_count = int(line.split()[3])
-if removed_count is None or removed_count != len(fill):
-    print(f"frozen_except: FAIL ({report_path} names {len(fill)} fill cells, its count is {removed_count})")
-    sys.exit(1)
-
-names = [printed(name) for name in cones["registers_added"]] + sorted(printed(name) for name in cones["cells_removed"]) \
-    + sorted(printed(name) for name in fill)
+# The frozen check does not count fill cells, so the fill that the ECO takes
+# out of the new cells' sites and puts back is not listed.
+names = [printed(name) for name in cones["registers_added"]] + sorted(printed(name) for name in cones["cells_removed"])
 if not cones["registers_added"]:
     print("frozen_except: FAIL (no registers added)")
     sys.exit(1)
@@ -57,5 +46,4 @@ if not re.match(r"^except\s*=", lines[at + 1]):
     sys.exit(1)
 lines[at + 1] = "except = [" + ", ".join(json.dumps(name) for name in names) + "]"
 open(config_path, "w").write("\n".join(lines))
-print(f"frozen_except: {len(cones['registers_added'])} registers, {len(cones['cells_removed'])} removed cells "
-      f"and {len(fill)} fill cells listed")
+print(f"frozen_except: {len(cones['registers_added'])} registers and {len(cones['cells_removed'])} removed cells listed")
