@@ -232,7 +232,8 @@ power-sources: $(FINAL)/alvinella_lnc.gds
 # The floorplan check must also fail on a copy whose first coefficient
 # macro is turned over.
 
-FLOORPLAN_CHECK = FLOORPLAN_DB=$(STAGES)/2_floorplan.odb PLACED_DB=$(1) $(OPENROAD) scripts/check_floorplan.tcl
+FLOORPLAN_CHECK = FLOORPLAN_DB=$(STAGES)/2_floorplan.odb PLACED_DB=$(1) $(if $(RELEASE_TAG),ROUTED=1) \
+                  $(OPENROAD) scripts/check_floorplan.tcl
 FLOORPLAN_OUT   = build/check_floorplan$(RELEASE_TAG)
 
 check-floorplan: $(RELEASE_PLACED)

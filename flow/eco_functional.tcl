@@ -310,6 +310,7 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement
+global_connect
 
 # ---------------------------------------------------------------- wires
 # Nets of frozen cells that abut a new cell in its row are routed again too,

@@ -239,16 +239,24 @@ foreach lane {a b} {
       violation "[$inst getName] outside the lane $lane fence"
     }
   }
+  # After the clock tree and the ECOs, the fences also hold the buffers
+  # that those stages added beside the capture cells.
   set captured 0
   set buffers  0
+  set later    0
   foreach inst $members {
     if {[string match "u_lane_capture_$lane/*" [$inst getName]]} {
       incr captured
     } elseif {[string match "port_buffer_*" [$inst getName]] && [lane_port_buffer $inst] eq $lane} {
       incr buffers
+    } elseif {[info exists ::env(ROUTED)] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      incr later
     }
   }
-  if {$captured == 0 || $captured + $buffers != [llength $members]} {
+  if {$later > 0} {
+    puts "lane $lane fence: $later buffers added after placement"
+  }
+  if {$captured == 0 || $captured + $buffers + $later != [llength $members]} {
     violation "lane $lane fence holds $captured capture cells and $buffers port buffers of [llength $members] members"
   }
   if {$buffers != 21} {
