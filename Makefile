@@ -384,7 +384,7 @@ $(ECO_STAGES)/9_eco.odb: $(ECO_HASHES)/route.sha256
 	QT_QPA_PLATFORM=offscreen STAGE_IN=$@ STAGE_REPORT=$(ECO_REPORTS)/9_eco.png $(OPENROAD) flow/picture.tcl
 
 $(ECO_FINAL)/alvinella_lnc.gds: $(ECO_HASHES)/final.sha256
-	@mkdir -p $(ECO_FINAL) $(BUILD)/results/asap7/alvinella_lnc/$(ECO_VARIANT)
+	@mkdir -p $(ECO_FINAL) $(BUILD)/results/asap7/alvinella_lnc/$(ECO_VARIANT) $(BUILD)/logs/asap7/alvinella_lnc/$(ECO_VARIANT)
 	FINAL_ODB=$(ECO_FINAL)/alvinella_lnc.odb.tmp FINAL_DEF=$(BUILD)/results/asap7/alvinella_lnc/$(ECO_VARIANT)/6_final.def \
 	  FINAL_NETLIST=$(ECO_FINAL)/alvinella_lnc.v STAGE_IN=$(ECO_STAGES)/9_eco.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_REPORTS)/9_final.log
 	mv $(ECO_FINAL)/alvinella_lnc.odb.tmp $(ECO_FINAL)/alvinella_lnc.odb
@@ -408,9 +408,10 @@ endef
 
 # The two sign-off runs read only the project's files, so they run side by
 # side, except with RECORD=1, since both then write runs/signoff.csv.
+# RECORD=rail_flags renews release 1.2's figures alone.
 signoff: power-sources eco-frozen
-	{ signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc.toml $(if $(RECORD),--record) --out build/signoff/alvinella_lnc \
-	  > build/signoff.txt 2>&1 || true; } $(if $(RECORD),;,&) \
+	{ signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc.toml $(if $(filter 1,$(RECORD)),--record) --out build/signoff/alvinella_lnc \
+	  > build/signoff.txt 2>&1 || true; } $(if $(filter 1,$(RECORD)),;,&) \
 	{ signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc_rail_flags.toml $(if $(RECORD),--record) --out $(ECO_SIGNOFF) \
 	  > build/signoff_rail_flags.txt 2>&1 || true; } & \
 	wait; cat build/signoff.txt build/signoff_rail_flags.txt

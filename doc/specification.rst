@@ -1674,8 +1674,8 @@ beside the limits that it shares with release 1.1.
 Target                                  Release 1.2
 ======================================  ==============================================
 Cells moved                             0
-Cells added                             at most 200, with the derived bound of 90
-                                        below
+Cells added                             at most 200, with the derived bound of
+                                        100 below
 Cells removed                           at most 70, by name in the frozen table
 Ports, pins, pin order and outline      unchanged
 Placement                               every cell of release 1.1 in its place,
@@ -1710,13 +1710,17 @@ Part of the cone                                Cells
 flops ``u_lms/railed[1:0]``                     2
 lms: selects, event, hold and set, clear        10
 cfg: read multiplexer of bits 5, 6 and 16       49
-added                                           61
+copied                                          61
 removed (read multiplexer cells left dead)      45
 ==============================================  =====
 
-The bound on added cells is set at 90, the measured 61 with half as much
-again for a database whose buffering and sizing differ from synthesis, and
-the bound on removed cells at 70 likewise. A count above either points to a
-cone that was not cut where it could have been. The run record gives the
+On the database, a copied gate that reads a frozen net of another unit more
+than 10 um away takes it through a buffer beside the net's driver, so that
+the frozen net gains one short branch and not the wire to the new gate. On
+release 1.1's final database the cone reads 23 such nets, for 84 added cells
+and 44 removed. The bound on added cells is set at 100, the 61 copied cells
+and the 23 tap buffers with 16 to spare, and the bound on removed cells at
+70, the 45 of synthesis with half as much again. A count above either points to a cone
+that was not cut where it could have been. The run record gives the
 measured figures (cells added, removed and moved, nets routed again, area,
 power and slack) beside those of release 1.1.

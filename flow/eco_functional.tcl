@@ -98,8 +98,12 @@ proc eco_pins {inst pins} {
   }
 }
 
+# New gates take the SLVT flavour of their synthesized cell. The flags hang
+# on the carry out of the accumulators' one-cycle add, and with the
+# synthesized RVT OR3 the gain flag missed setup by 33.2 ps (run R27a).
 proc eco_cell {name master_name args} {
   global new_cells
+  regsub {_ASAP7_75t_(L|R)$} $master_name {_ASAP7_75t_SL} master_name
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     error "eco: no master $master_name"
@@ -148,15 +152,17 @@ foreach inst $new_cells {
 }
 
 # ---------------------------------------------------------------- clock and scan
-# Each new register takes the leaf clock net of the nearest frozen register
-# of its unit and follows that register in its scan chain.
+# Each new register takes the leaf clock net and the scan enable leaf of the
+# nearest frozen register of its unit, follows that register in its scan
+# chain and is placed beside it. Taken from the scan enable port itself, the
+# enable missed shift hold by 44.1 ps (run R27a).
 
 proc unit_of {name} {
   return [lindex [split $name /] 0]
 }
 
-set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_report {}
+set anchor {}
 foreach flop $new_flops {
   set unit [unit_of [$flop getName]]
   set anchor_location {}
@@ -182,8 +188,7 @@ foreach flop $new_flops {
   set fx [expr {$count ? $sx / $count : 0}]
   set fy [expr {$count ? $sy / $count : 0}]
 
-  set best ""
-  set best_distance 0
+  set candidates {}
   foreach inst [$block getInsts] {
     if {[unit_of [$inst getName]] ne $unit || [$inst findITerm SI] eq "NULL" || [lsearch -exact $new_flops $inst] >= 0} {
       continue
@@ -202,22 +207,34 @@ foreach flop $new_flops {
       continue
     }
     lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-      set best_next $next
-    }
+    lappend candidates [list [expr {abs($x - $fx) + abs($y - $fy)}] $inst $next]
   }
-  if {$best eq ""} {
+  if {[llength $candidates] == 0} {
     error "eco: no clk_core scan register in $unit for [$flop getName]"
+  }
+
+  # Of the 20 nearest, the one whose output keeps the most setup slack takes
+  # the new register on its scan output. The nearest alone was gain_acc[18],
+  # whose output feeds the gain_b products, and its extra load left a gain_b
+  # product path at -12.4 ps (run R27a).
+  set best ""
+  foreach item [lrange [lsort -integer -index 0 $candidates] 0 19] {
+    lassign $item distance inst next
+    set slack [get_property [get_pins "[$inst getName]/QN"] slack_max]
+    if {$best eq "" || $slack > $best_slack} {
+      set best $inst
+      set best_next $next
+      set best_slack $slack
+    }
   }
 
   set clock_net [[$best findITerm CLK] getNet]
   [$flop findITerm CLK] connect $clock_net
   touch $clock_net
-  [$flop findITerm SE] connect $scan_enable
-  touch $scan_enable
+  set enable_net [[$best findITerm SE] getNet]
+  [$flop findITerm SE] connect $enable_net
+  touch $enable_net
+  dict set anchor [$flop getName] $best
 
   set previous [[$best findITerm QN] getNet]
   [$flop findITerm SI] connect $previous
@@ -226,16 +243,20 @@ foreach flop $new_flops {
   $best_next disconnect
   $best_next connect $own
   touch $own
-  lappend scan_report [format "%s after %s, before %s, clock %s" [$flop getName] [$best getName] \
-    [[$best_next getInst] getName] [$clock_net getName]]
+  lappend scan_report [format "%s after %s (%.1f ps), before %s, clock %s" [$flop getName] [$best getName] \
+    $best_slack [[$best_next getInst] getName] [$clock_net getName]]
 }
 
 # ---------------------------------------------------------------- placement
-# A new cell starts at the centre of the frozen pins that it connects, taken
-# twice so that cells fed only by new cells follow them. Fill cells within
+# A new register starts at its anchor register. A new gate starts at the
+# centre of the pins that it connects, taken twice so that gates fed only by
+# new gates follow them. Fill cells within
 # two rows and four microns of a start are removed, every frozen cell is
 # locked, and the legalizer moves only the new cells.
 
+# An input counts its net's driver and an output its net's loads, so that a
+# gate on the lms reset leaf's net is not drawn to the middle of that net's
+# hundreds of loads.
 proc pin_centre {inst} {
   set sx 0
   set sy 0
@@ -247,7 +268,7 @@ proc pin_centre {inst} {
     }
     foreach other [$net getITerms] {
       set owner [$other getInst]
-      if {$owner eq $inst || ![$owner isPlaced]} {
+      if {$owner eq $inst || ![$owner isPlaced] || [$other isOutputSignal] == [$iterm isOutputSignal]} {
         continue
       }
       lassign [$owner getLocation] x y
@@ -259,8 +280,15 @@ proc pin_centre {inst} {
   return [expr {$count ? [list [expr {$sx / $count}] [expr {$sy / $count}]] : ""}]
 }
 
+foreach flop $new_flops {
+  $flop setLocation {*}[[dict get $anchor [$flop getName]] getLocation]
+  $flop setPlacementStatus PLACED
+}
 for {set pass 0} {$pass < 2} {incr pass} {
   foreach inst $new_cells {
+    if {[lsearch -exact $new_flops $inst] >= 0} {
+      continue
+    }
     set centre [pin_centre $inst]
     if {$centre ne ""} {
       $inst setLocation {*}$centre
@@ -272,6 +300,52 @@ foreach inst $new_cells {
   if {![$inst isPlaced]} {
     error "eco: no place for [$inst getName]"
   }
+}
+
+# A new gate that reads a frozen net of another unit more than 10 um away
+# takes it through a buffer beside that net's driver, so that the frozen
+# net gains one short branch and not the wire to the gate. Read directly,
+# the read data cone's tap on gain[8] left a gain_b product path at -13.2 ps
+# on the estimate (run R27a's inputs).
+set far [expr {round(10.0 * $dbu)}]
+set taps {}
+foreach inst $new_cells {
+  lassign [$inst getLocation] nx ny
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SI SE}} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [lsearch -exact $new_cells [$driver getInst]] >= 0} {
+      continue
+    }
+    set source [$driver getInst]
+    lassign [$source getLocation] dx dy
+    if {[unit_of [$source getName]] eq [unit_of [$inst getName]] || abs($dx - $nx) + abs($dy - $ny) <= $far} {
+      continue
+    }
+    dict lappend taps [list [$net getName] [unit_of [$inst getName]]] $iterm
+  }
+}
+set tap_count 0
+set tap_master [$db findMaster BUFx2_ASAP7_75t_SL]
+dict for {key iterms} $taps {
+  lassign $key net_name unit
+  set net [$block findNet $net_name]
+  set buffer [odb::dbInst_create $block $tap_master "$unit/eco_rail_tap_$tap_count"]
+  set branch [odb::dbNet_create $block "$unit/eco_rail_tap_net_$tap_count"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  touch $branch
+  $buffer setLocation {*}[[[driver_of $net] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  incr tap_count
 }
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -356,7 +430,7 @@ set cells_added [llength $new_cells]
 set report [open $::env(STAGE_REPORT) w]
 puts $report [format "eco registers added     %d" [llength $new_flops]]
 puts $report [format "eco registers changed   %d (%s)" [llength $changed_pins] [join $changed_pins " "]]
-puts $report [format "eco cells added         %d" $cells_added]
+puts $report [format "eco cells added         %d (%d of them tap buffers)" $cells_added $tap_count]
 puts $report [format "eco cells removed       %d" [llength $removed]]
 puts $report [format "eco fill removed        %d" [llength $fill_removed]]
 puts $report [format "eco neighbours          %d" $neighbours]

@@ -326,8 +326,26 @@ def distance(net, point):
     return abs(x - point[0]) + abs(y - point[1])
 
 
+# Nets that the old cones of the changed registers read come first, so that
+# a copied gate takes the connection that the gate it replaces had, and
+# adds no load to a net that the old cone did not load.
+old_cone = set()
+stack = [old_inputs[key] for key in changed]
+while stack:
+    net = stack.pop()
+    if net in old_cone:
+        continue
+    old_cone.add(net)
+    source = old_driver.get(net)
+    if source is None or source[0] == "port" or is_sequential(old.master[source[0]]):
+        continue
+    for pin in lib_inputs[old.master[source[0]]]:
+        if pin in old.pins[source[0]]:
+            stack.append(old.pins[source[0]][pin])
+
+
 def best_old_net(nets, point):
-    return min(nets, key=lambda net: (distance(net, point), len(old_loads.get(net, [])), net))
+    return min(nets, key=lambda net: (net not in old_cone, distance(net, point), len(old_loads.get(net, [])), net))
 
 
 def unit_centre(inst):
