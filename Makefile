@@ -318,7 +318,7 @@ $(ECO_HASHES)/$(1).sha256: FORCE | $(3)
 endef
 
 $(eval $(call eco_hash,copy,$(ECO_SOURCES)))
-$(eval $(call eco_hash,synth,flow/config.mk flow/synth_canonicalize.tcl flow/adder_map.v $(FLOW_SDC) $$$$(shell find $(ECO_DIR)/rtl -type f | sort) $(ECO_DIR)/design.json,$(ECO_DIR)/design.json))
+$(eval $(call eco_hash,synth,flow/config.mk flow/synth_canonicalize.tcl flow/adder_map.v $(FLOW_SDC) $$$$(find $(ECO_DIR)/rtl -type f | sort) $(ECO_DIR)/design.json,$(ECO_DIR)/design.json))
 $(eval $(call eco_hash,cones,scripts/eco_cones.py flow/eco_netlist.tcl $(FINAL)/alvinella_lnc.odb $(ECO_SYNTH)/1_synth.odb,$(FINAL)/alvinella_lnc.gds $(ECO_SYNTH)/1_synth.odb))
 $(eval $(call eco_hash,functional,flow/eco_functional.tcl flow/corners.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) $(ECO_STAGES)/patch.tcl $(FINAL)/alvinella_lnc.odb,$(ECO_STAGES)/patch.tcl))
 $(eval $(call eco_hash,route,flow/eco_route.tcl flow/corners.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) $(ECO_STAGES)/9_eco_repair.odb,$(ECO_STAGES)/9_eco_repair.odb))
