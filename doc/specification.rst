@@ -1595,7 +1595,9 @@ synthesized patched copy.
 16.2 Cones
 ----------
 
-The ECO changes the next state of five registers. The two flags are new
+The ECO changes the next state of five registers. Synthesis names the cfg
+read data register after the port that it drives, so ``read_data[5]`` is
+``u_cfg/s_axi_rdata[5]`` in the netlists and the database. The two flags are new
 clk_core flops in lms, and three bits of the cfg read data register, which
 stay in the bank of ``u_cfg/u_gate_read`` (section 10.5), get a new fan-in.
 The registers and the nets of the release 1.1 netlist that their cones

@@ -33,15 +33,16 @@ set area [list [expr {($x0 - $margin) / double($dbu)}] [expr {($y0 - $margin) / 
                [expr {($x1 + $margin) / double($dbu)}] [expr {($y1 + $margin) / double($dbu)}]]
 
 proc draw_eco {names area out} {
-  gui::set_display_controls {Layers/*} visible true
-  gui::set_display_controls {Nets/*} visible true
-  gui::set_display_controls {Nets/Power} visible false
-  gui::set_display_controls {Nets/Ground} visible false
+  gui::set_display_controls {Layers/*} visible false
+  gui::set_display_controls {Nets/*} visible false
   gui::set_display_controls {Instances/*} visible true
+  gui::set_display_controls {Instances/Physical/*} visible false
+  gui::set_display_controls {Instances/StdCells/*} visible false
+  gui::set_display_controls {Layers/M2} visible true
   gui::set_display_controls {Misc/Instances/Pins} visible false
   gui::set_display_controls {Misc/Instances/Names} visible false
   foreach name $names {
-    gui::highlight_inst $name 0
+    gui::highlight_inst $name 1
   }
   save_image -width 520 -area $area $out
 }

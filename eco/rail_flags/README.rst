@@ -27,6 +27,7 @@ cases.patch      words 14 and 15 of every ``params.hex``, the new case
                  ``rails``
 model.patch      rail flags per edge in ``run_core``, first set edges and the
                  ``rails`` case in ``make_cases.py``
+reset_sim.patch  PARAMS revision 1 in the four-state reset simulation
 rtl.patch        rail flags in lms, STICKY [6:5] and PARAMS [23:16] in cfg
 tb.patch         cases read from the copy, rail flag checks inside the
                  existing runs
