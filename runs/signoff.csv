@@ -17,3 +17,21 @@ alvinella_lnc,setup_slack_ns,0.002882
 alvinella_lnc,synth_cells,66747
 alvinella_lnc,timed_endpoints,37990
 alvinella_lnc,wire_length_um,384973
+alvinella_lnc_rail_flags,bench_cycles,37211
+alvinella_lnc_rail_flags,bench_in_samples_per_cycle,2
+alvinella_lnc_rail_flags,bench_out_samples_per_cycle,1
+alvinella_lnc_rail_flags,bench_workload_from_ns,27786.1
+alvinella_lnc_rail_flags,bench_workload_to_ns,33019.9
+alvinella_lnc_rail_flags,cell_area_um2,9166.08
+alvinella_lnc_rail_flags,core_area_um2,32190.3
+alvinella_lnc_rail_flags,die_area_um2,33790.8
+alvinella_lnc_rail_flags,excepted_endpoints,994
+alvinella_lnc_rail_flags,exceptions,22
+alvinella_lnc_rail_flags,hold_slack_ns,0.005613
+alvinella_lnc_rail_flags,max_delays_ns,6.7778
+alvinella_lnc_rail_flags,period_ns,0.8889
+alvinella_lnc_rail_flags,power_mw,63.2051
+alvinella_lnc_rail_flags,setup_slack_ns,0.000592
+alvinella_lnc_rail_flags,synth_cells,66681
+alvinella_lnc_rail_flags,timed_endpoints,38000
+alvinella_lnc_rail_flags,wire_length_um,386427
