@@ -267,7 +267,8 @@ clock-report: $(RELEASE_FINAL)/alvinella_lnc.gds
 
 capture-table:
 	@mkdir -p build/capture_table$(RELEASE_TAG)
-	python3 scripts/capture_table.py $(RELEASE_SIGNOFF) $(CLOCK_REPORT) build/capture_table$(RELEASE_TAG)/capture_table.rst \
+	CAPTURE_DB=$(RELEASE_FINAL)/alvinella_lnc.odb \
+	  python3 scripts/capture_table.py $(RELEASE_SIGNOFF) $(CLOCK_REPORT) build/capture_table$(RELEASE_TAG)/capture_table.rst \
 	  $(if $(filter 1,$(DOC_COPIES)),doc/capture_table.rst,build/capture_table$(RELEASE_TAG)/capture_table_doc.rst)
 
 # Per-unit synthesized area and cells beside the sign-off power of each

@@ -305,8 +305,9 @@ named by their ``+test=`` argument.
        slack margin to the accumulators. The paths to ``u_lms/railed*``
        and to ``u_lms/gain_acc*`` and ``delay_acc*`` are read on 1.2's
        sign-off timing beside 1.1's.
-     - sign-off slack of release 1.2 at SS, FF and TT (run record of the
-       ECO)
+     - release 1.1 at SS on sign-off's extraction (run R26): worst setup
+       slack +40.5 ps into ``gain_acc`` and +56.0 ps into ``delay_acc``;
+       sign-off slack of release 1.2 at SS, TT and FF (run R27)
    * - DR-31
      - A bound of 60 cells assumed one term merged into the read tree,
        while the method copies the new netlist from each changed register

@@ -23,8 +23,36 @@ macros and 66,581 placed cells before the clock trees in release 1.1
 specification, and its ports and registers in the alvinella_lnc interface.
 
 Figures measured on a routed database come from one run and are collected in
-section 9. They are from run R25, whose final database signs off
-(release 1.1).
+section 9. They are from run R27, whose final database of release 1.2 signs
+off.
+
+1.1 Release 1.2
+---------------
+
+Release 1.2 is release 1.1 with two STICKY bits and a revision field added
+by a functional ECO on 1.1's final database (alvinella_lnc specification,
+section 16). What changes and what stays for chip integration is given in
+the following table.
+
+=====================================  ==============================================
+Item                                   Release 1.2 against 1.1
+=====================================  ==============================================
+STICKY (0x024)                         new bits [5] gain railed and [6] delay railed,
+                                       W1C like bits [4:0], cleared by the core reset
+PARAMS (0x004)                         [23:16] reads 1 (0 in release 1.1), so firmware
+                                       tells the releases apart
+every other register                   unchanged
+ports, pins, pin order, layers         unchanged (frozen check)
+outline, macros and their places       unchanged (frozen check)
+clocks, resets, modes, port budgets    unchanged; the constraints are the same files
+clock tree                             unchanged but for two added clk_core sinks
+scan chains                            one clk_core chain two flops longer
+GDS, LEF, netlists, SPEF, Liberty      new files, written from 1.2's final database
+=====================================  ==============================================
+
+A firmware that reads STICKY with a mask of [4:0] sees no change. Bits
+[6:5] read 0 in release 1.1, so a firmware written for 1.2 can read them on
+either release once it has checked PARAMS.
 
 2 Pins and layers
 =================
@@ -271,9 +299,10 @@ registered once at the pins.
 8 Hand-off views
 ================
 
-The views that the block hands to chip integration are listed below. They
-are written into ``build/flow/final``, and the pin map into
-``build/pin_map``.
+The views that the block hands to chip integration are listed below. Those
+of release 1.2 are written into ``build/eco/rail_flags/final``, and its pin
+map into ``build/pin_map_rail_flags``; release 1.1's stay in
+``build/flow/final``.
 
 =============  ================================================================
 View           Contents
@@ -294,11 +323,14 @@ SDC            constraints for the func and shift modes
 pin map        the table of section 2.2
 =============  ================================================================
 
-``make signoff`` rebuilds every view from a clean checkout. It takes the
-design through every stage to the GDS, runs the ``signoff`` command and then
-the project's own scripts, the last of which builds the views. It takes
-hours. On an existing final database and sign-off output, ``make views``
-rebuilds the LEF, Liberty, SPEF, SDC and the pin map alone. The SPEF files
+``make signoff`` rebuilds every view of both releases from a clean
+checkout. It takes release 1.1 through every stage to the GDS, applies the
+ECO of release 1.2 to 1.1's final database, runs the ``signoff`` command on
+both and then the project's own scripts on each, the last of which builds
+the views. It takes hours. On an existing final database and sign-off
+output, ``make views`` rebuilds 1.1's LEF, Liberty, SPEF, SDC and pin map
+alone; release 1.2's views are rebuilt with the ``RELEASE_`` variables that
+``make signoff`` sets for it (``ECO_RELEASE`` in the Makefile). The SPEF files
 are copies of sign-off's extraction, so sign-off must have run first.
 ``make pin-map`` and ``make capture-table`` refresh the generated tables in
 these documents.
@@ -307,16 +339,18 @@ these documents.
 =============
 
 The figures that come from a routed database are listed below, all from the
-whole sign-off run of run R25.
+whole sign-off run of release 1.2 in run R27. Release 1.1 (run R25) gave
+the same values to the digits shown, except the clk_cfg insertion of 189.4
+and 115.7 ps.
 
 =================================  ====================  =====
 Figure                             Value                 Run
 =================================  ====================  =====
-Static IR drop, VDD                0.96% (6.75 mV)       R25
-Static IR drop, VSS                0.81% (5.67 mV)       R25
-Power at TT, workload activity     63.2 mW               R25
-of which the six SRAM macros       45.0 mW               R25
-Mean clk_cfg insertion, SS / FF    189.4 / 115.7 ps      R25
+Static IR drop, VDD                0.96% (6.75 mV)       R27
+Static IR drop, VSS                0.81% (5.67 mV)       R27
+Power at TT, workload activity     63.2 mW               R27
+of which the six SRAM macros       45.0 mW               R27
+Mean clk_cfg insertion, SS / FF    190.6 / 116.5 ps      R27
 =================================  ====================  =====
 
 10 Estimates

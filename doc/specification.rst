@@ -1645,24 +1645,35 @@ following steps.
 
 1. The patched copy is synthesized with the synthesis settings of release
    1.1 (section 14.1).
-2. The fan-in cone of each register of section 16.2 is copied from the new
-   netlist into the database. Registers are matched by name, and a cone is
-   cut wherever one of its nets equals an existing net of the database, so
-   the copy reuses the logic that release 1.1 already holds.
-3. Gates left without a load by the new cones are swept.
-4. The fillers are removed. The new cells are placed in free sites beside
-   their cones while every cell of release 1.1 is locked in place.
-5. The two new flops join the clk_core scan chain that passes nearest to
-   them, one after the other between two of its flops. Their scan enable
-   pins join the nearest leaf of the scan enable tree, and their clock pins
-   the nearest clk_core leaf net. The chain grows by two inverting flops, so
-   its shift polarity stays the same.
-6. The touched nets are routed incrementally, globally and then in detail,
-   with the route fallback of the ECO stage (section 14.1).
-7. Antennas on the touched nets are repaired, and the rows are filled again.
-8. Setup and hold are repaired only if the timing on extracted parasitics
-   misses, with the 5 ps margins of the ECO stage. The repair may size a
-   cell or add a buffer but never moves a cell.
+2. The fan-in cone of each register whose next state differs is copied from
+   the new netlist into the database. Registers are matched by name, the
+   differing ones are found by a random simulation of both netlists from
+   shared register outputs and ports, and a cone is cut wherever one of its
+   nets equals an existing net of the database, preferring the nets that
+   the old cone read and then the driver nearest the register. A second
+   simulation from another seed must find the patched database equal to
+   the new netlist at every register input.
+3. Gates left without a load by the new cones are removed.
+4. New gates take the SLVT flavour of their synthesized cell. Each new
+   register is put beside an anchor: of the 20 clk_core scan registers of
+   its unit nearest to its pins, the one whose output keeps the most setup
+   slack. It takes the anchor's clock and scan enable leaves and follows it
+   in its scan chain; two added inverting flops keep the chain's polarity.
+   A new gate is put at the centre of its inputs' drivers and its outputs'
+   loads, and a gate that reads a net of another unit more than 10 um away
+   takes it through a tap buffer beside the net's driver.
+5. Fill cells near the new cells are removed, every cell of release 1.1 is
+   locked, and the legalizer places only the new cells. The new cells'
+   supplies are connected.
+6. The nets whose pins changed, and those of cells that abut a new cell,
+   lose their wires and are routed incrementally, globally and then in
+   detail, with the route fallback of the ECO stage (section 14.1), and the
+   rows are filled again.
+7. The ASAP7 technology LEF has no antenna rules, so there is no antenna
+   repair to make; the sign-off antenna check reads N/A.
+8. Setup and hold are read on the route's extraction. No repair runs,
+   since the stage met timing (run R27); a repair that moved a cell of
+   release 1.1 would break the frozen placement.
 9. The views of release 1.2 are written from the database (GDS, LEF,
    Liberty, netlist, SPEF and SDC). The constraints are those of release 1.1.
 

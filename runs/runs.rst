@@ -11,12 +11,16 @@ are at the slow corner in mode ``func`` unless stated, and area is
 standard-cell area without the macros. A dash means that the stage was not
 reached or the figure not read. From R06 to R08, timing is at global
 route, R09's and R11's are sign-off's on the routed database, and R12's and
-R13's to R15's, R22's, R24's and R25's are sign-off's on the final
-database. R16 to R21 and R23a to R23c were stopped in placement or after
+R13's to R15's, R22's, R24's, R25's and R27's are sign-off's on the final
+database (R26's are its flow's own, equal to R25's; R27's 1.1 sign-off on
+R26's database gave R25's figures again). R16 to R21 and R23a to R23c were stopped in placement or after
 the clock tree or global route stage; their WNS is that stage's, at the
 start of its repair for R16, R17 and R23a, and their area is the placed
 cell area. R25 is R24's checkout brought to 62e91f1, which changes only
-the ECO stage, so its stages up to the route are R24's. R13's DRC figure is the
+the ECO stage, so its stages up to the route are R24's. R27a is the
+first ECO stage of release 1.2 on a copy of R26's build, read at the ECO's
+route, and R27 is ``make signoff`` at dd09bb8 in R26's checkout, whose
+stages of release 1.1 it did not rebuild; its row is release 1.2. R13's DRC figure is the
 router's own count after the ECO's whole reroute, while sign-off's routing
 and drc checks passed on it. The DRC count is the
 detailed router's after its last finished pass (for R06 to R09 the fourth,
@@ -55,6 +59,9 @@ R23b   trial       grt    -21.2      -         -         0         -      8,842 
 R23c   trial       cts    -3.7       -0.006    10.0      -         -      -           r23_mixer_columns
 R24    a33ec78     final  -0.6       -0.001    5.8       0         0      9,199       r23_mixer_columns
 R25    62e91f1     final  +2.9       0         6.3       0         0      9,162       r23_mixer_columns
+R26    cc2dbf7     final  +2.9       0         6.3       0         0      9,162       r26_rail_flags_eco
+R27a   trial       eco    -33.2      -0.051    6.3       0         0      -           r26_rail_flags_eco
+R27    dd09bb8     final  +0.6       0         5.6       0         0      9,166       r26_rail_flags_eco
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
 
 Releases
@@ -76,4 +83,9 @@ Release  Commit      Run    Verdict
                             renewed in the run), every own script passes,
                             every target met; 29 checks with --release,
                             lock and record included
+1.2      a1d08fc     R27    SIGNOFF PASS on alvinella_lnc_rail_flags, 29
+                            checks (record renewed in the run), frozen and
+                            lock included, beside SIGNOFF PASS on
+                            alvinella_lnc (29 checks, R25's record matched)
+                            from the same run
 =======  ==========  =====  ==============================================

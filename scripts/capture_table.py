@@ -5,6 +5,7 @@
 
 import csv
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -45,6 +46,13 @@ def database_digest(signoff_out):
     if not path.is_file():
         fail(f"no sign-off report at {path}")
     inputs = json.loads(path.read_text()).get("inputs", {})
+    # An ECO's sign-off also names the frozen start database, so the final
+    # one is named in CAPTURE_DB there.
+    wanted = os.environ.get("CAPTURE_DB")
+    if wanted:
+        if wanted not in inputs:
+            fail(f"{path} does not name {wanted}")
+        return inputs[wanted][:12]
     digests = [digest for name, digest in inputs.items() if name.endswith(".odb")]
     if len(digests) != 1:
         fail(f"{path} names {len(digests)} databases, expected one")
