@@ -118,3 +118,15 @@ the ECO's cones, and the 2.3 ps were not traced to a net or a clock
 branch. The flags keep +61.4 ps (gain, from ``gain_acc[1]``) and
 +42.9 ps (delay, from ``delay_acc[1]``) at SS, against +40.5 and +56.0 ps
 into the accumulators themselves in 1.1 (design review DR-30).
+
+The own scripts of R27 all passed on 1.1's database. On 1.2's, the clock
+report (clk_core skew 53.3 ps at SS and 48.4 ps at FF, capture columns
+116.3 and 118.0 ps), the Vt share (11.8% SLVT), the per-unit figures, the
+scan shift through all 16 chains, the reset simulation with the patched
+bench, the floorplan check on the ECO's placed database and the views
+passed. The capture table failed: its script expected one database in the
+sign-off report, and an ECO's report also names the frozen start. The
+script now takes the signed-off database from ``CAPTURE_DB``, fails when
+the report does not name it, and passed on R27's outputs with 1.2's
+variables: 42 of 42 bits, worst 197.1 ps of setup and 79.8 ps of hold at
+SS (1.1: 196.9 and 80.2 ps).

@@ -83,7 +83,7 @@ Release  Commit      Run    Verdict
                             renewed in the run), every own script passes,
                             every target met; 29 checks with --release,
                             lock and record included
-1.2      a1d08fc     R27    SIGNOFF PASS on alvinella_lnc_rail_flags, 29
+1.2      e23a441     R27    SIGNOFF PASS on alvinella_lnc_rail_flags, 29
                             checks (record renewed in the run), frozen and
                             lock included, beside SIGNOFF PASS on
                             alvinella_lnc (29 checks, R25's record matched)
