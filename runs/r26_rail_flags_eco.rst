@@ -130,3 +130,9 @@ script now takes the signed-off database from ``CAPTURE_DB``, fails when
 the report does not name it, and passed on R27's outputs with 1.2's
 variables: 42 of 42 bits, worst 197.1 ps of setup and 79.8 ps of hold at
 SS (1.1: 196.9 and 80.2 ps).
+
+``signoff run --release`` of release 1.2's configuration on R27's database
+at e23a441, which adds to dd09bb8 the record, the capture table, the
+pictures, the capture table script's fix and documents, gave
+``SIGNOFF PASS`` with 30 checks, lock, frozen and record included
+(record 20 of 20), and marked the run as a release.

@@ -87,5 +87,6 @@ Release  Commit      Run    Verdict
                             checks (record renewed in the run), frozen and
                             lock included, beside SIGNOFF PASS on
                             alvinella_lnc (29 checks, R25's record matched)
-                            from the same run
+                            from the same run; 30 checks with --release,
+                            lock, frozen and record included
 =======  ==========  =====  ==============================================
