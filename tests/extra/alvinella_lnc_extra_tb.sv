@@ -1,6 +1,6 @@
 // ============================================================================
 // alvinella_lnc_extra_tb.sv
-// Pattern check start after resets, second testbench
+// Second testbench, pattern checks and STICKY clears across resets
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -11,23 +11,42 @@ module alvinella_lnc_extra_tb;
   // Register map
   // ==========================================================================
 
+  localparam logic [11:0] REG_ID            = 12'h000;
+  localparam logic [11:0] REG_PARAMS        = 12'h004;
+  localparam logic [11:0] REG_LMS_CFG       = 12'h00C;
+  localparam logic [11:0] REG_PATTERN_CFG   = 12'h014;
+  localparam logic [11:0] REG_PATTERN_FIXED = 12'h018;
+  localparam logic [11:0] REG_SCRATCH       = 12'h01C;
   localparam logic [11:0] REG_STATUS        = 12'h020;
   localparam logic [11:0] REG_STICKY        = 12'h024;
   localparam logic [11:0] REG_COMMAND       = 12'h028;
-  localparam logic [11:0] REG_PATTERN_CFG   = 12'h014;
-  localparam logic [11:0] REG_PATTERN_FIXED = 12'h018;
+  localparam logic [11:0] REG_GAIN          = 12'h030;
+  localparam logic [11:0] REG_DELAY         = 12'h034;
   localparam logic [11:0] REG_ERRORS_A      = 12'h100;
   localparam logic [11:0] REG_ERRORS_B      = 12'h180;
 
-  localparam logic [31:0] CMD_CLEAR_BOTH = 32'hC;
+  localparam logic [31:0] ID_VALUE        = 32'h414C4E43;
+  localparam logic [31:0] LMS_CFG_RESET   = 32'h000C0C04;
+  localparam logic [31:0] LMS_CFG_RAIL    = 32'h00000004;
+  localparam logic [31:0] CMD_CLEAR_BOTH  = 32'hC;
   localparam logic [31:0] MODE_FIXED_BOTH = 32'h22;
+
+  localparam logic [31:0] STICKY_LANES     = 32'h1F;
+  localparam logic [31:0] STICKY_GAIN_RAIL = 32'h20;
+  localparam logic [31:0] STICKY_RAILS     = 32'h60;
 
   localparam int OKAY = 0;
 
   localparam int CORE_RESET_MIN = 16;
+  localparam int CFG_RESET_MIN  = 8;
   localparam int FCLK_RESET_MIN = 16;
 
   localparam int LANE_B_LAG = 2;
+
+  // lane A level that drives the LMS against its limits, 400 in each sample
+  localparam logic [19:0] RAIL_LEVEL = {10'd400, 10'd400};
+
+  localparam int WATCHED = 7;
 
   // ==========================================================================
   // Ports and design
@@ -126,6 +145,7 @@ module alvinella_lnc_extra_tb;
 
   // lane stimulus, indexed by lane (0 is A)
   logic [19:0] fixed_word      = 20'h5A3C6;
+  logic [19:0] lane_data [2]   = '{20'h5A3C6, 20'h5A3C6};
   bit          markers_on [2]  = '{1'b1, 1'b1};
   longint      lane_base [2]   = '{0, LANE_B_LAG};
   longint      lane_edge [2]   = '{0, 0};
@@ -134,6 +154,16 @@ module alvinella_lnc_extra_tb;
   int          inject_count    = 0;
   int          inject_stride   = 5;
   logic [20:0] inject_mask     = '0;
+
+  // frame word index of a wrong marker, per lane
+  longint      marker_error_at [2] = '{-1, -1};
+
+  // write and read responses taken, counted at the falling clk_cfg edge
+  // ahead of the rising edge that takes them
+  int          write_responses = 0;
+  int          read_responses  = 0;
+  longint      response_edge   = -1;
+  logic [1:0]  response_code   = '0;
 
   // ==========================================================================
   // Reporting
@@ -197,6 +227,15 @@ module alvinella_lnc_extra_tb;
     end
   end
 
+  always @(negedge clk_cfg) begin
+    if (s_axi_bvalid && s_axi_bready) begin
+      write_responses++;
+      response_edge = core_cycle + 1;
+      response_code = s_axi_bresp;
+    end
+    if (s_axi_rvalid && s_axi_rready) read_responses++;
+  end
+
   initial begin : watchdog
     wait (clocks_ready);
     #(watchdog_ns);
@@ -215,7 +254,8 @@ module alvinella_lnc_extra_tb;
     longint j;
     logic [20:0] word;
     j = edge_index - lane_base[lane];
-    word = {markers_on[lane] && (((j % 8) + 8) % 8 < 4), fixed_word};
+    word = {markers_on[lane] && (((j % 8) + 8) % 8 < 4), lane_data[lane]};
+    if (j == marker_error_at[lane]) word[20] = !word[20];
     if (inject_count > 0 && edge_index >= inject_first
         && (edge_index - inject_first) % inject_stride == 0
         && (edge_index - inject_first) / inject_stride < inject_count) begin
@@ -371,10 +411,10 @@ module alvinella_lnc_extra_tb;
     note($sformatf("%s: aligned with skew %0d", what, status[11:9]));
   endtask
 
-  task automatic expect_sticky(input logic [4:0] value, input string what);
+  task automatic expect_sticky(input logic [6:0] value, input string what);
     logic [31:0] sticky;
     axi_read(REG_STICKY, sticky);
-    if (sticky != {27'd0, value}) begin
+    if (sticky !== {25'd0, value}) begin
       fail($sformatf("%s: STICKY 0x%08h, expected 0x%02h", what, sticky, value));
     end
   endtask
@@ -449,6 +489,221 @@ module alvinella_lnc_extra_tb;
   endtask
 
   // ==========================================================================
+  // clk_cfg reset across a STICKY clear
+  // ==========================================================================
+
+  // A wrong marker in the middle of a frame's marker run clears the lane's
+  // lock and sets its STICKY bit, and both lanes then relock.
+  task automatic lose_lock(input int lane, input string what);
+    longint word;
+    word = lane_edge[lane] - lane_base[lane] + 24;
+    marker_error_at[lane] = word - (((word % 8) + 8) % 8) + 2;
+    core_wait(60);
+    wait_aligned(what);
+  endtask
+
+  // Lane A dips to zero for 20 cycles while the LMS adapts with mu_g and
+  // mu_d at zero. Lane B is zero, so both low-pass states follow lane A.
+  // Every gain step is then positive and at the sat_25 limit, and the fall
+  // and recovery of lps give delay steps beyond DMAX in both directions.
+  task automatic rail_both();
+    east_lms_freeze = 1'b0;
+    core_wait(10);
+    lane_data[0] = '0;
+    core_wait(20);
+    lane_data[0] = RAIL_LEVEL;
+    core_wait(120);
+    east_lms_freeze = 1'b1;
+  endtask
+
+  // core-side registers that a clk_cfg reset alone leaves as they are
+  function automatic logic [11:0] watched_address(input int index, input int counter_bit);
+    case (index)
+      0:       return REG_STATUS;
+      1:       return REG_GAIN;
+      2:       return REG_DELAY;
+      3:       return REG_ERRORS_A + 12'(4 * counter_bit);
+      4:       return REG_ERRORS_B + 12'(4 * counter_bit);
+      5:       return REG_ERRORS_A + 12'(4 * 20);
+      default: return REG_ERRORS_B + 12'(4 * 20);
+    endcase
+  endfunction
+
+  function automatic void expect_known(input string what);
+    if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid,
+                    s_axi_rresp, s_axi_rdata, east_iq, east_iq_valid, scan_out})) begin
+      fail($sformatf("%s: unknown value on an output", what));
+    end
+  endfunction
+
+  // STICKY write of bits, with rst_cfg_n low for the minimum length from
+  // start cfg cycles after the edge that accepts the write (start 0 is
+  // that edge). With pulse set, east_lms_freeze lets the LMS update at core
+  // edge 2 alone, the edge at which the clear acts. Returns just after the
+  // last cfg edge that samples the reset low.
+  task automatic clear_across_cfg_reset(input logic [31:0] bits, input int start, input bit pulse,
+                                        output longint accept_edge);
+    int waited;
+    longint last_edge;
+    s_axi_awaddr = REG_STICKY;
+    s_axi_wdata = bits;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge clk_cfg);
+      waited++;
+    end while (!(s_axi_awready && s_axi_wready) && waited < 100);
+    accept_edge = core_cycle + 1;
+    #(drive_ns);
+    if (waited >= 100) begin
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      fail("STICKY clear never accepted");
+      return;
+    end
+
+    if (start == 0) rst_cfg_n = 1'b0;
+    last_edge = accept_edge + 2 * (start + CFG_RESET_MIN) - 2;
+    for (longint edge_index = accept_edge; edge_index <= last_edge; edge_index++) begin
+      @(posedge clk_core);
+      #(drive_ns);
+      if (core_cycle != edge_index) begin
+        fail($sformatf("bench timing: core edge %0d, planned %0d", core_cycle, edge_index));
+      end
+      if (edge_index == accept_edge) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        if (pulse) east_lms_freeze = 1'b0;
+      end
+      if (edge_index == accept_edge + 1) east_lms_freeze = 1'b1;
+      if (edge_index == accept_edge + 2 * start - 1) rst_cfg_n = 1'b0;
+    end
+    rst_cfg_n = 1'b1;
+  endtask
+
+  // The clear is accepted before the reset's first stage can act, so it
+  // must act in every case, and only once. The cfg register file returns to
+  // its reset values, which change nothing in the core while the LMS is
+  // frozen and the pattern checkers are off. With the rail flags present a
+  // gain update at the clear's own edge sets bit 5, which wins over the
+  // clear and must then survive, so a clear replayed after the reset shows.
+  task automatic test_cfg_reset_clear();
+    logic [31:0] params;
+    logic [31:0] value;
+    logic [31:0] scratch;
+    logic [31:0] set_bits;
+    logic [31:0] clear_bits;
+    logic [31:0] kept_bits;
+    logic [31:0] state_before [WATCHED];
+    logic [31:0] state_after [WATCHED];
+    longint accept_edge;
+    int responses;
+    int reads;
+    int counter_bit;
+    bit rails;
+    string what;
+    string answer;
+
+    power_up();
+    axi_write(REG_PATTERN_CFG, 32'h0);
+    east_lms_freeze = 1'b1;
+    lane_data[0] = RAIL_LEVEL;
+    lane_data[1] = '0;
+    wait_aligned("after power-up");
+    axi_read(REG_PARAMS, params);
+    rails = params[23:16] != 8'd0;
+    set_bits = rails ? (STICKY_RAILS | 32'h3) : 32'h3;
+    clear_bits = rails ? (STICKY_RAILS | STICKY_LANES) : STICKY_LANES;
+    kept_bits = rails ? STICKY_GAIN_RAIL : 32'h0;
+    counter_bit = int'($urandom_range(0, 19));
+    note($sformatf("PARAMS 0x%08h, clearing 0x%02h", params, clear_bits));
+
+    for (int start = 0; start <= 6; start++) begin
+      what = $sformatf("reset from cfg edge %0d of the clear", start);
+
+      // set lane bits and rail flags
+      axi_write(REG_LMS_CFG, LMS_CFG_RAIL);
+      if (rails) rail_both();
+      lose_lock(0, what);
+      lose_lock(1, what);
+      core_wait(200);
+      axi_read(REG_STICKY, value);
+      if (value !== set_bits) begin
+        fail($sformatf("%s: STICKY 0x%08h before the clear, expected 0x%08h", what, value, set_bits));
+      end
+      for (int i = 0; i < WATCHED; i++) axi_read(watched_address(i, counter_bit), state_before[i]);
+
+      // A GAIN load of the value it holds, in every other run, leaves the
+      // request toggle the other way round when the reset arrives.
+      if (start % 2 == 1) axi_write(REG_GAIN, state_before[1]);
+
+      // clear across the reset
+      responses = write_responses;
+      reads = read_responses;
+      clear_across_cfg_reset(clear_bits, start, rails, accept_edge);
+      expect_known(what);
+      responses = write_responses - responses;
+      answer = "dropped";
+      if (responses > 0) answer = $sformatf("at cfg edge %0d", (response_edge - accept_edge) / 2);
+      if (responses > 1) begin
+        fail($sformatf("%s: %0d write responses to one STICKY clear", what, responses));
+      end else if (responses == 1 && (response_edge != accept_edge + 10 || response_code != 2'(OKAY))) begin
+        fail($sformatf("%s: write response %0d taken at core edge %0d, expected OKAY at edge 10", what,
+                       response_code, response_edge - accept_edge));
+      end else if (responses == 0 && start >= 5) begin
+        fail($sformatf("%s: write response lost although it was due before the reset", what));
+      end
+      if (read_responses != reads) fail($sformatf("%s: read response with no read", what));
+
+      // accesses in the first cycle after the reset
+      scratch = $urandom;
+      responses = write_responses;
+      reads = read_responses;
+      fork
+        axi_write(REG_SCRATCH, scratch);
+        begin
+          axi_read(REG_ID, value);
+          if (value !== ID_VALUE) fail($sformatf("%s: ID 0x%08h in the first cycle after reset", what, value));
+        end
+      join
+      if (write_responses != responses + 1 || read_responses != reads + 1) begin
+        fail($sformatf("%s: %0d write and %0d read responses to one access each after reset", what,
+                       write_responses - responses, read_responses - reads));
+      end
+      axi_read(REG_SCRATCH, value);
+      if (value !== scratch) fail($sformatf("%s: SCRATCH 0x%08h, written 0x%08h", what, value, scratch));
+      axi_read(REG_LMS_CFG, value);
+      if (value !== LMS_CFG_RESET) fail($sformatf("%s: LMS_CFG 0x%08h, reset value expected", what, value));
+
+      // core side after the reset
+      axi_read(REG_STICKY, value);
+      if (value !== kept_bits) begin
+        fail($sformatf("%s: STICKY 0x%08h after the clear, expected 0x%08h", what, value, kept_bits));
+      end
+      note($sformatf("%s: accepted at core edge %0d, response %s, STICKY 0x%02h", what, accept_edge, answer,
+                     value));
+      for (int i = 0; i < WATCHED; i++) begin
+        axi_read(watched_address(i, counter_bit), state_after[i]);
+        if (state_after[i] !== state_before[i]) begin
+          fail($sformatf("%s: register 0x%03h changed from 0x%08h to 0x%08h", what,
+                         watched_address(i, counter_bit), state_before[i], state_after[i]));
+        end
+      end
+
+      // a later clear
+      if (!rails) begin
+        lose_lock(0, what);
+        expect_sticky(7'h01, {what, ", lane A lock lost again"});
+        axi_write(REG_STICKY, 32'h01);
+      end else begin
+        axi_write(REG_STICKY, STICKY_GAIN_RAIL);
+      end
+      expect_sticky(7'h00, {what, ", later clear"});
+    end
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -460,11 +715,14 @@ module alvinella_lnc_extra_tb;
     void'($urandom(seed));
     half_ns = period_ns / 2.0;
     fixed_word = 20'($urandom());
+    lane_data[0] = fixed_word;
+    lane_data[1] = fixed_word;
     $display("test %s, seed %0d, clk_core period %0.4f ns", test_name, seed, period_ns);
     clocks_ready = 1'b1;
     case (test_name)
       "core_reset": test_core_reset();
       "lane_reset": test_lane_reset();
+      "cfg_reset_clear": test_cfg_reset_clear();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     core_wait(20);
