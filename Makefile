@@ -392,42 +392,153 @@ $(ECO_FINAL)/alvinella_lnc.gds: $(ECO_HASHES)/final.sha256
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) GDS_ALLOW_EMPTY='fakeram.*' do-klayout_tech do-klayout do-gds-merged
 	cp $(BUILD)/results/asap7/alvinella_lnc/$(ECO_VARIANT)/6_1_merged.gds $@
 
+# ---------------------------------------------------------------- spare cells (release 1.3)
+# Spare groups go into 1.2's final database, whose cells all stay where they
+# are. The stage scores clock leaves on 1.2's sign-off parasitics, routes the
+# touched nets, and swaps thresholds in place where the 5 ps margin is
+# missed. The bound on cells resized is the specification's (section 17.7).
+
+SPARE_DIR     := build/eco/spares
+SPARE_STAGES  := $(SPARE_DIR)/stages
+SPARE_REPORTS := $(SPARE_STAGES)/reports
+SPARE_HASHES  := $(SPARE_STAGES)/hashes
+SPARE_FINAL   := $(SPARE_DIR)/final
+SPARE_SIGNOFF := build/signoff/alvinella_lnc_spares
+SPARE_VARIANT := spares
+SPARE_RESIZED := 150
+SPARE_RELEASE := RELEASE_TAG=_spares RELEASE_FINAL=$(SPARE_FINAL) RELEASE_SIGNOFF=$(SPARE_SIGNOFF) \
+                 RELEASE_SYNTH_STAT=$(ECO_BUILD)/reports/asap7/alvinella_lnc/base/synth_stat.txt \
+                 RELEASE_PLACED=$(SPARE_STAGES)/10_spares_repair.odb RELEASE_DESIGN=$(ECO_DIR)/design.json \
+                 RELEASE_RESET_BENCH=$(ECO_DIR)/tests/reset_sim/reset_sim_tb.sv
+
+# make signoff builds the spare stage beside the own checks of 1.1 and 1.2,
+# with SPARE_AFTER empty, so that the two makes never check the same
+# stages' hashes at once.
+SPARE_AFTER   ?= $(ECO_FINAL)/alvinella_lnc.gds $(ECO_SIGNOFF)/parasitics/SS.spef
+
+define spare_hash
+$(SPARE_HASHES)/$(1).sha256: FORCE | $(3)
+	@mkdir -p $(SPARE_HASHES)
+	@{ sha256sum $(2); echo '$(THREADS) $(4)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call spare_hash,place,flow/eco_spares.tcl flow/corners.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) constraints/shift.sdc $(ECO_FINAL)/alvinella_lnc.odb,$(SPARE_AFTER)))
+$(eval $(call spare_hash,route,flow/eco_route.tcl flow/corners.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) $(SPARE_STAGES)/10_spares_repair.odb,$(SPARE_STAGES)/10_spares_repair.odb))
+$(eval $(call spare_hash,timing,flow/eco_spares_timing.tcl flow/corners.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) constraints/shift.sdc $(SPARE_STAGES)/10_spares_route.odb,$(SPARE_STAGES)/10_spares_route.odb,$(SPARE_RESIZED)))
+$(eval $(call spare_hash,final,flow/final.tcl $(SPARE_STAGES)/10_spares.odb,$(SPARE_STAGES)/10_spares.odb))
+
+.PHONY: spares spares-final spare-map spare-pictures
+
+spares: $(SPARE_STAGES)/10_spares.odb
+spares-final: $(SPARE_FINAL)/alvinella_lnc.gds
+
+# The stage reads 1.2's sign-off parasitics, which make signoff writes
+# first. Without them, sign-off's timing checks alone write them.
+$(ECO_SIGNOFF)/parasitics/SS.spef:
+	signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc_rail_flags.toml --only timing --out $(ECO_SIGNOFF) > build/signoff_rail_flags_timing.txt 2>&1 || true
+	test -s $(ECO_SIGNOFF)/parasitics/SS.spef && test -s $(ECO_SIGNOFF)/parasitics/FF.spef
+
+$(SPARE_STAGES)/10_spares_repair.odb: $(SPARE_HASHES)/place.sha256
+	@mkdir -p $(SPARE_REPORTS)
+	@echo "openroad flow/eco_spares.tcl: $(ECO_FINAL)/alvinella_lnc.odb to $@"
+	$(STAGE_ENV) STAGE_IN=$(ECO_FINAL)/alvinella_lnc.odb SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef \
+	  SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef STAGE_OUT=$@.tmp STAGE_REPORT=$(SPARE_REPORTS)/8_eco_repair.txt \
+	  /usr/bin/time -f '10_spares_repair.odb: %e s, %M kB' $(OPENROAD) flow/eco_spares.tcl 2>&1 | tee $(SPARE_REPORTS)/10_spares_repair.log
+	mv $@.tmp $@
+
+# The timing ECO's route stage, which reads the report that eco_spares.tcl
+# wrote beside its own. A whole route would change every wired net, far
+# beyond the bound on nets rerouted, so the stage fails where the
+# incremental route stops.
+$(SPARE_STAGES)/10_spares_route.odb: $(SPARE_HASHES)/route.sha256
+	@echo "openroad flow/eco_route.tcl: $(SPARE_STAGES)/10_spares_repair.odb to $@"
+	rm -f $@.tmp $@.tmp.whole $@.tmp.whole.txt
+	$(STAGE_ENV) STAGE_IN=$(SPARE_STAGES)/10_spares_repair.odb STAGE_OUT=$@.tmp STAGE_REPORT=$(SPARE_REPORTS)/8_eco.txt \
+	  /usr/bin/time -f '10_spares_route.odb: %e s, %M kB' $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(SPARE_REPORTS)/10_spares_route.log
+	mv $@.tmp $@
+
+$(SPARE_STAGES)/10_spares.odb: $(SPARE_HASHES)/timing.sha256
+	@echo "openroad flow/eco_spares_timing.tcl: $(SPARE_STAGES)/10_spares_route.odb to $@"
+	$(STAGE_ENV) STAGE_IN=$(SPARE_STAGES)/10_spares_route.odb SPEF=$(SPARE_REPORTS)/8_eco.txt.spef \
+	  ROUTE_REPORT=$(SPARE_REPORTS)/8_eco.txt MAX_RESIZED=$(SPARE_RESIZED) STAGE_OUT=$@.tmp \
+	  STAGE_REPORT=$(SPARE_REPORTS)/10_spares.txt \
+	  /usr/bin/time -f '10_spares.odb: %e s, %M kB' $(OPENROAD) flow/eco_spares_timing.tcl 2>&1 | tee $(SPARE_REPORTS)/10_spares.log
+	mv $@.tmp $@
+
+$(SPARE_FINAL)/alvinella_lnc.gds: $(SPARE_HASHES)/final.sha256
+	@mkdir -p $(SPARE_FINAL) $(BUILD)/results/asap7/alvinella_lnc/$(SPARE_VARIANT) $(BUILD)/logs/asap7/alvinella_lnc/$(SPARE_VARIANT)
+	FINAL_ODB=$(SPARE_FINAL)/alvinella_lnc.odb.tmp FINAL_DEF=$(BUILD)/results/asap7/alvinella_lnc/$(SPARE_VARIANT)/6_final.def \
+	  FINAL_NETLIST=$(SPARE_FINAL)/alvinella_lnc.v STAGE_IN=$(SPARE_STAGES)/10_spares.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(SPARE_REPORTS)/10_final.log
+	mv $(SPARE_FINAL)/alvinella_lnc.odb.tmp $(SPARE_FINAL)/alvinella_lnc.odb
+	$(ORFS) FLOW_VARIANT=$(SPARE_VARIANT) GDS_ALLOW_EMPTY='fakeram.*' do-klayout_tech do-klayout do-gds-merged
+	cp $(BUILD)/results/asap7/alvinella_lnc/$(SPARE_VARIANT)/6_1_merged.gds $@
+
+# The group map must also fail on 1.2's final database, which has no
+# spare groups.
+SPARE_MAP = build/spare_map
+
+spare-map:
+	@mkdir -p $(SPARE_MAP)
+	DB=$(SPARE_FINAL)/alvinella_lnc.odb OUT=$(SPARE_MAP)/spare_map.rst $(OPENROAD) scripts/spare_map.tcl | tee $(SPARE_MAP)/spare_map.txt
+	! DB=$(ECO_FINAL)/alvinella_lnc.odb OUT=$(SPARE_MAP)/release_1_2.rst $(OPENROAD) scripts/spare_map.tcl > $(SPARE_MAP)/release_1_2.txt
+	grep -q 'spare_map: FAIL (no spare groups' $(SPARE_MAP)/release_1_2.txt
+
+# Pictures for the documents: the routed block and the spare groups.
+spare-pictures:
+	sed -n 's/^added  *\(spare_[^ ]*\) .*/\1/p' $(SPARE_REPORTS)/8_eco_repair.txt > $(SPARE_REPORTS)/spare_cells.txt
+	test -s $(SPARE_REPORTS)/spare_cells.txt
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$(SPARE_FINAL)/alvinella_lnc.odb STAGE_REPORT=$(SPARE_REPORTS)/routed.png \
+	  $(OPENROAD) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$(SPARE_FINAL)/alvinella_lnc.odb ECO_CELLS=$(SPARE_REPORTS)/spare_cells.txt \
+	  STAGE_REPORT=$(SPARE_REPORTS)/spare_groups.png $(OPENROAD) flow/eco_picture.tcl
+
 # ---------------------------------------------------------------- sign-off
-# Both releases are signed off, 1.1 from its own build and 1.2 from the ECO
-# on 1.1's final database, and the project's own scripts then run on each
-# for what sign-off does not measure. Each script runs even when an earlier
-# one fails, and the target fails if any did. The generated tables in doc/
-# are 1.2's, the released block's. RECORD=1 renews runs/signoff.csv from
-# these runs (signoff run --record), after a change that moves the figures.
+# The three releases are signed off: 1.1 from its own build, 1.2 from the
+# ECO on 1.1's final database and 1.3 from the spare stage on 1.2's. The
+# project's own scripts then run on each for what sign-off does not measure.
+# Each script runs even when an earlier one fails, and the target fails if
+# any did. The generated tables in doc/ are 1.3's, the released block's.
+# RECORD=1 renews runs/signoff.csv from these runs (signoff run --record),
+# after a change that moves the figures; RECORD=rail_flags or RECORD=spares
+# renews one release's figures alone.
 
 define own_steps
-failed=0; for step in $(OWN_STEPS); do \
+failed=0; for step in $(if $(3),$(3),$(OWN_STEPS)); do \
   if $(MAKE) --no-print-directory $$step $(2); then echo "OWN PASS $(1) $$step"; \
   else failed=$$((failed + 1)); echo "OWN FAIL $(1) $$step"; fi; \
 done; test $$failed -eq 0
 endef
 
-# The two sign-off runs read only the project's files, so they run side by
-# side, except with RECORD=1, since both then write runs/signoff.csv.
-# RECORD=rail_flags renews release 1.2's figures alone.
+# 1.1 and 1.2 are signed off side by side, except with RECORD=1, since both
+# then write runs/signoff.csv. The spare stage reads 1.2's sign-off
+# parasitics, so it starts after them, and runs beside the own scripts of
+# 1.1 and 1.2.
 signoff: power-sources eco-frozen
 	{ signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc.toml $(if $(filter 1,$(RECORD)),--record) --out build/signoff/alvinella_lnc \
 	  > build/signoff.txt 2>&1 || true; } $(if $(filter 1,$(RECORD)),;,&) \
-	{ signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc_rail_flags.toml $(if $(RECORD),--record) --out $(ECO_SIGNOFF) \
+	{ signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc_rail_flags.toml $(if $(filter 1 rail_flags,$(RECORD)),--record) --out $(ECO_SIGNOFF) \
 	  > build/signoff_rail_flags.txt 2>&1 || true; } & \
 	wait; cat build/signoff.txt build/signoff_rail_flags.txt
 	@status=0; \
+	{ $(MAKE) --no-print-directory spares-final spare-pictures SPARE_AFTER= > build/spares.log 2>&1 \
+	  && signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc_spares.toml $(if $(filter 1 spares,$(RECORD)),--record) --out $(SPARE_SIGNOFF) \
+	  > build/signoff_spares.txt 2>&1; } & spares=$$!; \
 	{ $(call own_steps,1.1,DOC_COPIES=0); } || status=1; \
-	{ $(call own_steps,1.2,$(ECO_RELEASE)); } || status=1; \
+	{ $(call own_steps,1.2,$(ECO_RELEASE) DOC_COPIES=0); } || status=1; \
+	wait $$spares || true; \
+	tail -n 20 build/spares.log; cat build/signoff_spares.txt || status=1; \
+	{ $(call own_steps,1.3,$(SPARE_RELEASE),$(OWN_STEPS) spare-map); } || status=1; \
 	grep -q '^SIGNOFF PASS' build/signoff.txt || status=1; \
 	grep -q '^SIGNOFF PASS' build/signoff_rail_flags.txt || status=1; \
+	grep -q '^SIGNOFF PASS' build/signoff_spares.txt || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- continuous integration
 
-CI_STEPS := check-cases check-eco-cases reset-sim ci-bench ci-eco-bench place ci-early check-floorplan scan-shift-placed
+CI_STEPS := check-cases check-eco-cases reset-sim ci-bench ci-eco-bench ci-spares place ci-early check-floorplan scan-shift-placed
 
-.PHONY: ci-bench ci-eco-bench ci-early check-cases check-eco-cases reset-sim cases scan-shift scan-shift-placed survivor-proofs
+.PHONY: ci-bench ci-eco-bench ci-spares ci-early check-cases check-eco-cases reset-sim cases scan-shift scan-shift-placed survivor-proofs
 
 # ---------------------------------------------------------------- model cases and four-state simulation
 # The committed cases must equal what the model generates now.
@@ -485,6 +596,11 @@ ci-bench:
 
 ci-eco-bench: $(ECO_DIR)/design.json
 	signoff run -j $(THREADS) signoff/alvinella_lnc_rail_flags.toml --only lock,design,bench --out build/signoff-ci-eco
+
+# Release 1.3's configuration reads 1.2's patched sources.
+
+ci-spares: $(ECO_DIR)/design.json
+	signoff run -j $(THREADS) signoff/alvinella_lnc_spares.toml --only lock,design --out build/signoff-ci-spares
 
 ci-early: $(STAGES)/5_place.odb
 	signoff run -j $(THREADS) signoff/alvinella_lnc.toml --early $(STAGES)/5_place.odb

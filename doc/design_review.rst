@@ -318,6 +318,55 @@ named by their ``+test=`` argument.
        exceptions list the new registers and the removed cells by name,
        written from the cone report by ``scripts/frozen_except.py``.
      - frozen check and goals of release 1.2
+   * - DR-32
+     - Release 1.2 signs off at +0.6 ps of setup at SS, and its ECO took
+       2.3 ps from ``u_nco/phase_top[0][0]`` to ``u_nco/minus_sine[0][8]``,
+       a path that it did not touch. A like change from the spare stage
+       fails sign-off, with no cell allowed to move.
+     - serious
+     - The stage swaps the threshold of combinational cells of release 1.2
+       in place, until setup at SS and hold at FF keep the timing ECO's
+       5 ps margin, with a bound of 150 cells resized derived from the
+       endpoints near the margin (specification section 17.7). The 2.3 ps
+       is traced to a net or clock branch before the stage runs.
+     - timing report of the spare stage on its extraction; sign-off slack
+       of release 1.3 at SS, TT and FF
+   * - DR-33
+     - A grid that skips the tiles over macros and halos does not reach the
+       deep ends of the 12 um snapshot channel and of the coefficient
+       channels, more than 40 um from any tile clear of a macro.
+     - moderate
+     - Each channel between macros gets groups on its centre line, and only
+       places without free sites are left out (specification section
+       17.2).
+     - group map script, every standard cell within 20 um of a group
+   * - DR-34
+     - A bound on nets rerouted taken from the touched nets alone fails,
+       since the router also moves neighbouring nets: release 1.2's stage
+       routed 369 nets and sign-off counted 618 changed.
+     - moderate
+     - The nets of cells that abut a spare are routed again as in release
+       1.2 (none outside the lane fences, by the padding), and the bound is
+       the touched nets times the measured ratio of 1.67,
+       90 x 6 x 1.67 = 902, set at 950.
+     - sign-off goal ``nets_rerouted`` of release 1.3
+   * - DR-35
+     - A spare flop on a gated leaf is clocked one edge in 16 behind a lane
+       FIFO entry gate, or only on a write behind a cfg register bank gate,
+       so it cannot serve a register that loads every cycle.
+     - serious
+     - Only leaf nets that no clock gate drives, anywhere from the clock
+       port, are eligible, and never a capture column.
+     - group map script (leaf net and its driver for each spare flop) and
+       the clock report
+   * - DR-36
+     - Spare flops left off the chains break the requirement of scan shift
+       on every flop, and each later use of one would need a scan enable, a
+       scan input and a chain cut in metal.
+     - serious
+     - Both flops of a group are stitched into the nearest chain of their
+       own clock, with the scan enable of the nearest enable leaf.
+     - scan shift script through every chain, with the new lengths
 
 DR-16 to DR-18 come from a reading of the changed floorplan (section 9 of
 the specification: coefficient row from the west core edge, both lane
@@ -353,6 +402,12 @@ without a fault: the first STICKY read after a core reset (accepted at the
 first cfg edge at least 5 core edges after the port is released, it reads
 [6:5] as 00), exact-limit sums, DMAX and the PARAMS values, and the scan
 chain's inversion with two added flops.
+
+DR-32 to DR-36 come from concrete cases worked through the spare cell plan of
+release 1.3 (specification section 17) against the requirements and the
+record of run R27. Cases worked without a fault: the reach of the 17 um
+lattice with 3 um for a group's extent, the chain's polarity with two
+inverting spare flops, and the SLVT share at 90 groups (13.1%).
 
 At commit 51ea703 every bench run named above passes. DR-3 was not met
 after the clock tree of run R05. It is met on the routed design from run

@@ -54,6 +54,49 @@ A firmware that reads STICKY with a mask of [4:0] sees no change. Bits
 [6:5] read 0 in release 1.1, so a firmware written for 1.2 can read them on
 either release once it has checked PARAMS.
 
+1.2 Release 1.3
+---------------
+
+Release 1.3 is release 1.2 with groups of spare cells added in the base
+layers, so that a later functional change can be made in metal alone
+(alvinella_lnc specification, section 17). Each group holds 14 cells, and
+every standard cell lies within 20 um of one. The function and every register
+are those of release 1.2, and PARAMS still reads revision 1. What changes and
+what stays for chip integration is given in the following table.
+
+=====================================  ==============================================
+Item                                   Release 1.3 against 1.2
+=====================================  ==============================================
+gate netlist                           about 1,000 added spare cells (at most 1,260),
+                                       named ``spare_g<nn>_*``, gate outputs
+                                       unconnected, inputs on a TIELO per group
+cell thresholds                        at most 150 cells of release 1.2 swapped in
+                                       place to another threshold, for timing margin
+scan chains                            each chain longer by two flops for every group
+                                       on it, same ports and polarity
+GDS, netlists, SPEF                    new files, written from 1.3's final database
+                                       (``build/eco/spares/final``)
+Liberty                                written again with the spares' leakage, and
+                                       port timing taken afresh from 1.3's
+                                       database against unchanged budgets
+power                                  higher by the spares' leakage and the clock
+                                       pins of two spare flops a group, given with
+                                       1.3's run figures
+ports, pins, pin order, layers         unchanged (frozen check)
+outline, macros and their places       unchanged (frozen check)
+clocks, resets, modes, port budgets    unchanged, with the same constraint files
+LEF abstract                           unchanged: same pins, and every used layer
+                                       blocked over the whole area
+clock tree                             unchanged but for the spare flops as added
+                                       sinks
+=====================================  ==============================================
+
+A chip-level scan test must expect the new chain lengths, which the pin map
+and the scan ports do not show. They are given with the run figures of
+release 1.3. Chip LVS and power analysis take the netlist with physical cells
+of release 1.3, since the spare cells are real instances with supply
+connections.
+
 2 Pins and layers
 =================
 

@@ -1737,3 +1737,341 @@ and the 23 tap buffers with 16 to spare, and the bound on removed cells at
 that was not cut where it could have been. The run record gives the
 measured figures (cells added, removed and moved, nets routed again, area,
 power and slack) beside those of release 1.1.
+
+17 Release 1.3 spare cells
+==========================
+
+17.1 Purpose and content
+------------------------
+
+Release 1.2 (commit e23a441, run R27) is frozen. Release 1.3 adds groups of
+spare cells to the final database of release 1.2, so that a later functional
+change can be made in the metal layers alone (section 17.8). Function, ports,
+pins, outline, macros, clocks and modes are those of release 1.2, and every
+target of the requirements stays. Every cell of release 1.2 keeps its place,
+orientation and footprint, and at most 150 of them change threshold (section
+17.7). The RTL, flow and ECO scripts of releases 1.1 and 1.2 stay as
+they are, and the spares are added by a stage of their own on 1.2's final
+database (section 17.6). Release 1.3 has its own sign-off configuration with
+the locked limits, the synthesized netlist of release 1.2, a frozen table
+against 1.2's final database that keeps ports, pins, pin order, outline,
+placement and clock tree, with the spare flops listed as added clock sinks,
+and the bounds of section 17.7 as goals.
+
+Every group holds the same 14 cells, which are given in the following table.
+
+=====================  ======================  =====  ====================================
+Instance suffix        Master                  Count  Use
+=====================  ======================  =====  ====================================
+sdfh_0, sdfh_1         SDFHx1_ASAP7_75t_L      2      new or retimed register
+nand2_0, nand2_1       NAND2x1_ASAP7_75t_SL    2      decodes and enables
+nor2_0, nor2_1         NOR2x1_ASAP7_75t_SL     2      decodes and enables
+aoi22_0, aoi22_1       AOI22x1_ASAP7_75t_SL    2      read multiplexer terms, hold and set
+oai21_0                OAI21x1_ASAP7_75t_SL    1      OR-AND terms
+xnor2_0                XNOR2x1_ASAP7_75t_SL    1      compares
+inv_0, inv_1           INVx1_ASAP7_75t_SL      2      polarity
+buf_0                  BUFx4_ASAP7_75t_SL      1      long nets, hold fixes
+tielo_0                TIELOx1_ASAP7_75t_SL    1      ties every unused input of the group
+=====================  ======================  =====  ====================================
+
+The gates are SLVT, because the new gates of release 1.2 closed timing only
+in SLVT (section 16.3) and a metal change cannot change a threshold later. The
+x1 drives are the smallest that the flow uses, since its don't-use list bars
+the xp drives. The flops are the scan flop of the chains, in LVT, the flavour
+that synthesis gave the two new registers of release 1.2, which closed at
++61.4 and +42.9 ps. RVT, the flavour of 5,565 of the 7,331 flops, is slower for
+a future path. SLVT would leak most, and its shorter clock to QN would take
+shift hold margin on the hop from the spare to the next flop of its chain.
+
+A group is about 7.0 um of cells in a row (1.90 um2), 8.5 um with its padding
+(section 17.6), and is placed over about three rows.
+
+17.2 Placement rule
+-------------------
+
+Every standard cell must lie within 20 um of a group. The distance is
+Manhattan (x plus y), from the cell's centre to the centre of the nearest
+group's bounding box. Standard cells are every instance except the macros,
+tap, fill and decap cells and the spares.
+
+The group sites are chosen from a checkerboard lattice over the core. Its
+points lie at 17 um steps in x and y, half a step in from the core's
+lower-left corner, where the sum of the column and row index is even, and a
+point beyond the core's upper or right edge is drawn back to 2 um inside it.
+The Manhattan Voronoi cell of such a lattice is a diamond of radius 17 um, so
+every point of the core lies within 17 um of a lattice point, except near the
+core edges and near the points left out below. The 3 um up to 20 um is left
+for the group's own extent and its placement. A lattice point is left out
+where no group can stand near it: within 1 um of a macro's halo, of a lane
+fence or of the core edge.
+
+The channels between macros are narrow and deep, and lattice points fall in
+them only by chance. A channel is the gap between two macros side by side
+whose heights overlap, with no macro between them. Each channel gets points
+of its own on its centre line, in equal steps of at most 17 um, with the end
+points half a step from the channel's ends. In the 24 um coefficient channels
+a cell beside a halo can still lie more than 17 um from the nearest point,
+and the rule for uncovered cells below then adds a group. The channels are
+given in the following table.
+
+=====================  ======================  =====  ======  ======  =====
+Channel                Between                 Width  Length  Points  Step
+=====================  ======================  =====  ======  ======  =====
+coefficient, even      even set 0 and set 1    24     88      6       14.7
+between the pairs      even set 1, odd set 0   12     88      6       14.7
+coefficient, odd       odd set 0 and set 1     24     88      6       14.7
+snapshot               snapshot even and odd   12     46      3       15.3
+=====================  ======================  =====  ======  ======  =====
+
+Sizes are in um, with the halos in the length and out of the width.
+
+Three more kinds of group are placed by the design rather than by the lattice:
+
+- Each lane fence (``fence_lane_a``, ``fence_lane_b``, 12.2 x 25.1 um) gets
+  two groups on its vertical centre line, at a quarter and three quarters of
+  its height, which join the fence's region group. A single group at the
+  centre would leave the fence's corners 18.65 um away, beyond the 17 um of
+  the plan.
+- Two groups stand 4 um either side of the centroid of the cells of
+  ``u_cfg``, on clk_cfg.
+- One group stands at the centroid of the cells of ``u_lms``.
+
+A lattice point closer than 8 um to a channel point or to one of these groups
+is dropped. A standard cell that is then more than 17 um from every site gets
+a group at its own place, and the cells are taken again until every cell is
+within 17 um of a site.
+
+The sites that the rule gives on the placement of release 1.2 are counted in
+the following table (run R28).
+
+================================================  =====
+Sites                                             Count
+================================================  =====
+lane fences                                       4
+cfg and lms                                       3
+channel points                                    21
+lattice points kept                               42
+groups at uncovered cells                         15
+groups in all                                     85
+================================================  =====
+
+17.3 Clock domains and clock leaves
+-----------------------------------
+
+The flops of a group take the clock of the logic around them. Groups in
+``fence_lane_a`` are on fclk_a, groups in ``fence_lane_b`` on fclk_b, the two
+cfg groups on clk_cfg and every other group on clk_core.
+
+A spare flop must be clocked on every edge of its clock, so that it can serve
+any register of a later change. A leaf net of a domain is eligible when it
+meets all of the following:
+
+- it drives the CLK pin of at least one scan flop of that domain,
+- its driver is a clock buffer or inverter,
+- no clock gate (ICG) lies anywhere between the clock port and the net,
+- it is not a capture column net (``clk_column_a``, ``clk_column_b``), whose
+  insertion sets the capture hold margin (section 10.4), nor a net of the
+  east_port bank (section 10.2).
+
+A leaf behind a lane FIFO entry gate is clocked one edge in 16, and one behind
+a cfg register bank gate only on a write, so neither can carry a spare.
+
+The eligible leaves that reach a group are those with a sink within 15 um of
+the group's centre, or the 5 nearest if none has. Each is scored by the least
+of the setup slack at SS and the hold slack at FF at the D and QN pins of every
+flop that it clocks, on sign-off's parasitics of release 1.2. The leaf with
+the highest score is taken, and both flops of the group go on it. Two SDFHx1
+clock pins (0.49 fF each) and a few um of wire are a small part of a leaf's
+40 to 50 fF. The worst clock pin slew of release 1.2 is 54.0 ps at TT, against
+the 60 ps limit, and sign-off reads it again with the added pins.
+
+17.4 Scan
+---------
+
+Both spare flops of a group join the chain of their own clock that passes
+nearest, so that every flop still shifts and a later change needs no scan
+wiring. Of the 10 chain flops on the chosen leaf nearest the group whose QN
+drives exactly one scan input of another scan flop, the one whose QN keeps the
+most setup slack (X) is cut. X is never the first stage of a synchronizer or
+reset chain, after which section 12 allows no cut. The chain is rejoined as
+follows:
+
+- X.QN drives ``sdfh_0``.SI,
+- ``sdfh_0``.QN drives ``sdfh_1``.SI,
+- ``sdfh_1``.QN drives the SI of X's former successor.
+
+Both spare flops invert, like every SDFH, so the two keep the chain's
+polarity. Their SE pins join X's scan enable net, which is the nearest leaf of
+the scan enable tree, and their D pins are tied low. Each chain grows by two
+flops for every group on it. In release 1.2 the chains hold 513 to 515 flops
+(clk_core), 202 and 203 (clk_cfg) and 383 (each forwarded clock), and the scan
+shift script expects each chain's new length and polarity. A scan enable leaf
+built for at most 16 SE pins (section 12) then holds two more for each group
+on it, and its slew is checked at sign-off against the 320 ps limit.
+
+17.5 Ties, names and dont_touch
+-------------------------------
+
+The group's TIELO output drives the group's tie net, which every input of every
+spare gate and the D pins of both spare flops join (26 pins). Outputs of spare
+gates are left unconnected, with no net. Every spare instance is dont_touch,
+so no repair or sizing of a later stage changes it.
+
+Groups are named ``g00``, ``g01`` and so on, in the order in which section
+17.2 chooses their sites, and instances are named ``spare_<group>_<suffix>``
+(``spare_g07_sdfh_0``, ``spare_g07_tielo_0``). The nets that a group adds are
+given in the following table.
+
+=========================  ==========================================
+Net                        Connects
+=========================  ==========================================
+``spare_<group>_tie``      TIELO output to every spare gate input and
+                           both flops' D
+``spare_<group>_scan_0``   ``sdfh_0``.QN to ``sdfh_1``.SI
+``spare_<group>_scan_1``   ``sdfh_1``.QN to the SI of X's former
+                           successor
+=========================  ==========================================
+
+17.6 Stage
+----------
+
+The spares are added by a stage on the final database of release 1.2, read
+with sign-off's parasitics at SS and FF, in the following steps.
+
+1. The sites are chosen (section 17.2), and for each group its clock, leaf and
+   scan cut (sections 17.3 and 17.4).
+2. Fill and decap cells within 8 um in x and 3 rows in y of each site are
+   removed.
+3. Every cell of release 1.2 is locked. Each spare gets one free site of
+   placement padding on each side, so that no spare abuts a cell of release
+   1.2 in its row, and the detailed placer places only the spares, starting
+   at their sites. No cell of release 1.2 moves. Cells in the lane fences
+   keep no padding of their own (section 14.1), so a spare in a fence can
+   still abut one.
+4. The ties, clock leaves and scan connections of section 17.3 to 17.5 are
+   made, and the spares' supplies are connected.
+5. The touched nets lose their wires: the tie nets, the leaf nets and scan
+   enable nets that gain sinks, the cut chain nets, the new scan nets, and
+   the nets of cells of release 1.2 that abut a spare in its row (none
+   outside the fences, by the padding). The global route then runs
+   incrementally.
+6. The route stage of the timing ECO runs unchanged (section 14.1, stage 10):
+   detailed route, fill, extraction and slack report.
+7. Where setup at SS or hold at FF misses 5 ps on that extraction, the
+   threshold of combinational cells of release 1.2 on the failing paths is
+   swapped in place. A setup miss takes cells toward SLVT, and a hold miss
+   takes cells away from SLVT where setup keeps 5 ps. A swap keeps the
+   footprint and pins, so no cell moves and no wire changes. Clock tree cells
+   and spares are never swapped, and the swaps stay within the bound of
+   section 17.7.
+8. The final database, GDS and hand-off views of release 1.3 are written.
+
+Release 1.2 signs off at +0.6 ps of setup at SS, and its ECO took 2.3 ps from
+the path ``u_nco/phase_top[0][0]`` to ``u_nco/minus_sine[0][8]``, which it did
+not touch (run R27). A like change here would fail sign-off with no cell
+allowed to move, so step 7 restores the timing ECO's 5 ps margin (section
+14.1). The 2.3 ps must be traced to a net or a clock branch before the stage
+is run.
+
+17.7 Bounds
+-----------
+
+The stage is held to the bounds in the following table, beside the limits
+that it shares with release 1.2.
+
+======================================  ==============================================
+Target                                  Release 1.3
+======================================  ==============================================
+Cells added                             14 N for the N groups of section 17.2, at
+                                        most 14 x 90 = 1,260
+Cells removed                           0
+Cells moved                             0
+Cells resized                           at most 150, threshold swaps only
+Nets rerouted                           at most 950
+Ports, pins, pin order and outline      unchanged
+Placement                               every cell of release 1.2 in its place
+Clock tree                              cells, places and sinks of release 1.2, with
+                                        the spare flops as added sinks
+Targets of the requirements             each unchanged (timing, skew and insertion,
+                                        capture windows, SLVT share, IR drop)
+Area and power                          reported beside release 1.2 (9,166.1 um2 and
+                                        18.24 mW outside the macros)
+======================================  ==============================================
+
+The bound of 90 groups leaves 26 for U - D beyond the 64 sites of section
+17.2. At 90 groups the spares add 171 um2 of cells, and with 12 SLVT cells a
+group the SLVT share rises from 11.8% to (8,268 + 1,080) / (70,335 + 1,260) =
+13.1%, against 28%.
+
+Each group touches six nets: its tie net, the clock leaf, the scan enable
+net, the cut chain net and its two new scan nets. The nets of cells of release
+1.2 that abut a spare add none outside the lane fences, by the padding. The
+router also moves neighbouring nets, so sign-off counts more changed nets than
+the stage routes again. In release 1.2 it counted 618 for the 369 that the
+stage routed, a ratio of 1.67, which gives 90 x 6 x 1.67 = 902 nets. The bound
+is set at 950, and its 48 nets above the estimate leave room for about 28
+nets of fence cells that abut a spare.
+
+The bound on cells resized follows from the endpoints that can need a swap. On
+release 1.2's final database, read with sign-off's parasitics and constraints
+(worst setup +0.6 ps at SS and worst hold +5.6 ps at FF, the same as
+sign-off's), 3 endpoints keep less than 5 ps of setup at SS and none less than
+5 ps of hold at FF. The stage may take from an untouched path about twice what
+the ECO of release 1.2 took (2 x 2.3 ps), so the endpoints within 10 ps are
+counted. They are given in the following table.
+
+===========================  =========  ==============================================
+Endpoints within 10 ps       Count      Cells on the worst path that a swap can change
+===========================  =========  ==============================================
+setup at SS                  8          2 to 13 combinational cells not yet SLVT
+                                        (13 on the nco paths), 78 in all
+hold at FF                   43         none: 28 are a QN wired straight to the
+                                        next flop, and 15 run through RVT cells only
+===========================  =========  ==============================================
+
+The bound is the setup endpoints times the cells a path can change, 8 x 13 =
+104, rounded up to 150. Hold adds nothing to it, because its paths near the
+margin have no cell that can be made slower. A hold miss after the stage
+therefore cannot be swapped away, and one below 0 ps at sign-off fails the
+release.
+
+The run record gives the measured figures of the stage (groups placed, cells
+added, nets routed again, cells swapped, and slack before and after) beside
+those of release 1.2.
+
+17.8 Metal-only change
+----------------------
+
+A later functional change is made on the final database of release 1.3 with
+its spare cells, in the metal layers alone. The base layers stay: every cell
+keeps its master, place and orientation, fill and decap cells included. This
+is sign-off's frozen ``base_layers``. M1 carries only the cells' own pins
+(section 9.7), so what may change is signal wiring on M2 to M7 and the vias V1
+to V6 that join it to the pins and to each other. Nothing of the block lies
+on M8 or M9, so V7 stays empty. The supply grid and the wiring of every clock
+net stay as they are.
+
+Spare cells are taken into a change as follows.
+
+1. A spare gate input that the change uses leaves its group's tie net. The
+   branch of the tie net's wiring to that pin is removed, and the pin joins
+   the new net. The tie net keeps its other branches.
+2. A spare gate output gets its new net.
+3. A spare flop that the change uses keeps its clock leaf, its scan input and
+   output and its scan enable. Only its D is taken off the tie net and wired
+   to the new logic, and the new loads are added to its QN, which also keeps
+   driving the next scan input. The spare flop has no reset pin, so a reset,
+   where the change needs one, is a gate term on D.
+4. The new and changed nets are routed with every other net held. The router
+   also moves neighbouring nets and clock trunks, and marking their wiring
+   fixed or dont_touch does not stop it (release 1.2's stage routed 369 nets
+   and changed 618). The route is therefore made in a scratch session that
+   reads the DEF of the changed design, in which every held net is made
+   special with its shapes as special wires. The changed nets are routed
+   there, and their wiring is spliced back into the DEF of the changed design.
+5. Sign-off runs on the result with its own configuration, whose frozen table
+   keeps ``base_layers``, ports, pins, pin order and outline against the final
+   database of release 1.3.
+
+The chains' order and polarity do not change in such a change, since a used
+spare flop stays where it is in its chain.
