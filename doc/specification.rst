@@ -1879,11 +1879,18 @@ a cfg register bank gate only on a write, so neither can carry a spare.
 The eligible leaves that reach a group are those with a sink within 15 um of
 the group's centre, or the 5 nearest if none has. Each is scored by the least
 of the setup slack at SS and the hold slack at FF at the D and QN pins of every
-flop that it clocks, on sign-off's parasitics of release 1.2. The leaf with
-the highest score is taken, and both flops of the group go on it. Two SDFHx1
-clock pins (0.49 fF each) and a few um of wire are a small part of a leaf's
-40 to 50 fF. The worst clock pin slew of release 1.2 is 54.0 ps at TT, against
-the 60 ps limit, and sign-off reads it again with the added pins.
+flop that it clocks, on sign-off's parasitics of release 1.2. Of the leaves
+that keep at least 15 ps, the one that carries the fewest groups so far is
+taken, and among those the one with the best score, so that groups do not
+pile onto one leaf; where none keeps 15 ps, the best score is taken. Both
+flops of a group go on the chosen leaf. The leaf is routed again whole, which
+moves its sinks' clock arrival by a few tenths of a picosecond either way, so
+a leaf that launches or captures a path within 15 ps of its limit is kept
+out. The leaves carry 9.5 to 33 fF at TT, and two SDFHx1 clock pins (0.49 fF
+each) and a few um of wire add up to about 2 fF. The worst clock pin slew of
+release 1.2 is 54.0 ps at TT (``u_reset_chain_cfg/rst_first`` on a 32.8 fF
+clk_cfg leaf), against the 60 ps limit, and sign-off reads it again with the
+added pins.
 
 17.4 Scan
 ---------
@@ -1940,23 +1947,30 @@ with sign-off's parasitics at SS and FF, in the following steps.
 
 1. The sites are chosen (section 17.2), and for each group its clock, leaf and
    scan cut (sections 17.3 and 17.4).
-2. Fill and decap cells within 8 um in x and 3 rows in y of each site are
-   removed.
-3. Every cell of release 1.2 is locked. Each spare gets one free site of
-   placement padding on each side, so that no spare abuts a cell of release
-   1.2 in its row, and the detailed placer places only the spares, starting
-   at their sites. No cell of release 1.2 moves. Cells in the lane fences
-   keep no padding of their own (section 14.1), so a spare in a fence can
-   still abut one.
-4. The ties, clock leaves and scan connections of section 17.3 to 17.5 are
+2. Fill and decap cells within 10 um in x and 6 rows in y of each site are
+   removed, and those of the whole fence for a fence group.
+3. Each spare takes the free run of sites nearest its group's site, within
+   6 rows, with one free site on either side, so that no spare abuts a cell
+   of release 1.2 in its row. The lane fences are packed with no free site
+   between cells (section 14.1), so a fence group takes any row of its fence
+   and its spares abut the cells there. The stage places the spares itself,
+   since the detailed placer places every member of a fence's group once one
+   member can move, and fails on the locked ones. No cell of release 1.2
+   moves, and the placement check runs on the result.
+4. The ties, clock leaves and scan connections of sections 17.3 to 17.5 are
    made, and the spares' supplies are connected.
 5. The touched nets lose their wires: the tie nets, the leaf nets and scan
-   enable nets that gain sinks, the cut chain nets, the new scan nets, and
-   the nets of cells of release 1.2 that abut a spare in its row (none
-   outside the fences, by the padding). The global route then runs
-   incrementally.
+   enable nets that gain sinks, the cut chain nets, the new scan nets, the
+   nets of cells of release 1.2 that abut a spare in its row (inside the
+   fences only), and every net whose wire has a point on a gcell line inside
+   one of its own pins. The last are routed again as in the timing ECO
+   (section 14.1), since the router otherwise takes such a pin in by the
+   wire's end with no access point in its window and stops with DRT-1231,
+   as the first trial of this stage did (run R28a). The global route then
+   runs incrementally.
 6. The route stage of the timing ECO runs unchanged (section 14.1, stage 10):
-   detailed route, fill, extraction and slack report.
+   detailed route, fill, extraction and slack report. Where the incremental
+   route stops, the stage fails: a whole route would change every wired net.
 7. Where setup at SS or hold at FF misses 5 ps on that extraction, the
    threshold of combinational cells of release 1.2 on the failing paths is
    swapped in place. A setup miss takes cells toward SLVT, and a hold miss

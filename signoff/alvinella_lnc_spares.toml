@@ -56,4 +56,4 @@ max    = 150
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1300
+max    = 1350
