@@ -347,8 +347,9 @@ named by their ``+test=`` argument.
      - moderate
      - The nets of cells that abut a spare are routed again as in release
        1.2 (none outside the lane fences, by the padding), and the bound is
-       the touched nets times the measured ratio of 1.67,
-       90 x 6 x 1.67 = 902, set at 950.
+       the nets that the stage routes again times the measured ratio of
+       1.67: 780 x 618 / 369 = 1,306, set at 1,350 (specification section
+       17.7).
      - sign-off goal ``nets_rerouted`` of release 1.3
    * - DR-35
      - A spare flop on a gated leaf is clocked one edge in 16 behind a lane
@@ -367,6 +368,58 @@ named by their ``+test=`` argument.
      - Both flops of a group are stitched into the nearest chain of their
        own clock, with the scan enable of the nearest enable leaf.
      - scan shift script through every chain, with the new lengths
+   * - DR-37
+     - The first trial of the stage (run R28a) stopped in its third
+       incremental route pass with DRT-1231 at
+       ``u_a_match/line_b[14][4]/D``, 1.8 um from a spare. The pin's net
+       kept release 1.2's wire, which has a point on the gcell line
+       x = 96.9 um inside the pin's box, the failure that the timing ECO
+       mends (run R13). The fallback of a whole route would change every
+       wired net, far beyond the bound on nets rerouted.
+     - serious
+     - The stage routes again, from no wire, every net with a point on a
+       gcell line inside one of its own pins (197 on release 1.2's
+       database), the bound on nets rerouted counts them, and the stage
+       fails where the incremental route stops, with no whole route.
+     - route of the spare stage in run R28, with 0 violations; sign-off
+       goal ``nets_rerouted``
+   * - DR-38
+     - The leaf score left out hold at QN, and each chosen leaf is routed
+       again whole. In R28a both cfg groups took the leaf that launches
+       release 1.2's worst hold path at FF (+5.6 ps, ``u_cfg/lms_cfg[19]``
+       to ``u_lms/delay_limit_mask[34]``), whose branch to that flop
+       carries 5.3 ps, so a rerouted branch 0.6 ps faster misses the 5 ps
+       margin, which no threshold swap can restore.
+     - serious
+     - The score takes the least of setup and hold at D and QN of every
+       sink, and leaves that keep less than 15 ps are passed over where
+       another is within reach. Keeping the leaf's wire and routing only
+       the new branch was not done.
+     - spare stage report (leaf and score of each group), the timing
+       stage's hold figure and sign-off hold at FF
+   * - DR-39
+     - In R28a the 85 groups took 44 leaves, four groups on each of three
+       of them; one leaf's span grew from 16.7 to 50.2 um and its load by
+       about 47%, delaying its 30 sinks by about 1.9 ps at FF and 3.5 ps at
+       SS. The plan's figures gave leaves 40 to 50 fF, where they carry 9.5
+       to 33 fF.
+     - moderate
+     - Of the leaves within reach that keep 15 ps, the one carrying the
+       fewest groups so far is taken; the specification gives the measured
+       loads.
+     - stage report (67 leaves, at most 4 groups on one, in R28); clock
+       report of release 1.3
+   * - DR-40
+     - The stage's site rule differed from the specification (two groups
+       in each fence against one, the lattice half a step in from the
+       corner, five points in a coefficient channel where the plan asked
+       for seven, fill cleared over 10 um and 6 rows against 8 um and 3
+       rows), so the plan's site count did not describe the build.
+     - minor
+     - The specification gives the rule that the stage runs and the site
+       counts of the run.
+     - stage report's site counts against specification section 17.2;
+       group map script at 20 um
 
 DR-16 to DR-18 come from a reading of the changed floorplan (section 9 of
 the specification: coefficient row from the west core edge, both lane
@@ -408,6 +461,22 @@ release 1.3 (specification section 17) against the requirements and the
 record of run R27. Cases worked without a fault: the reach of the 17 um
 lattice with 3 um for a group's extent, the chain's polarity with two
 inverting spare flops, and the SLVT share at 90 groups (13.1%).
+
+DR-37 to DR-40 come from a reading of specification section 17 and the
+stage's scripts, with the requirements, the record of run R27 and the
+placed database of the stage's first trial (R28a), by a reader with no part
+in them. Cases worked without a fault, with a tool where named: no group
+takes a leaf of release 1.2's worst setup path (the lowest score taken in
+R28a was 17.7 ps); the leaf with the worst clock pin slew (54.0 ps at TT, a
+probe on release 1.2) was not taken, and two more pins with 10 um of wire
+would give about 57 ps; both spares sit on the leaf of the flop that the
+chain is cut after in every group (trial database), and the LVT spare's
+clock-to-output at FF (31.5 ps against 38.0 ps for RVT) leaves the hop to
+the successor about 9.4 ps at worst; four sinks more among about 388 on a
+lane clock move the lane's port skew by less than 0.4 ps; sign-off's
+structure, equiv and crossings checks passed on the placed trial (run
+R28a); the frozen exceptions cover the 170 added clock sinks. DRC was not
+run on the trial.
 
 At commit 51ea703 every bench run named above passes. DR-3 was not met
 after the clock tree of run R05. It is met on the routed design from run

@@ -1880,10 +1880,17 @@ The eligible leaves that reach a group are those with a sink within 15 um of
 the group's centre, or the 5 nearest if none has. Each is scored by the least
 of the setup slack at SS and the hold slack at FF at the D and QN pins of every
 flop that it clocks, on sign-off's parasitics of release 1.2. Of the leaves
-that keep at least 15 ps, the one that carries the fewest groups so far is
-taken, and among those the one with the best score, so that groups do not
-pile onto one leaf; where none keeps 15 ps, the best score is taken. Both
-flops of a group go on the chosen leaf. The leaf is routed again whole, which
+within reach that keep at least 15 ps, the one that carries the fewest groups
+so far is taken, and among those the one with the best score, so that groups
+do not pile onto one leaf. Where none within reach keeps 15 ps, the 5 nearest
+are searched the same way, and where none of those does either, the best
+score within reach is taken. Near cfg, the only clk_cfg leaves within reach
+launch release 1.2's worst hold path (+5.6 ps at FF, ``u_cfg/lms_cfg[19]``
+to ``u_lms/delay_limit_mask[34]``) or carry its worst clock pin slew. A leaf
+whose worst clock pin slew at SS is more than 85% of the worst eligible
+leaf's is passed over where its domain has another, since two more pins and
+their wire add about a tenth to a leaf's load. Both flops of a group go on
+the chosen leaf. The leaf is routed again whole, which
 moves its sinks' clock arrival by a few tenths of a picosecond either way, so
 a leaf that launches or captures a path within 15 ps of its limit is kept
 out. The leaves carry 9.5 to 33 fF at TT, and two SDFHx1 clock pins (0.49 fF
@@ -2001,7 +2008,7 @@ Cells added                             14 N for the N groups of section 17.2, a
 Cells removed                           0
 Cells moved                             0
 Cells resized                           at most 150, threshold swaps only
-Nets rerouted                           at most 950
+Nets rerouted                           at most 1,350
 Ports, pins, pin order and outline      unchanged
 Placement                               every cell of release 1.2 in its place
 Clock tree                              cells, places and sinks of release 1.2, with
@@ -2012,19 +2019,21 @@ Area and power                          reported beside release 1.2 (9,166.1 um2
                                         18.24 mW outside the macros)
 ======================================  ==============================================
 
-The bound of 90 groups leaves 26 for U - D beyond the 64 sites of section
-17.2. At 90 groups the spares add 171 um2 of cells, and with 12 SLVT cells a
-group the SLVT share rises from 11.8% to (8,268 + 1,080) / (70,335 + 1,260) =
-13.1%, against 28%.
+The rule of section 17.2 gives 85 groups on release 1.2's placement, so the
+stage adds 1,190 cells (161.1 um2, 1.8% of the cell area), within the bound
+of 90 groups. With 12 SLVT cells a group the SLVT share rises from 11.8% by
+at most (1,080 / 71,595) 1.5 points, against 28%.
 
 Each group touches six nets: its tie net, the clock leaf, the scan enable
-net, the cut chain net and its two new scan nets. The nets of cells of release
-1.2 that abut a spare add none outside the lane fences, by the padding. The
-router also moves neighbouring nets, so sign-off counts more changed nets than
-the stage routes again. In release 1.2 it counted 618 for the 369 that the
-stage routed, a ratio of 1.67, which gives 90 x 6 x 1.67 = 902 nets. The bound
-is set at 950, and its 48 nets above the estimate leave room for about 28
-nets of fence cells that abut a spare.
+net, the cut chain net and its two new scan nets, fewer where groups share a
+leaf or an enable net. The nets of cells of release 1.2 that abut a spare
+add some inside the lane fences, and the nets split on a pin (section 17.6,
+step 5) are routed again with them. On release 1.2's database the stage
+routes 780 nets again: those of 85 groups, of 38 abutting fence cells and
+197 split nets. The router also moves neighbouring nets, so sign-off counts
+more changed nets than the stage routes again. In release 1.2 it counted 618
+for the 369 that the stage routed, a ratio of 1.67, which gives 780 x 618 /
+369 = 1,306 nets. The bound is 1,350.
 
 The bound on cells resized follows from the endpoints that can need a swap. On
 release 1.2's final database, read with sign-off's parasitics and constraints

@@ -356,11 +356,30 @@ foreach net [$block getNets] {
     continue
   }
   set score 1e6
+  set slew 0.0
   foreach sink $sinks {
     set score [expr {min($score, [dict get $flop_slack [$sink getName]])}]
+    set slew  [expr {max($slew, [get_property [get_pins [$sink getName]/CLK] slew_max])}]
   }
-  dict set leaves [$net getName] [dict create net $net port $port sinks $sinks score $score]
+  dict set leaves [$net getName] [dict create net $net port $port sinks $sinks score $score slew $slew]
 }
+
+# Release 1.2's worst clock pin slew is 54.0 ps at TT against the 60 ps
+# limit. A leaf whose worst clock pin at SS comes within 15% of the worst
+# eligible leaf's is passed over where its domain has another, since two
+# more pins and their wire add about a tenth to a leaf's load.
+set worst_slew 0.0
+dict for {name leaf} $leaves {
+  set worst_slew [expr {max($worst_slew, [dict get $leaf slew])}]
+}
+set slew_limit [expr {0.85 * $worst_slew}]
+set slow_leaves 0
+dict for {name leaf} $leaves {
+  if {[dict get $leaf slew] > $slew_limit} {
+    incr slow_leaves
+  }
+}
+puts [format "eco_spares: %d leaves with clock pin slew above %.1f ps at SS" $slow_leaves $slew_limit]
 foreach domain {clk_core clk_cfg fclk_a fclk_b} {
   set count 0
   dict for {name leaf} $leaves {
@@ -373,13 +392,22 @@ foreach domain {clk_core clk_cfg fclk_a fclk_b} {
 
 # Of the leaves within reach that keep 15 ps, the one carrying the fewest
 # groups so far is taken, and among those the one with the best score, so
-# that groups do not pile onto one leaf.
+# that groups do not pile onto one leaf. Where none within reach keeps
+# 15 ps, the five nearest are searched: near cfg the only clk_cfg leaves
+# within reach launch release 1.2's worst hold path (+5.6 ps at FF) or
+# carry its worst clock pin slew.
 set leaf_uses {}
 proc leaf_for {domain x y} {
-  global leaves leaf_reach_um leaf_uses
+  global leaves leaf_reach_um leaf_uses slew_limit
   set ranked {}
+  set fast 0
   dict for {name leaf} $leaves {
-    if {[dict get $leaf port] ne $domain} {
+    if {[dict get $leaf port] eq $domain && [dict get $leaf slew] <= $slew_limit} {
+      set fast 1
+    }
+  }
+  dict for {name leaf} $leaves {
+    if {[dict get $leaf port] ne $domain || ($fast && [dict get $leaf slew] > $slew_limit)} {
       continue
     }
     set best 1e12
@@ -403,12 +431,21 @@ proc leaf_for {domain x y} {
     set within [lrange $ranked 0 4]
   }
   set good {}
-  foreach item $within {
-    if {[dict get $leaves [lindex $item 1] score] >= 15.0} {
+  foreach item [concat $within [lrange $ranked 0 4]] {
+    set name [lindex $item 1]
+    if {[dict get $leaves $name score] >= 15.0 && [lsearch -exact -index 1 $good $name] < 0} {
       lappend good $item
     }
   }
-  if {[llength $good] > 0} {
+  set near {}
+  foreach item $good {
+    if {[lsearch -exact $within $item] >= 0} {
+      lappend near $item
+    }
+  }
+  if {[llength $near] > 0} {
+    set within $near
+  } elseif {[llength $good] > 0} {
     set within $good
   }
   set chosen ""
@@ -591,6 +628,7 @@ foreach site $plans {
   dict set site before [[$chosen_next getInst] getName]
   dict set site enable [$enable getName]
   dict set site score [dict get $leaves [dict get $site leaf] score]
+  dict set site slew [dict get $leaves [dict get $site leaf] slew]
   dict set site shift_hold $chosen_hold
   dict set site qn_slack $chosen_slack
   dict set site leaf_driver [[[driver_of $leaf] getInst] getName]
@@ -921,10 +959,10 @@ puts $report [format "eco neighbours          %d" $neighbours]
 puts $report [format "nets split on a pin     %d" $split_nets]
 puts $report [format "nets routed again       %d" $rerouted]
 foreach site $groups placed $placed_centres {
-  puts $report [format "group                   %s %-7s %-8s %7.2f %7.2f  %4.1f x %3.1f um  leaf %s (%s, %.1f ps)  after %s (%.1f ps)  before %s (shift hold %.1f ps)  enable %s" \
+  puts $report [format "group                   %s %-7s %-8s %7.2f %7.2f  %4.1f x %3.1f um  leaf %s (%s, %.1f ps, slew %.1f ps)  after %s (%.1f ps)  before %s (shift hold %.1f ps)  enable %s" \
     [dict get $site group] [dict get $site kind] [dict get $site domain] \
     [um [dict get $placed x]] [um [dict get $placed y]] [um [dict get $placed width]] [um [dict get $placed height]] \
-    [dict get $site leaf] [dict get $site leaf_driver] [dict get $site score] \
+    [dict get $site leaf] [dict get $site leaf_driver] [dict get $site score] [dict get $site slew] \
     [dict get $site after] [dict get $site qn_slack] [dict get $site before] [dict get $site shift_hold] [dict get $site enable]]
 }
 foreach inst $new_cells {
