@@ -1,0 +1,82 @@
+.. ===========================================================================
+.. r28_spares.rst
+.. Spare cell groups of release 1.3, runs R28a to R29
+.. ===========================================================================
+
+R28a to R29 spare cell groups
+=============================
+
+Release 1.3 adds groups of spare cells to release 1.2's final database, so
+that a later functional change can be made in the metal layers alone
+(specification, section 17). Figures are at the slow corner in mode
+``func`` unless stated.
+
+The 2.3 ps of release 1.2
+-------------------------
+
+Release 1.2's worst setup path at SS, from ``u_nco/phase_top[0][0]`` to
+``u_nco/minus_sine[0][8]``, kept +2.9 ps in 1.1 and +0.6 ps in 1.2, with no
+NCO cell in the ECO's cones. The path was read stage by stage on both
+databases with sign-off's parasitics and its way of loading the design,
+which gave +2.882 and +0.592 ps, as sign-off did. Every data arc, the
+capture branch and the reconvergence pessimism agree within 0.03 ps. The
+launch clock reaches ``phase_top[0][0]/CLK`` 2.26 ps later in 1.2 (217.53
+against 219.79 ps), and the stages that changed by more than 0.1 ps are
+given in the following table.
+
+========================================  ===============  ===============  ======
+Stage of the launch branch                Load (fF)        Delay (ps)       Change
+========================================  ===============  ===============  ======
+wire into ``clkbuf_2_1_0_clk_core_regs``  -                3.86 to 4.09     +0.23
+``clkbuf_2_1_0_clk_core_regs``            17.02 to 19.39   22.24 to 22.80   +0.56
+wire into ``clkbuf_4_6_0_clk_core_regs``  -                5.48 to 5.96     +0.48
+``clkbuf_4_6_0_clk_core_regs``            39.23 to 39.89   24.41 to 24.89   +0.48
+wire into ``clkbuf_leaf_51_clk_core_regs``  -              23.86 to 24.33   +0.47
+``clkbuf_leaf_51_clk_core_regs``          20.39            29.52 to 29.66   +0.14
+========================================  ===============  ===============  ======
+
+Neither ``clknet_2_1_0_clk_core_regs`` nor ``clknet_4_6_0_clk_core_regs``
+was routed again, and their wires are 1.1's. Only the three upper nets of
+the clk_core tree carry the double-spacing rule, so the ECO's rerouted and
+new cfg nets took the tracks beside these two: ``u_cfg/_1159_`` runs
+13.6 um beside the first on M6 (+1.64 fF), the new ``eco_rail_net_7`` 7.6 um
+on M7 (+0.92 fF), and the tap net ``u_cfg/eco_rail_tap_net_9`` and others
+add the rest. Sign-off grounds coupling capacitance, so the added load
+slows the level 2 and level 4 buffers and the steeper slew carries into the
+leaf. With 1.1's parasitics read back for the three nets alone on 1.2's
+database, the path gains 1.35, 0.65 and 0.38 ps (``clknet_1_0_0``, whose
+pin stubs the ECO's router changed). The 369 nets that the stage routed
+again and the 499 nets whose routes differ between the two DEFs were not
+reconciled, and the 0.38 ps of ``clknet_1_0_0`` was not split between its
+stubs and its new neighbours.
+
+The spare stage routes more nets again than the ECO did, across the whole
+die, so a like disturbance of an untouched clock branch is expected. Its
+last step restores the timing ECO's 5 ps margin by threshold swaps in
+place (design review DR-32).
+
+First trial (R28a)
+------------------
+
+R28a ran the spare stage of 5f28441's parent, without the split-net pass,
+on a copy of R27's build (release 1.2 as signed off). The first two trials
+of the placement step stopped in the legalizer with DPL-0017 on a locked
+lane fence member: the detailed placer places every member of a fence's
+group once one member can move. The stage now places the spares itself,
+in the free run of sites nearest each group's site, and the placement check
+runs on the result. The third trial placed 85 groups (1,190 cells,
+161.1 um2), the largest distance from a standard cell to a group was
+18.77 um, and sign-off's structure, equiv, crossings and frozen checks
+passed on the placed database (``--only``, 4 of 4). Its incremental route
+of 554 nets stopped in the third pass with DRT-1231 at
+``u_a_match/line_b[14][4]/D``, whose net kept release 1.2's wire with a
+point on the gcell line x = 96.9 um inside the pin (design review DR-37).
+A reading of the trial's placed database found the other faults of DR-38 to
+DR-40: the cfg groups on the leaf that launches 1.2's worst hold path, up
+to four groups on one leaf, and the site rule against the specification.
+
+The stage now routes again every net split on a pin (197), scores leaves
+with hold at QN too, takes the leaf with the fewest groups among those that
+keep 15 ps, searches the five nearest leaves where none within reach keeps
+15 ps, passes over leaves within 15% of the worst eligible clock pin slew,
+and fails where the incremental route stops.
