@@ -240,15 +240,19 @@ foreach lane {a b} {
     }
   }
   # After the clock tree and the ECOs, the fences also hold the buffers
-  # that those stages added beside the capture cells.
+  # that those stages added beside the capture cells, and from release 1.3
+  # the spare groups placed in them.
   set captured 0
   set buffers  0
   set later    0
+  set spares   0
   foreach inst $members {
     if {[string match "u_lane_capture_$lane/*" [$inst getName]]} {
       incr captured
     } elseif {[string match "port_buffer_*" [$inst getName]] && [lane_port_buffer $inst] eq $lane} {
       incr buffers
+    } elseif {[info exists ::env(ROUTED)] && [string match "spare_*" [$inst getName]]} {
+      incr spares
     } elseif {[info exists ::env(ROUTED)] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       incr later
     }
@@ -256,7 +260,10 @@ foreach lane {a b} {
   if {$later > 0} {
     puts "lane $lane fence: $later buffers added after placement"
   }
-  if {$captured == 0 || $captured + $buffers + $later != [llength $members]} {
+  if {$spares > 0} {
+    puts "lane $lane fence: $spares spare cells"
+  }
+  if {$captured == 0 || $captured + $buffers + $later + $spares != [llength $members]} {
     violation "lane $lane fence holds $captured capture cells and $buffers port buffers of [llength $members] members"
   }
   if {$buffers != 21} {
