@@ -67,11 +67,11 @@ what stays for chip integration is given in the following table.
 =====================================  ==============================================
 Item                                   Release 1.3 against 1.2
 =====================================  ==============================================
-gate netlist                           about 1,000 added spare cells (at most 1,260),
+gate netlist                           1,190 added spare cells in 85 groups,
                                        named ``spare_g<nn>_*``, gate outputs
                                        unconnected, inputs on a TIELO per group
-cell thresholds                        at most 150 cells of release 1.2 swapped in
-                                       place to another threshold, for timing margin
+cell thresholds                        2 cells of release 1.2 (u_nco) swapped in
+                                       place to SLVT for setup margin (bound 150)
 scan chains                            each chain longer by two flops for every group
                                        on it, same ports and polarity
 GDS, netlists, SPEF                    new files, written from 1.3's final database
@@ -92,8 +92,31 @@ clock tree                             unchanged but for the spare flops as adde
 =====================================  ==============================================
 
 A chip-level scan test must expect the new chain lengths, which the pin map
-and the scan ports do not show. They are given with the run figures of
-release 1.3. Chip LVS and power analysis take the netlist with physical cells
+and the scan ports do not show. They are given in the following table, from
+the scan shift script on the final netlist of release 1.3 (run R29).
+
+=====  ========  ===========  ===========
+Chain  Clock     Release 1.2  Release 1.3
+=====  ========  ===========  ===========
+0      clk_core  513          533
+1      clk_core  513          533
+2      clk_core  513          523
+3      clk_core  513          523
+4      clk_core  513          531
+5      clk_core  514          524
+6      clk_core  513          521
+7      clk_core  515          533
+8      clk_core  513          525
+9      clk_core  513          523
+10     clk_core  513          519
+11     clk_core  514          530
+12     clk_cfg   202          202
+13     clk_cfg   203          207
+14     fclk_a    383          387
+15     fclk_b    383          387
+=====  ========  ===========  ===========
+
+Chip LVS and power analysis take the netlist with physical cells
 of release 1.3, since the spare cells are real instances with supply
 connections.
 

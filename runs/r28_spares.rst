@@ -80,3 +80,53 @@ with hold at QN too, takes the leaf with the fewest groups among those that
 keep 15 ps, searches the five nearest leaves where none within reach keeps
 15 ps, passes over leaves within 15% of the worst eligible clock pin slew,
 and fails where the incremental route stops.
+
+Trial of the stage (R28)
+------------------------
+
+R28 ran ``make spares-final`` of 5f28441 on the same copy of R27's build,
+then sign-off of release 1.3's configuration and every own script with its
+variables. The stage's figures are given in the following table.
+
+======================================  ==============================
+Stage figure (R28)                      Value
+======================================  ==============================
+groups                                  85: 4 in the fences, 2 beside
+                                        cfg, 1 beside lms, 21 on
+                                        channel centre lines, 42 on the
+                                        lattice, 15 at uncovered cells
+cells added                             1,190 (161.1 um2)
+largest distance, cell to group         18.77 um (``u_a_match/_0850_``)
+leaves taken                            66, at most 4 groups on one
+fill cells taken out and refilled       27,082
+abutting fence cells                    38
+nets split on a pin                     197
+nets routed again                       778 by the stage, 1,171 changed
+                                        by sign-off's count
+detailed route                          1,906 s, 27.8 GB, 0 violations
+setup, hold, shift hold at the route    +0.8, +2.2, +2.2 ps, no slew
+                                        miss
+threshold swaps                         2 (``u_nco/_7653_`` NOR2x1 and
+                                        ``u_nco/place3921`` BUFx2, LVT to
+                                        SLVT), setup +0.8 to +6.0 ps
+======================================  ==============================
+
+After the route the NCO paths into ``minus_sine[0][8]`` and ``[0][7]``
+were again the worst, at +0.8 ps (release 1.2: +0.6 ps at sign-off), and
+the two swaps on them restored the 5 ps margin. Hold kept +2.2 ps at FF, below the
+stage's 5 ps margin, on the scan input path from
+``u_frac_delay/product_e[4][5]`` to ``product_e[5][6]/SI``, whose capture
+leaf ``clknet_leaf_5_clk_core_regs`` took channel group g09: the leaf's
+clock to that flop came 3.4 ps later. The leaf score reads hold at each
+sink's D and QN but not at SI, where the func mode still times hold, and the
+path has no combinational cell that a swap could slow. The miss of the 5 ps
+margin stands in the open list; sign-off's hold limit of 0 ps is met.
+
+Sign-off of release 1.3 on R28's database passed every check but the
+record, which had no row for the new configuration: lock 2 of 2, frozen 7 of
+7 (170 added clock sinks under the exception), goals 8 of 8 (cells moved 0,
+removed 0, added 1,190, resized 2, nets rerouted 1,171 against 1,350), setup
++6.0 ps at SS, hold +2.2 ps at FF, clock pin slew 54.8 ps at TT, IR drop
+0.97%, 63.55 mW. The own scripts passed on it but the floorplan check,
+whose fence member count did not know spare cells; it counts them now
+(6c53999) and passed on R28's database.
