@@ -35,3 +35,21 @@ alvinella_lnc_rail_flags,setup_slack_ns,0.000592
 alvinella_lnc_rail_flags,synth_cells,66681
 alvinella_lnc_rail_flags,timed_endpoints,38000
 alvinella_lnc_rail_flags,wire_length_um,386427
+alvinella_lnc_spares,bench_cycles,37211
+alvinella_lnc_spares,bench_in_samples_per_cycle,2
+alvinella_lnc_spares,bench_out_samples_per_cycle,1
+alvinella_lnc_spares,bench_workload_from_ns,27786.1
+alvinella_lnc_spares,bench_workload_to_ns,33019.9
+alvinella_lnc_spares,cell_area_um2,9327.19
+alvinella_lnc_spares,core_area_um2,32190.3
+alvinella_lnc_spares,die_area_um2,33790.8
+alvinella_lnc_spares,excepted_endpoints,994
+alvinella_lnc_spares,exceptions,22
+alvinella_lnc_spares,hold_slack_ns,0.002207
+alvinella_lnc_spares,max_delays_ns,6.7778
+alvinella_lnc_spares,period_ns,0.8889
+alvinella_lnc_spares,power_mw,63.554
+alvinella_lnc_spares,setup_slack_ns,0.006033
+alvinella_lnc_spares,synth_cells,66681
+alvinella_lnc_spares,timed_endpoints,38510
+alvinella_lnc_spares,wire_length_um,391428
