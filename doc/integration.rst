@@ -23,7 +23,7 @@ macros and 66,581 placed cells before the clock trees in release 1.1
 specification, and its ports and registers in the alvinella_lnc interface.
 
 Figures measured on a routed database come from one run and are collected in
-section 9. They are from run R27, whose final database of release 1.2 signs
+section 9. They are from run R29, whose final database of release 1.3 signs
 off.
 
 1.1 Release 1.2
@@ -366,9 +366,9 @@ registered once at the pins.
 ================
 
 The views that the block hands to chip integration are listed below. Those
-of release 1.2 are written into ``build/eco/rail_flags/final``, and its pin
-map into ``build/pin_map_rail_flags``; release 1.1's stay in
-``build/flow/final``.
+of release 1.3 are written into ``build/eco/spares/final``, and its pin map
+into ``build/pin_map_spares``; release 1.2's stay in
+``build/eco/rail_flags/final`` and release 1.1's in ``build/flow/final``.
 
 =============  ================================================================
 View           Contents
@@ -405,18 +405,18 @@ these documents.
 =============
 
 The figures that come from a routed database are listed below, all from the
-whole sign-off run of release 1.2 in run R27. Release 1.1 (run R25) gave
-the same values to the digits shown, except the clk_cfg insertion of 189.4
-and 115.7 ps.
+whole sign-off run of release 1.3 in run R29. Release 1.2 (runs R27 and
+R29) gave 0.96% and 0.81% of drop, 63.2 mW and a mean clk_cfg insertion of
+190.6 and 116.5 ps.
 
 =================================  ====================  =====
 Figure                             Value                 Run
 =================================  ====================  =====
-Static IR drop, VDD                0.96% (6.75 mV)       R27
-Static IR drop, VSS                0.81% (5.67 mV)       R27
-Power at TT, workload activity     63.2 mW               R27
-of which the six SRAM macros       45.0 mW               R27
-Mean clk_cfg insertion, SS / FF    190.6 / 116.5 ps      R27
+Static IR drop, VDD                0.97% (6.76 mV)       R29
+Static IR drop, VSS                0.81% (5.68 mV)       R29
+Power at TT, workload activity     63.6 mW               R29
+of which the six SRAM macros       45.0 mW               R29
+Mean clk_cfg insertion, SS / FF    190.7 / 116.6 ps      R29
 =================================  ====================  =====
 
 10 Estimates

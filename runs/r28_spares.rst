@@ -130,3 +130,67 @@ removed 0, added 1,190, resized 2, nets rerouted 1,171 against 1,350), setup
 0.97%, 63.55 mW. The own scripts passed on it but the floorplan check,
 whose fence member count did not know spare cells; it counts them now
 (6c53999) and passed on R28's database.
+
+Release 1.3 (R29)
+-----------------
+
+R29 is ``make signoff THREADS=8 RECORD=spares`` from a fresh clean checkout
+of 5f28441 beside the locked copy, with an empty home, started at 03:39:42
+UTC and ended at 07:47:55 UTC with make exit 0 (4 h 8 min). It built release 1.1 from nothing, applied release
+1.2's ECO, signed off both, built the spare stage beside their own
+scripts, signed off release 1.3 with its record written, and ran every own
+script on each database. At 04:53:54, while release 1.1 was in its
+detailed route and before any step had read it, the checkout's
+``scripts/check_floorplan.tcl`` was replaced by its fix of 6c53999 (the
+fence member count of R28); no other file of the checkout was changed.
+
+Releases 1.1 and 1.2 repeated their records: the routes of both ran
+through the same violation counts as R26 and R27 (1.1's ECO route 17,386,
+1,192, 655, 24, 2, 2, 0), and sign-off gave SIGNOFF PASS on
+``alvinella_lnc`` (29 checks, setup +2.9 ps, hold +6.3 ps, 9,162.3 um2,
+63.19 mW) and on ``alvinella_lnc_rail_flags`` (30 checks, +0.6 ps,
++5.6 ps, 9,166.1 um2, 63.21 mW), each matching its record. Every own script
+passed on both databases. The spare stage's report equals R28's line for
+line (groups, leaves, cuts, 778 nets routed again, the route's +0.8, +2.2
+and +2.2 ps and the two swaps); its detailed route took 1,763 s and 28.1 GB.
+
+Sign-off of release 1.3 in R29 gave ``SIGNOFF PASS`` on
+``alvinella_lnc_spares`` with 29 checks and wrote its 18 figures to
+``runs/signoff.csv``. Its figures beside release 1.2's are given in the
+following table.
+
+==================================  ==================  ==================
+Figure                              1.2 (R27, R29)      1.3 (R29)
+==================================  ==================  ==================
+Verdict                             SIGNOFF PASS, 30    SIGNOFF PASS, 29
+Frozen, goals                       7 of 7, 6 of 6      7 of 7, 8 of 8
+Cells moved / removed / added /     0 / 44 / 84 / 0     0 / 0 / 1,190 / 2
+resized
+Nets rerouted                       618                 1,171 (bound 1,350)
+Setup WNS, SS                       +0.6 ps             +6.0 ps
+Hold WNS, FF                        +5.6 ps             +2.2 ps
+Shift setup, SS / hold, FF          +262.4 / +5.6 ps    +263.2 / +2.2 ps
+Clock pin slew, TT                  54.0 ps             54.8 ps
+clk_core skew, SS / FF              53.3 / 48.4 ps      53.6 / 51.1 ps
+Capture columns, A / B, SS          116.3 / 118.0 ps    116.2 / 118.0 ps
+Capture table, worst setup / hold   197.1 / 79.8 ps     197.0 / 79.8 ps
+Standard-cell area                  9,166.1 um2         9,327.2 um2
+Cells (Vt share count)              70,335              71,525
+SLVT share                          11.8%               13.0%
+Power, TT, outside the macros       18.24 mW            18.58 mW
+Power, TT, total                    63.21 mW            63.55 mW
+Static IR drop, VDD / VSS           0.96 / 0.81%        0.97 / 0.81%
+Mutants, control mutants            29 of 30, 19 of 20  29 of 30, 19 of 20
+==================================  ==================  ==================
+
+The spare cells draw 0.25 mW of the 0.35 mW added outside the macros,
+mostly at the clock pins of their 170 flops, and leak 0.009 mW. The own
+scripts on 1.3's database gave: clock report PASS (16 limits), capture
+table 42 of 42 bits, Vt share 13.0% SLVT, per-unit figures, scan shift
+through all 16 chains with their new lengths (clk_core 519 to 533, clk_cfg
+202 and 207, each forwarded clock 387), the reset simulation with the
+patched bench, the floorplan check (28 spare cells in each fence), the
+views, and the spare group map (85 groups, 1,190 cells, 161.11 um2, largest
+distance 18.77 um from ``u_a_match/_0850_`` to g25), which also failed on
+1.2's database as it must. ``signoff run --release`` was not run on
+release 1.3.

@@ -20,7 +20,11 @@ cell area. R25 is R24's checkout brought to 62e91f1, which changes only
 the ECO stage, so its stages up to the route are R24's. R27a is the
 first ECO stage of release 1.2 on a copy of R26's build, read at the ECO's
 route, and R27 is ``make signoff`` at dd09bb8 in R26's checkout, whose
-stages of release 1.1 it did not rebuild; its row is release 1.2. R13's DRC figure is the
+stages of release 1.1 it did not rebuild; its row is release 1.2. R28a is
+the first spare stage on a copy of R27's build, stopped in its detailed
+route, and R28 the spare stage of 5f28441 on the same copy, with its
+sign-off; R29 is ``make signoff`` from a clean checkout of 5f28441, and its
+row is release 1.3. R13's DRC figure is the
 router's own count after the ECO's whole reroute, while sign-off's routing
 and drc checks passed on it. The DRC count is the
 detailed router's after its last finished pass (for R06 to R09 the fourth,
@@ -62,6 +66,9 @@ R25    62e91f1     final  +2.9       0         6.3       0         0      9,162 
 R26    cc2dbf7     final  +2.9       0         6.3       0         0      9,162       r26_rail_flags_eco
 R27a   trial       eco    -33.2      -0.051    6.3       0         0      -           r26_rail_flags_eco
 R27    dd09bb8     final  +0.6       0         5.6       0         0      9,166       r26_rail_flags_eco
+R28a   trial       spare  -          -         -         -         -      9,327       r28_spares
+R28    trial       final  +6.0       0         2.2       0         0      9,327       r28_spares
+R29    5f28441     final  +6.0       0         2.2       0         0      9,327       r28_spares
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
 
 Releases
@@ -89,4 +96,11 @@ Release  Commit      Run    Verdict
                             alvinella_lnc (29 checks, R25's record matched)
                             from the same run; 30 checks with --release,
                             lock, frozen and record included
+1.3      654d16b     R29    SIGNOFF PASS on alvinella_lnc_spares, 29
+                            checks (record written in the run), lock,
+                            frozen and goals included, beside SIGNOFF PASS
+                            on alvinella_lnc and alvinella_lnc_rail_flags
+                            (R25's and R27's records matched) from the
+                            same ``make signoff`` of a fresh clean
+                            checkout; every own script passes on each
 =======  ==========  =====  ==============================================
