@@ -24,16 +24,16 @@ launch clock reaches ``phase_top[0][0]/CLK`` 2.26 ps later in 1.2 (217.53
 against 219.79 ps), and the stages that changed by more than 0.1 ps are
 given in the following table.
 
-========================================  ===============  ===============  ======
-Stage of the launch branch                Load (fF)        Delay (ps)       Change
-========================================  ===============  ===============  ======
-wire into ``clkbuf_2_1_0_clk_core_regs``  -                3.86 to 4.09     +0.23
-``clkbuf_2_1_0_clk_core_regs``            17.02 to 19.39   22.24 to 22.80   +0.56
-wire into ``clkbuf_4_6_0_clk_core_regs``  -                5.48 to 5.96     +0.48
-``clkbuf_4_6_0_clk_core_regs``            39.23 to 39.89   24.41 to 24.89   +0.48
-wire into ``clkbuf_leaf_51_clk_core_regs``  -              23.86 to 24.33   +0.47
-``clkbuf_leaf_51_clk_core_regs``          20.39            29.52 to 29.66   +0.14
-========================================  ===============  ===============  ======
+==========================================  ==============  ==============  ======
+Stage of the launch branch                  Load (fF)       Delay (ps)      Change
+==========================================  ==============  ==============  ======
+wire into ``clkbuf_2_1_0_clk_core_regs``    -               3.86 to 4.09    +0.23
+``clkbuf_2_1_0_clk_core_regs``              17.02 to 19.39  22.24 to 22.80  +0.56
+wire into ``clkbuf_4_6_0_clk_core_regs``    -               5.48 to 5.96    +0.48
+``clkbuf_4_6_0_clk_core_regs``              39.23 to 39.89  24.41 to 24.89  +0.48
+wire into ``clkbuf_leaf_51_clk_core_regs``  -               23.86 to 24.33  +0.47
+``clkbuf_leaf_51_clk_core_regs``            20.39           29.52 to 29.66  +0.14
+==========================================  ==============  ==============  ======
 
 Neither ``clknet_2_1_0_clk_core_regs`` nor ``clknet_4_6_0_clk_core_regs``
 was routed again, and their wires are 1.1's. Only the three upper nets of
