@@ -192,5 +192,10 @@ through all 16 chains with their new lengths (clk_core 519 to 533, clk_cfg
 patched bench, the floorplan check (28 spare cells in each fence), the
 views, and the spare group map (85 groups, 1,190 cells, 161.11 um2, largest
 distance 18.77 um from ``u_a_match/_0850_`` to g25), which also failed on
-1.2's database as it must. ``signoff run --release`` was not run on
-release 1.3.
+1.2's database as it must.
+
+``signoff run --release`` of release 1.3's configuration on R29's database,
+in R29's checkout brought to 0722984 (documents and records after the
+release commit 654d16b), gave ``SIGNOFF PASS`` with 30 checks, lock, frozen,
+goals and record included (the record compared with R29's rows), and
+marked the run as a release.

@@ -102,5 +102,7 @@ Release  Commit      Run    Verdict
                             on alvinella_lnc and alvinella_lnc_rail_flags
                             (R25's and R27's records matched) from the
                             same ``make signoff`` of a fresh clean
-                            checkout; every own script passes on each
+                            checkout; every own script passes on each;
+                            30 checks with --release, lock, frozen, goals
+                            and record included
 =======  ==========  =====  ==============================================
