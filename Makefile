@@ -726,9 +726,7 @@ signoff: power-sources eco-frozen
 	{ $(call own_steps,1.2,$(ECO_RELEASE) DOC_COPIES=0); } || status=1; \
 	wait $$spares || true; \
 	tail -n 20 build/spares.log; cat build/signoff_spares.txt || status=1; \
-	{ $(MAKE) --no-print-directory hor-final hor-pictures HOR_AFTER= > build/hold_on_rail.log 2>&1 \
-	  && signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc_hold_on_rail.toml $(if $(filter 1 hold_on_rail,$(RECORD)),--record) --out $(HOR_SIGNOFF) \
-	  > build/signoff_hold_on_rail.txt 2>&1; } & metal=$$!; \
+	{ $(MAKE) --no-print-directory hor-signoff HOR_AFTER=; } & metal=$$!; \
 	{ $(call own_steps,1.3,$(SPARE_RELEASE) DOC_COPIES=0,$(OWN_STEPS) spare-map); } || status=1; \
 	wait $$metal || true; \
 	tail -n 20 build/hold_on_rail.log; cat build/signoff_hold_on_rail.txt || status=1; \
@@ -738,6 +736,16 @@ signoff: power-sources eco-frozen
 	grep -q '^SIGNOFF PASS' build/signoff_spares.txt || status=1; \
 	grep -q '^SIGNOFF PASS' build/signoff_hold_on_rail.txt || status=1; \
 	exit $$status
+
+# Release 1.4's sign-off reads the synthesized netlist of its patched copy,
+# which no stage of the metal change needs, so it is built here.
+
+hor-signoff:
+	{ $(MAKE) --no-print-directory hor-synth hor-final hor-pictures > build/hold_on_rail.log 2>&1 \
+	  && signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc_hold_on_rail.toml $(if $(filter 1 hold_on_rail,$(RECORD)),--record) --out $(HOR_SIGNOFF) \
+	  > build/signoff_hold_on_rail.txt 2>&1; }
+
+.PHONY: hor-signoff
 
 # ---------------------------------------------------------------- continuous integration
 
