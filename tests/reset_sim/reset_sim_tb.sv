@@ -206,14 +206,26 @@ module reset_sim_tb;
   logic watching = 1'b0;
   int   valid_cycles = 0;
 
+  // On a netlist each scan_out is the last flop of its chain, which need not
+  // be reset (chain 15 ends on a lane B capture flop, unknown while fclk_b is
+  // stopped). scan_out is low only until the chains are stitched, so it is
+  // watched on the RTL alone.
+`ifdef NETLIST
+  wire [15:0] scan_watched = '0;
+`else
+  wire [15:0] scan_watched = scan_out;
+`endif
+
   always @(posedge clk_core) begin
     if (watching) begin
       check(known({east_iq_valid, s_axi_awready, s_axi_wready, s_axi_bvalid,
-                         s_axi_arready, s_axi_rvalid, scan_out}),
+                         s_axi_arready, s_axi_rvalid, scan_watched}),
             $sformatf("control output unknown: valid %b awready %b wready %b bvalid %b arready %b rvalid %b scan_out %h",
                       east_iq_valid, s_axi_awready, s_axi_wready, s_axi_bvalid,
-                      s_axi_arready, s_axi_rvalid, scan_out));
+                      s_axi_arready, s_axi_rvalid, scan_watched));
+`ifndef NETLIST
       check(scan_out === '0, "scan_out is not low");
+`endif
       if (!lane_b_running) begin
         check(east_iq_valid === 1'b0, "east_iq_valid high while lane B is stopped");
       end
@@ -357,7 +369,11 @@ module reset_sim_tb;
 
   initial begin
     $timeformat(-9, 3, " ns", 0);
+`ifdef NETLIST
+    taps = `NETLIST_TAPS;
+`else
     taps = dut.N_TAPS;
+`endif
     coef_width = 128 / taps < 16 ? 128 / taps : 16;
 
     // Resets at their minimum length
