@@ -251,7 +251,7 @@ check-floorplan: $(RELEASE_PLACED)
 
 CLOCK_REPORT = build/clock_report$(RELEASE_TAG)
 SIGNOFF_JOBS ?= 6
-OWN_STEPS   := clock-report capture-table vt-share unit-figures scan-shift reset-sim check-floorplan views
+OWN_STEPS   := clock-report capture-table vt-share unit-figures scan-shift reset-sim reset-sim-netlist check-floorplan views
 
 clock-report: $(RELEASE_FINAL)/alvinella_lnc.gds
 	@status=0; for corner in slow fast; do \
@@ -749,9 +749,9 @@ hor-signoff:
 
 # ---------------------------------------------------------------- continuous integration
 
-CI_STEPS := check-cases check-eco-cases check-hor-cases reset-sim ci-bench ci-eco-bench ci-spares ci-hor-bench place ci-early check-floorplan scan-shift-placed
+CI_STEPS := check-cases check-eco-cases check-hor-cases reset-sim ci-bench ci-eco-bench ci-spares ci-hor-bench place ci-early check-floorplan scan-shift-placed reset-sim-placed
 
-.PHONY: ci-bench ci-eco-bench ci-spares ci-hor-bench ci-early check-cases check-eco-cases reset-sim cases scan-shift scan-shift-placed survivor-proofs
+.PHONY: ci-bench ci-eco-bench ci-spares ci-hor-bench ci-early check-cases check-eco-cases reset-sim reset-sim-netlist reset-sim-placed cases scan-shift scan-shift-placed survivor-proofs
 
 # ---------------------------------------------------------------- model cases and four-state simulation
 # The committed cases must equal what the model generates now.
@@ -781,6 +781,16 @@ reset-sim: $(if $(filter-out design.json,$(RELEASE_DESIGN)),$(RELEASE_DESIGN))
 	$(RESET_SIM_ENV) RESET_SIM_BUILD=build/reset_sim$(RELEASE_TAG) scripts/reset_sim.sh
 	! $(RESET_SIM_ENV) RESET_SIM_BUILD=build/reset_sim_bad$(RELEASE_TAG) scripts/reset_sim.sh --no-core-reset
 
+# The same bench runs on the final netlist, where a register's reset may be a
+# gate term built from spare cells. It must also fail when the clk_cfg reset
+# is left out.
+
+RESET_NETLIST ?= $(RELEASE_FINAL)/alvinella_lnc.v
+
+reset-sim-netlist: $(if $(filter-out design.json,$(RELEASE_DESIGN)),$(RELEASE_DESIGN))
+	$(RESET_SIM_ENV) RESET_SIM_BUILD=build/reset_sim_netlist$(RELEASE_TAG) scripts/reset_sim.sh --netlist $(RESET_NETLIST)
+	! $(RESET_SIM_ENV) RESET_SIM_BUILD=build/reset_sim_netlist_bad$(RELEASE_TAG) scripts/reset_sim.sh --no-cfg-reset --netlist $(RESET_NETLIST)
+
 # Every chain is shifted on the final netlist. The run must also fail when
 # chain 0 is taken one flop longer than it is.
 
@@ -795,11 +805,18 @@ scan-shift:
 
 # In CI the chains are shifted on the netlist of the placed database.
 
-scan-shift-placed: $(STAGES)/5_place.odb
-	@mkdir -p build/scan_shift_placed
-	echo 'read_db $<; write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} build/scan_shift_placed/netlist.v' > build/scan_shift_placed/netlist.tcl
-	$(OPENROAD) build/scan_shift_placed/netlist.tcl
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/scan_shift_placed/netlist.v
+PLACED_NETLIST = build/scan_shift_placed/netlist.v
+
+$(PLACED_NETLIST): $(STAGES)/5_place.odb
+	@mkdir -p $(@D)
+	echo 'read_db $<; write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' > $(@D)/netlist.tcl
+	$(OPENROAD) $(@D)/netlist.tcl
+
+scan-shift-placed: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
+
+reset-sim-placed: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory reset-sim-netlist RESET_NETLIST=$(PLACED_NETLIST) RELEASE_TAG=_placed
 
 ci-bench:
 	signoff run -j $(THREADS) signoff/alvinella_lnc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
