@@ -559,12 +559,22 @@ named by their ``+test=`` argument.
        check judges an unknown ``control[4]`` after the clk_cfg reset on
        the netlist.
      - moderate
-     - Open. A gate-level four-state run of the reset simulation on release
-       1.4's final netlist, with the bench changes that the netlist's names
-       need, is not part of ``make signoff``. The reset term forces D to 1
-       at every clk_cfg edge of the reset, on a leaf without a clock gate
-       (specification section 18.2).
-     - none yet; listed in the README's open items
+     - The reset simulation also runs on a release's final netlist
+       (``scripts/reset_sim.sh --netlist``, ``make reset-sim-netlist``, an
+       own step of every release), with the kit's cell models and the tap
+       count from the top level's default. ``scan_out`` is watched on the
+       RTL only, since a stitched chain may end on a flop without reset
+       (chain 15 ends on a lane B capture flop, unknown while fclk_b is
+       stopped). The reset term forces D to 1 at every clk_cfg edge of the
+       reset, on a leaf without a clock gate (specification section 18.2).
+     - ``scripts/reset_sim.sh --netlist`` with each release's bench on the
+       final netlists of run R31 (1.1 to 1.3) and trial R31b (1.4, equal to
+       R30c's): each passes with 2,928 checks and fails without the clk_cfg
+       reset; a copy of 1.4's netlist with the cfg reset term of
+       ``spare_g04_aoi22_0`` tied off, or with D of ``spare_g05_sdfh_0`` on
+       its own QN, fails on CONTROL 000000X0 after the clk_cfg reset. The
+       own step ``reset-sim-netlist`` of R31b and CI's ``reset-sim-placed``
+       run it too
    * - DR-50
      - The PARAMS select of bit 17 is ``u_cfg/_1911_ & u_cfg/_2626_``,
        which are read multiplexer terms of bits 12 and 1 rather than
@@ -614,6 +624,19 @@ named by their ``+test=`` argument.
        (10 in the first round), did not converge.
      - the stage's check rounds; sign-off's routing and DRC checks of
        release 1.4 (run R30c)
+   * - DR-54
+     - Release 1.4's sign-off reads the synthesized netlist of its patched
+       copy as the reference of the equivalence check, and no stage of the
+       metal change builds it. The trials ran on a build where it had been
+       made by hand, so ``make signoff`` of a clean checkout (run R31)
+       reached the sign-off of 1.4 without the copy's ``design.json`` and
+       netlist, and every check but one stopped with an error.
+     - serious
+     - The 1.4 part of ``make signoff`` is the target ``hor-signoff``,
+       which builds the copy's synthesis before the final stage, the
+       pictures and the sign-off.
+     - trial R31b (``make hor-signoff`` with 1.4's build folder emptied);
+       the next release run
 
 DR-16 to DR-18 come from a reading of the changed floorplan (section 9 of
 the specification: coefficient row from the west core edge, both lane
@@ -684,7 +707,7 @@ edit stage. DR-48 to DR-52 come from a reading of specification section 18,
 the interface, the edit list and the stage's scripts, with the requirements
 and the record of runs R28a to R29, by a reader with no part in the change,
 who worked cases on the edited database and the patched RTL. DR-53 comes
-from sign-off of trial run R30a. Cases worked
+from sign-off of trial run R30a, and DR-54 from release run R31. Cases worked
 without a fault, with a tool where named: a railing update at each core
 edge around the CONTROL write, the STICKY clear of one flag in either
 order, the clk_cfg reset at each cycle of a CONTROL write's transfer (RTL

@@ -24,8 +24,8 @@ specification, and its ports and registers in the alvinella_lnc interface.
 
 Figures measured on a routed database come from one run and are collected in
 section 9. They are from run R29, whose final database of release 1.3 signs
-off. Those of release 1.4 come from trial run R30c, which is not a
-release run.
+off. Those of release 1.4 come from trial run R30c, repeated by trial
+R31b, neither of which is a release run.
 
 1.1 Release 1.2
 ---------------

@@ -1528,13 +1528,16 @@ per-unit figures                synthesized area and cells and sign-off power
 utilization                     cell and macro area over core area
 scan shift                      a pattern shifted through every chain
 four-state reset simulation     no control output unknown after reset, with a
-                                forwarded clock stopped
+                                forwarded clock stopped, on the RTL and on the
+                                final netlist (``scan_out`` on the RTL only,
+                                since a chain may end on a flop without reset)
 ==============================  ===============================================
 
 CI runs the lock, design and bench checks of the command, the flow through
 global placement, the command's early check on the placed database, and a
 check of the placed design against the floorplan and scan targets of
-sections 9 and 12.
+sections 9 and 12, the scan shift and the four-state reset simulation on the
+placed netlist.
 
 Figures in sections 8 to 13 are estimates from this specification until the
 flow has run in full on the design.

@@ -1,9 +1,9 @@
 .. ===========================================================================
 .. r30_hold_on_rail.rst
-.. Metal-only change of release 1.4, trial runs R30a to R30c
+.. Metal-only change of release 1.4, runs R30a to R31b
 .. ===========================================================================
 
-R30a to R30c hold on rail in metal
+R30a to R31b hold on rail in metal
 ==================================
 
 Release 1.4 adds CONTROL [4], hold on rail, to release 1.3 in the metal
@@ -168,11 +168,76 @@ scan shift, reset simulation, floorplan check, hand-off views, spare map
 a list with one net changed and on 1.3's database), clock load check and
 mask difference report.
 
+Release run R31
+---------------
+
+R31 is ``make signoff THREADS=8 RECORD=hold_on_rail`` from a fresh clean
+checkout of 5b0e4e7 with an empty home, started at 14:29:00 UTC and ended
+at 18:54:52 UTC with make exit 2 (4 h 26 min). No file of the checkout was
+changed during the run. It built release 1.1 from nothing, applied the ECO
+of 1.2 and the spare stage of 1.3, signed off all three and ran every own
+script on each. They repeated their records to the digits that sign-off
+prints:
+
+::
+
+    SIGNOFF PASS alvinella_lnc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alvinella_lnc_rail_flags: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS alvinella_lnc_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The metal stage then ran from 1.3's final database with nothing of 1.4 in
+the build. Its check rounds found 8, 3, 1, 1 and 0 violations naming a
+changed net, and its database, scratch route, blockages and spliced
+patches are byte for byte those of R30c. The sign-off of 1.4 failed at
+once:
+
+::
+
+    ERROR equiv        0 of 1 items passed, 0 s
+            error run: files.synth: there is no file build/eco/hold_on_rail/flow/results/asap7/alvinella_lnc/base/1_2_yosys.v
+    ERROR design       0 of 1 items passed, 0 s
+            error run: design: there is no file build/eco/hold_on_rail/design.json
+
+No stage of the metal change needs the patched copy or its synthesis, and
+the trials had built both by hand on the copy of R29's build, so the gap in
+the recipe did not show before (design review DR-54). Five own scripts of
+1.4 failed for want of sign-off's parasitics or the synthesis report, and
+the other eight passed. The 1.4 part of ``make signoff`` is now the target
+``hor-signoff``, which builds the synthesis first (ed8b8da).
+
+Trial R31b
+----------
+
+R31b is ``make hor-signoff`` at e0dfe6a in R31's checkout and build, with
+release 1.4's folder under ``build/eco/hold_on_rail`` and its sign-off and
+own outputs removed first, followed by the own scripts of 1.4 as ``make
+signoff`` runs them. It started at 19:01:28 and ended at 19:59:54 UTC. The stage ran through
+the same check rounds (8, 3, 1, 1 and 0) to R30c's database again byte for
+byte, and sign-off of 1.4 passed every check but the record, which only a
+release run writes:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       11 of 11 items passed, 163 s
+    PASS  equiv        6 of 6 items passed, 518 s
+    PASS  routing      6 of 6 items passed, 669 s
+    PASS  drc          3 of 3 items passed, 1057 s
+    PASS  goals        8 of 8 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL alvinella_lnc_hold_on_rail (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Its figures are R30c's: setup +6.0 ps at SS, hold +2.2 ps at FF, cell area
+9,327.2 um2 and power 63.55 mW. The 14 own scripts of 1.4 passed after it,
+among them the reset simulation on the final netlist (2,928 checks), the
+clock load check (528 clock nets, largest rise +0.064 fF) and the mask
+difference report (9 of 40 layers, M1 to M5 and V1 to V4).
+
 What was not done
 -----------------
 
-The runs are trials on a copy of R29's build, not a clean checkout. R30c's
-fifth round was run by hand with the stage's commands, and the whole stage
-at db348de repeated it exactly; no release run of 1.4 was made. The
-four-state reset simulation runs on the RTL only (design review DR-49).
-DRC ran on sign-off's sample of 74 of the die's 368 windows.
+R30a to R30c are trials on a copy of R29's build. R31, the release run, did
+not sign off release 1.4, and R31b is the 1.4 part of the recipe on R31's
+build rather than a ``make signoff`` of a clean checkout, so release 1.4 is
+not released. DRC ran on sign-off's sample of 74 of the die's 368
+windows.

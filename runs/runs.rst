@@ -29,7 +29,13 @@ on a copy of R29's build, whose stages of releases 1.1 to 1.3 kept their
 content hashes: R30a one route round, R30b four check rounds and R30c the
 fifth round, run by hand with the stage's commands. Their DRC figure is
 the count of violations naming a changed net that the check of the spliced
-database found after the last round (the scratch router reported none). R13's DRC figure is the
+database found after the last round (the scratch router reported none).
+R31 is ``make signoff`` from a clean checkout of 5b0e4e7, meant as the
+release run of 1.4: it repeated the records of releases 1.1 to 1.3 and
+R30c's metal stage byte for byte, but the sign-off of 1.4 found no
+synthesized netlist of the patched copy and failed, so its row gives the
+stage's own figures. R31b is the 1.4 part of ``make signoff`` at e0dfe6a
+(``make hor-signoff``) on R31's build, with 1.4's folder emptied first. R13's DRC figure is the
 router's own count after the ECO's whole reroute, while sign-off's routing
 and drc checks passed on it. The DRC count is the
 detailed router's after its last finished pass (for R06 to R09 the fourth,
@@ -77,6 +83,8 @@ R29    5f28441     final  +6.0       0         2.2       0         0      9,327 
 R30a   trial       final  +6.0       0         2.2       0         8      9,327       r30_hold_on_rail
 R30b   trial       final  +6.0       0         2.2       0         1      9,327       r30_hold_on_rail
 R30c   trial       final  +6.0       0         2.2       0         0      9,327       r30_hold_on_rail
+R31    5b0e4e7     metal  +6.0       0         2.2       0         0      9,327       r30_hold_on_rail
+R31b   e0dfe6a     final  +6.0       0         2.2       0         0      9,327       r30_hold_on_rail
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
 
 Releases
