@@ -17,6 +17,24 @@ alvinella_lnc,setup_slack_ns,0.002882
 alvinella_lnc,synth_cells,66747
 alvinella_lnc,timed_endpoints,37990
 alvinella_lnc,wire_length_um,384973
+alvinella_lnc_hold_on_rail,bench_cycles,37211
+alvinella_lnc_hold_on_rail,bench_in_samples_per_cycle,2
+alvinella_lnc_hold_on_rail,bench_out_samples_per_cycle,1
+alvinella_lnc_hold_on_rail,bench_workload_from_ns,27786.1
+alvinella_lnc_hold_on_rail,bench_workload_to_ns,33019.9
+alvinella_lnc_hold_on_rail,cell_area_um2,9327.19
+alvinella_lnc_hold_on_rail,core_area_um2,32190.3
+alvinella_lnc_hold_on_rail,die_area_um2,33790.8
+alvinella_lnc_hold_on_rail,excepted_endpoints,994
+alvinella_lnc_hold_on_rail,exceptions,22
+alvinella_lnc_hold_on_rail,hold_slack_ns,0.002207
+alvinella_lnc_hold_on_rail,max_delays_ns,6.7778
+alvinella_lnc_hold_on_rail,period_ns,0.8889
+alvinella_lnc_hold_on_rail,power_mw,63.5544
+alvinella_lnc_hold_on_rail,setup_slack_ns,0.006036
+alvinella_lnc_hold_on_rail,synth_cells,66550
+alvinella_lnc_hold_on_rail,timed_endpoints,38512
+alvinella_lnc_hold_on_rail,wire_length_um,391595
 alvinella_lnc_rail_flags,bench_cycles,37211
 alvinella_lnc_rail_flags,bench_in_samples_per_cycle,2
 alvinella_lnc_rail_flags,bench_out_samples_per_cycle,1
