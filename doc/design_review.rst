@@ -636,7 +636,8 @@ named by their ``+test=`` argument.
        which builds the copy's synthesis before the final stage, the
        pictures and the sign-off.
      - trial R31b (``make hor-signoff`` with 1.4's build folder emptied);
-       the next release run
+       release run R32 (``make signoff`` of a clean checkout: SIGNOFF PASS
+       on release 1.4's configuration, 29 checks)
 
 DR-16 to DR-18 come from a reading of the changed floorplan (section 9 of
 the specification: coefficient row from the west core edge, both lane

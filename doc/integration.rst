@@ -24,8 +24,8 @@ specification, and its ports and registers in the alvinella_lnc interface.
 
 Figures measured on a routed database come from one run and are collected in
 section 9. They are from run R29, whose final database of release 1.3 signs
-off. Those of release 1.4 come from trial run R30c, repeated by trial
-R31b, neither of which is a release run.
+off. Those of release 1.4 come from its release run R32, whose final
+database signs off and repeats that of trial run R30c byte for byte.
 
 1.1 Release 1.2
 ---------------
@@ -177,7 +177,7 @@ of release 1.4.
 The masks that differ between the GDS files of releases 1.3 and 1.4 are
 listed by ``scripts/mask_diff.py``, which compares two GDS files layer by
 layer (shape counts, XOR area and its extent) and judges nothing. On 1.4's
-final database of trial run R30c it lists M1, M2, M3, M4 and M5 and V1, V2,
+final database of release run R32 it lists M1, M2, M3, M4 and M5 and V1, V2,
 V3 and V4, and no other of the 40 layers of the GDS. Any layer outside these
 would mean a base mask or a held layer changed, which the frozen check of
 release 1.4 does not allow.
@@ -489,15 +489,15 @@ release 1.3.
 =================================  ====================  ====================
 Figure                             Release 1.3 (R29)     Release 1.4
 =================================  ====================  ====================
-Static IR drop, VDD / VSS          0.97 / 0.81%          0.97 / 0.81% (R30c)
-Power at TT, workload activity     63.55 mW              63.55 mW (R30c)
-Power outside the macros           18.58 mW              18.58 mW (R30c)
+Static IR drop, VDD / VSS          0.97 / 0.81%          0.97 / 0.81% (R32)
+Power at TT, workload activity     63.55 mW              63.55 mW (R32)
+Power outside the macros           18.58 mW              18.58 mW (R32)
 Standard-cell area                 9,327.2 um2           9,327.2 um2, no cell
                                                          changes
 Mean clk_cfg insertion, SS / FF    190.7 / 116.6 ps      190.7 / 116.6 ps
-                                                         (R30c)
+                                                         (R32)
 Masks that differ from 1.3         -                     M1 to M5, V1 to V4
-                                                         (R30c)
+                                                         (R32)
 =================================  ====================  ====================
 
 10 Estimates

@@ -2506,7 +2506,9 @@ on these corner spacing misses and passed every other check but the record
 changed net fell from 8 to 3, 1, 1 and 0, so the fifth round's database is
 clean (runs R30b and R30c in the record), with the same timing on its
 extraction: setup +6.0 ps, hold +2.2 ps and shift hold +2.2 ps, and no
-slew miss. The blockages number 13.
+slew miss. The blockages number 13. Release run R32, ``make signoff`` of a
+clean checkout, ran the stage through the same rounds to R30c's database
+byte for byte, so these figures are those of release 1.4.
 
 18.6 Bounds
 -----------

@@ -1,15 +1,17 @@
 .. ===========================================================================
 .. r30_hold_on_rail.rst
-.. Metal-only change of release 1.4, runs R30a to R31b
+.. Metal-only change of release 1.4, runs R30a to R32
 .. ===========================================================================
 
-R30a to R31b hold on rail in metal
-==================================
+R30a to R32 hold on rail in metal
+=================================
 
 Release 1.4 adds CONTROL [4], hold on rail, to release 1.3 in the metal
-layers alone, on 1.3's spare cells (specification, section 18). The runs
-are trials on a copy of run R29's build, whose stages of releases 1.1 to
-1.3 kept their content hashes and were not rebuilt. Figures are at the slow
+layers alone, on 1.3's spare cells (specification, section 18). R30a to
+R30c are trials on a copy of run R29's build, whose stages of releases 1.1
+to 1.3 kept their content hashes and were not rebuilt; R31 and R32 are
+release runs of a clean checkout, and R31b the 1.4 part of the recipe on
+R31's build. Release 1.4 is commit 412304e, from run R32. Figures are at the slow
 corner in mode ``func`` unless stated.
 
 Edit list and logic
@@ -233,11 +235,67 @@ among them the reset simulation on the final netlist (2,928 checks), the
 clock load check (528 clock nets, largest rise +0.064 fF) and the mask
 difference report (9 of 40 layers, M1 to M5 and V1 to V4).
 
+Release run R32
+---------------
+
+R32 is ``make signoff THREADS=8 RECORD=hold_on_rail`` from a fresh clean
+checkout of a907bb1 with an empty home, started at 20:24:27 UTC and ended
+at 01:36:58 (the next day) UTC with make exit 0 (5 h 12 min). No file of the checkout was
+changed during the run, and a907bb1 differs from e0dfe6a, the commit of
+trial R31b and of CI's last clean-clone run, only in documents and
+records. It built release 1.1 from nothing, applied the ECO of 1.2, the
+spare stage of 1.3 and the metal stage of 1.4, signed off all four and ran
+every own script on each. Releases 1.1 to 1.3 repeated their records to
+the digits that sign-off prints, and release 1.4 wrote its rows of
+``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS alvinella_lnc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alvinella_lnc_rail_flags: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS alvinella_lnc_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS alvinella_lnc_hold_on_rail: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The metal stage ran from 1.3's final database with nothing of 1.4 in the
+build, through the same check rounds (8, 3, 1, 1 and 0 violations naming a changed
+net), to R30c's database byte for byte (``11_metal.odb`` sha256 08c35e47eaed). The 1.4 part of the
+recipe, ``hor-signoff``, built the patched copy's synthesis before the
+sign-off, which passed every check:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       11 of 11 items passed, 214 s
+    PASS  equiv        6 of 6 items passed, 428 s
+    PASS  routing      6 of 6 items passed, 769 s
+    PASS  drc          3 of 3 items passed, 1173 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+
+Its figures are R30c's and R31b's: setup +6.0 ps at SS (+6.036 ps), hold +2.2 ps at FF (+2.207 ps) in both modes, shift setup +263.2 ps, cells added, removed, moved and resized 0, nets rerouted 29, cell area 9,327.2 um2, power 63.554 mW at TT, static IR drop 0.97% on VDD and 0.81% on VSS, clock pin slew 54.9 ps at TT, and 29 of 30 mutants and 19 of 20 control mutants caught. Every own script passed on each of the four
+databases (42 own steps in all); on 1.4 also the reset simulation on
+the final netlist (2,928 checks), the spare map with the spares taken, the
+edit check, the clock load check (528 clock nets, largest rise
++0.064 fF) and the mask difference report (9 of 40 layers, M1 to M5 and V1 to V4; no base layer and none of M6, M7, V5 and V6).
+
+``signoff run --release signoff/alvinella_lnc_hold_on_rail.toml`` on R32's
+database, in R32's checkout brought to 412304e (the release commit, which
+adds release 1.4's rows of ``runs/signoff.csv``, the capture table and the
+routed picture to a907bb1), ran from 01:39:42 to 01:50:22 UTC:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       11 of 11 items passed, 280 s
+    PASS  drc          3 of 3 items passed, 583 s
+    PASS  routing      6 of 6 items passed, 585 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS alvinella_lnc_hold_on_rail: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 What was not done
 -----------------
 
-R30a to R30c are trials on a copy of R29's build. R31, the release run, did
-not sign off release 1.4, and R31b is the 1.4 part of the recipe on R31's
-build rather than a ``make signoff`` of a clean checkout, so release 1.4 is
-not released. DRC ran on sign-off's sample of 74 of the die's 368
-windows.
+R30a to R30c are trials on a copy of R29's build, and R31b is the 1.4 part
+of the recipe on R31's build; release 1.4 rests on R32. DRC ran on
+sign-off's sample of 74 of the die's 368 windows.

@@ -35,7 +35,9 @@ release run of 1.4: it repeated the records of releases 1.1 to 1.3 and
 R30c's metal stage byte for byte, but the sign-off of 1.4 found no
 synthesized netlist of the patched copy and failed, so its row gives the
 stage's own figures. R31b is the 1.4 part of ``make signoff`` at e0dfe6a
-(``make hor-signoff``) on R31's build, with 1.4's folder emptied first. R13's DRC figure is the
+(``make hor-signoff``) on R31's build, with 1.4's folder emptied first.
+R32 is ``make signoff`` from a clean checkout of a907bb1, and its row is
+release 1.4. R13's DRC figure is the
 router's own count after the ECO's whole reroute, while sign-off's routing
 and drc checks passed on it. The DRC count is the
 detailed router's after its last finished pass (for R06 to R09 the fourth,
@@ -85,6 +87,7 @@ R30b   trial       final  +6.0       0         2.2       0         1      9,327 
 R30c   trial       final  +6.0       0         2.2       0         0      9,327       r30_hold_on_rail
 R31    5b0e4e7     metal  +6.0       0         2.2       0         0      9,327       r30_hold_on_rail
 R31b   e0dfe6a     final  +6.0       0         2.2       0         0      9,327       r30_hold_on_rail
+R32    a907bb1     final  +6.0       0         2.2       0         0      9,327       r30_hold_on_rail
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
 
 Releases
@@ -120,5 +123,15 @@ Release  Commit      Run    Verdict
                             same ``make signoff`` of a fresh clean
                             checkout; every own script passes on each;
                             30 checks with --release, lock, frozen, goals
+                            and record included
+1.4      412304e     R32    SIGNOFF PASS on alvinella_lnc_hold_on_rail, 29
+                            checks (record written in the run), lock,
+                            frozen (11 of 11, against 1.3) and goals
+                            included, beside SIGNOFF PASS on
+                            alvinella_lnc, alvinella_lnc_rail_flags and
+                            alvinella_lnc_spares (R25's, R27's and R29's
+                            records matched) from the same ``make
+                            signoff`` of a fresh clean checkout; every own
+                            script passes on each; 30 checks with --release, lock, frozen, goals
                             and record included
 =======  ==========  =====  ==============================================

@@ -290,7 +290,7 @@ check_cases.sh         pass; fails on a copy with word 15 of ``rails_hold``
 reset simulation       pass, 4,276 checks; fails without ``reset_sim.patch``
                        (PARAMS 00021006) and on an RTL copy whose cfg reset
                        leaves CONTROL [4] unknown (CONTROL 000000X0)
-reset simulation on    pass, 2,928 checks on the final netlist of trial R31b;
+reset simulation on    pass, 2,928 checks on the final netlists of R31b and R32;
 the netlist            fails without the clk_cfg reset, and on netlist copies
                        with the reset term tied off or D of
                        ``spare_g05_sdfh_0`` on its own QN (CONTROL 000000X0)
