@@ -409,10 +409,12 @@ frame          marker, pattern 1111 0000 over each 8-word frame
 
 A frame starts at the word where the marker rises. The block locks to the
 marker of each lane and aligns the two lanes. The ADCs may be skewed against
-each other by up to 3 words either way, and a skew of 4 words is reported as
-an error. For link tests the block checks a ramp (each sample one more than
-the last, modulo 1024) or a fixed word on each lane, with a counter for each
-bit.
+each other by up to 2 words either way at any phase. The skew is measured on
+the words leaving the crossing, where a lane's phase can add one cycle
+(alvinella_lnc specification, section 8.3), so a skew of 3 words can measure
+4 at some phases, and a measured skew of 4 is reported as an error. For link
+tests the block checks a ramp (each sample one more than the last, modulo
+1024) or a fixed word on each lane, with a counter for each bit.
 
 7.2 East neighbour
 ------------------

@@ -66,18 +66,21 @@ not accepted until the previous response has been taken. A write and a read
 may be in flight together. Addresses are byte addresses, and bits [1:0] are
 ignored.
 
-For a core-side register, let the clk_cfg edge that accepts the access be
-core edge 0. A write acts at core edge 2, and a read returns the state after
-core edge 3.
+Let the clk_cfg edge that accepts an access be core edge 0. A write to a
+core-side register acts at core edge 2, but a counter clear (COMMAND [3:2])
+acts at core edge 3. A read of a core-side register returns the state after
+core edge 3. A write to a cfg-side register changes it at core edge 2, and
+logic that uses it directly first sees the new value at core edge 3.
 
 3 Register map
 ==============
 
 Registers marked core are core-side. From the first core reset stage until
 the leaves of the core reset chain are released, they answer SLVERR and
-change nothing. A write to a read-only register answers OKAY and is
-ignored, and a read of a write-only register answers OKAY with zero. The map is given in the
-following table.
+change nothing, read-only and write-only ones included. A write to a
+read-only register answers OKAY and is ignored, and a read of a write-only
+register answers OKAY with zero. Bits outside the listed fields read zero,
+and a write ignores them. The map is given in the following table.
 
 ======  ==============  ====  =====  ==========  =================================
 Addr    Name            Type  Side   Reset       Contents
@@ -92,7 +95,8 @@ Addr    Name            Type  Side   Reset       Contents
 0x00C   LMS_CFG         RW    cfg    0x000C0C04  [3:0] k, [12:8] mu_g, [20:16] mu_d
 0x010   NCO_FCW         RW    cfg    0           frequency control word
 0x014   PATTERN_CFG     RW    cfg    0           [1:0] lane A mode, [5:4] lane B
-                                                 mode (0 off, 1 ramp, 2 fixed)
+                                                 mode (0 off, 1 ramp, 2 fixed,
+                                                 3 off)
 0x018   PATTERN_FIXED   RW    cfg    0           [19:0] expected word
 0x01C   SCRATCH         RW    cfg    0           no function
 0x020   STATUS          RO    core   0           see below
@@ -150,17 +154,19 @@ Bits [31:5] read zero. Before release 1.4 bit 4 reads zero and a write to
 it is ignored, so firmware uses it only where PARAMS reads revision 2 or
 more.
 
-STICKY holds [0] lane A lock lost, [1] lane B lock lost, [2] skew error,
-[3] lane A FIFO overflow or underflow, [4] lane B FIFO overflow or underflow.
-From release 1.2 it also holds [5] gain railed and [6] delay railed, which
-read 0 in release 1.1. Bit 5 is set by an LMS update whose gain sum left the
-range 0 to 2^24 - 1, so that the saturation acted, and bit 6 by an update
-whose delay difference left the range 0 to DMAX, so that the clamp acted. A
-result exactly at a limit sets nothing, and a GAIN or DELAY load never sets
-a bit. The edge at which each bit is set is given in the alvinella_lnc
-specification, section 4.4.1. Writing a one clears a bit. A set in the same
-cycle wins. Bits [6:5] are read through the same path as bits [4:0], with
-the same timing, and bits [31:7] read zero.
+STICKY holds [0] lane A lock lost, [1] lane B lock lost, [2] skew error, [3]
+lane A FIFO overflow or underflow, [4] lane B FIFO overflow or underflow.
+Bits [0] and [1] are set only by a wrong marker word of their own lane while
+it is locked. The restart that it causes sets no lock-lost bit of the other
+lane. From release 1.2 it also holds [5] gain railed and [6] delay railed,
+which read 0 in release 1.1. Bit 5 is set by an LMS update whose gain sum
+left the range 0 to 2^24 - 1, so that the saturation acted, and bit 6 by an
+update whose delay difference left the range 0 to DMAX, so that the clamp
+acted. A result exactly at a limit sets nothing, and a GAIN or DELAY load
+never sets a bit. The edge at which each bit is set is given in the
+alvinella_lnc specification, section 4.4.1. Writing a one clears a bit. A set
+in the same cycle wins. Bits [6:5] are read through the same path as bits
+[4:0], with the same timing, and bits [31:7] read zero.
 
 COMMAND bits, written as ones: [0] swap coefficient sets, [1] arm snapshot,
 [2] clear lane A counters, [3] clear lane B counters.
@@ -197,6 +203,8 @@ swap at strobe pending, then another swap       the second swap answers SLVERR
 snapshot read while armed or capturing          SLVERR
 arm command while a snapshot read is in flight  the capture start waits for it
 arm command while armed or capturing            SLVERR
+COMMAND whose swap or arm is refused, with      each bit acts on its own, and
+other bits set                                  the write answers SLVERR
 core-side access during core reset              SLVERR, nothing changes
 ==============================================  ==================================
 

@@ -325,9 +325,10 @@ Marker lock is per lane. A lane searches for a rising marker edge, then
 checks every word against the pattern. A rising edge is a marker word popped
 right after a word without the marker, so the first word popped after a
 restart never starts the check. The lane is locked after 16 consecutive
-correct words (two frames) following a rising edge. A wrong marker word while
-locked clears the lock, sets the sticky error bit of the lane and restarts
-both read sides.
+correct words (two frames) following a rising edge. A wrong marker word
+during the check ends it, and the search for a rising edge starts with the
+word after it. A wrong marker word while locked clears the lock, sets the
+sticky error bit of the lane and restarts both read sides.
 
 Once both lanes are locked, the skew is measured at the first marker word of
 lane A as the position c (0 to 7) of lane B within its own frame.
@@ -484,12 +485,15 @@ lane bits, so the flags have the read timing of bits [4:0].
 
 The NCO holds a 32-bit phase. For residual pair v, counted from the first
 aligned pair (v = 0), the even phase is v x 2 x FCW and the odd phase is
-v x 2 x FCW + FCW, modulo 2^32. The phase restarts at zero whenever the
-lanes are aligned anew, so the first pair of each alignment is v = 0. When
-the NCO strobe reset is enabled, a registered ``east_frame_strobe`` sets the
-phase of the following residual pair to zero. If the strobe register is high
-after edge m, that is the pair registered at edge m + 1 (r of section 4.3),
-and the pairs after it count on from it.
+v x 2 x FCW + FCW, modulo 2^32. Within an alignment, the r pair registered
+at edge n takes the even phase of the pair before it plus 2 x FCW as held
+after edge n, and its odd phase is its even phase plus FCW as held after
+edge n + 1. The phase restarts at zero whenever the lanes are aligned anew,
+so the first pair of each alignment is v = 0. When the NCO strobe reset is
+enabled, a registered ``east_frame_strobe`` sets the phase of the following
+residual pair to zero. If the strobe register is high after edge m and
+CONTROL [1] is set after edge m + 1, that is the pair registered at edge
+m + 1 (r of section 4.3), and the pairs after it count on from it.
 
 The sine of a phase p uses its top ten bits: quadrant q = p[31:30] and index
 i = p[29:22]. The table entry is T[i] = round(32767 x sin(pi (2i + 1) / 1024)).
@@ -524,13 +528,13 @@ otherwise.
 Each lane has a checker on the words popped from its FIFO while the lane is
 locked. The mode is set per lane: off, ramp or fixed. In ramp mode, each
 sample is expected to be the previous sample plus one, modulo 1024, across
-word boundaries too. The first word after lock or after a mode change is
-taken as the start of the ramp and not checked. In fixed mode, each word is
-expected to equal ``PATTERN_FIXED[19:0]``. In both modes the marker bit is
-expected to follow the frame pattern. Each of the 21 bits has a saturating
-16-bit error counter that adds one for each word with that bit wrong. A
-clear command sets a lane's counters to zero, and takes priority over an
-increment in the same cycle.
+word boundaries too. In fixed mode, each word is expected to equal
+``PATTERN_FIXED[19:0]``. In both modes the marker bit is expected to follow
+the frame pattern. In either mode the first word after lock or after a mode
+change is not checked. In ramp mode it starts the ramp. Each of the 21 bits
+has a saturating 16-bit error counter that adds one for each word with that
+bit wrong. A clear command sets a lane's counters to zero, and takes priority
+over an increment in the same cycle.
 
 4.7 Snapshot
 ------------
@@ -547,6 +551,13 @@ samples 2u - K and the word of r_o raw samples 2u + 1 - K, with K of
 section 4.3. If the strobe register is high after edge m, word 0 holds the
 pair registered at edge m + 1. The capture runs whether or not the lanes
 are aligned.
+
+Core edges of a register write are counted as in the alvinella_lnc
+interface, section 2. Armed at once, word 0 holds the pair registered at
+core edge 3 of the COMMAND write. Armed at strobe, the capture takes the
+first strobe register that is high after core edge 2 of that write or after
+a later edge. An armed snapshot follows CONTROL [3] as it stands, so
+clearing the bit starts the capture at the next edge.
 
 5 Memories
 ==========
@@ -565,6 +576,19 @@ fakeram_256x64    2      snapshot, even and odd samples of 256 cycles
 Both macros of the active set are read every cycle. Firmware writes and reads
 only the inactive set, one 128-bit word per access through a staging
 register.
+
+Core edges of a register write are counted as in the alvinella_lnc
+interface, section 2. A swap at once commits at core edge 3 of its COMMAND
+write. A swap at strobe takes the first strobe register that is high after
+core edge 2 of that write or after a later edge, and commits at edge m + 2
+for the strobe register high after edge m. A coefficient access that acts or
+waits for its read data at that edge moves the commit to the first edge
+without one. After the commit edge STATUS [4] shows the new set and STATUS
+[5] is low, accesses and swaps that act after it are judged against the new
+set, and the coefficient registers hold its words two edges after it. A swap
+takes CONTROL [2] when its command acts, so a pending swap still waits for a
+strobe when the bit is cleared later by a write or a clk_cfg reset. Only a
+core reset drops it.
 
 6 Crossings
 ===========
@@ -740,6 +764,7 @@ lane not held (fclk 300 ps after clk_core)
 leading lane, in addition                          0 to 3 cycles (hold of section 4.2)
 aligned output (t) to B' and A'                    8 cycles
 aligned output (t) to r, s, rp and sp              9 cycles
+aligned output (t) to east_iq of the same pair     19 cycles
 window (e) to the next window and coefficients     12 cycles (limit 13)
 alignment to the start of adaptation               24 cycles
 =================================================  ==================================
