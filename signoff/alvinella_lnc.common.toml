@@ -12,18 +12,6 @@ patience = 4
 related_clocks = [["clk_core", "clk_cfg"]]
 
 # ============================================================================
-# Modes
-# ============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ============================================================================
 # Macros
 # ============================================================================
 
@@ -66,36 +54,62 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_lane_capture_a/wr_gray*", "u_lane_capture_b/wr_gray*"]
-to     = ["u_lane_align/pointer_sync_a/*", "u_lane_align/pointer_sync_b/*"]
-reason = "Gray write pointer into clk_core through two flops"
+from   = ["u_lane_capture_a/wr_gray"]
+to     = ["u_lane_align/pointer_sync_a/stage1"]
+reason = "Gray write pointer of lane A into clk_core through two flops"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_lane_align/rd_gray*", "u_lane_align/rd_bin*"]
-to     = ["u_lane_capture_a/read_pointer_sync/*", "u_lane_capture_b/read_pointer_sync/*"]
-reason = "Gray read pointer back into its forwarded clock for overflow detection. Synthesis keeps the top bit of lane A in the binary pointer, which equals it"
+from   = ["u_lane_capture_b/wr_gray"]
+to     = ["u_lane_align/pointer_sync_b/stage1"]
+reason = "Gray write pointer of lane B into clk_core through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane_align/rd_gray[0]*", "u_lane_align/rd_bin[0][4]"]
+to     = ["u_lane_capture_a/read_pointer_sync/stage1"]
+reason = "Gray read pointer of lane A back into fclk_a for overflow detection. Synthesis keeps its bit 4 in bit 4 of the binary pointer, which equals it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane_align/rd_gray[1]*", "u_lane_align/rd_bin[1][4]"]
+to     = ["u_lane_capture_b/read_pointer_sync/stage1"]
+reason = "Gray read pointer of lane B back into fclk_b for overflow detection. Synthesis keeps its bit 4 in bit 4 of the binary pointer, which equals it"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_lane_capture_a/storage*", "u_lane_capture_b/storage*"]
-reason = "FIFO words are read only at addresses behind the synchronized write pointer, so they are stable when read"
+from   = ["u_lane_capture_a/storage", "u_lane_capture_b/storage"]
+to     = ["u_lane_align/*"]
+reason = "the read sides read FIFO words only at addresses behind the synchronized write pointer, so they are stable when read"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_lane_capture_a/wr_idle*", "u_lane_capture_b/wr_idle*", "u_lane_capture_a/overflow*", "u_lane_capture_b/overflow*"]
-to     = ["u_lane_align/flag_sync_a/*", "u_lane_align/flag_sync_b/*"]
-reason = "write side idle and overflow flags are levels that hold through the reset and until the read side restarts"
+from   = ["u_lane_capture_a/wr_idle", "u_lane_capture_a/overflow"]
+to     = ["u_lane_align/flag_sync_a/stage1[0]", "u_lane_align/flag_sync_a/stage1[1]"]
+reason = "write side idle and overflow flags of lane A are levels that hold through the reset and until the read side restarts"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane_capture_b/wr_idle", "u_lane_capture_b/overflow"]
+to     = ["u_lane_align/flag_sync_b/stage1[0]", "u_lane_align/flag_sync_b/stage1[1]"]
+reason = "write side idle and overflow flags of lane B are levels that hold through the reset and until the read side restarts"
 
 [[crossing]]
 scheme = "reset"
-from   = ["rst_fclk_a_n", "rst_fclk_b_n"]
-reason = "the lane reset port level is synchronized into clk_core, since a stopped forwarded clock leaves its own chain unknown"
+from   = ["rst_fclk_a_n"]
+to     = ["u_lane_align/flag_sync_a/stage1[2]", "u_reset_chain_fclk_a/rst_first"]
+reason = "the lane A reset port level is synchronized into clk_core, since a stopped forwarded clock leaves its own chain unknown, and into fclk_a by the lane's reset chain"
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_lane_align/rst_*"]
-to     = ["u_lane_capture_a/core_reset_sync/*", "u_lane_capture_b/core_reset_sync/*"]
+from   = ["rst_fclk_b_n"]
+to     = ["u_lane_align/flag_sync_b/stage1[2]", "u_reset_chain_fclk_b/rst_first"]
+reason = "the lane B reset port level is synchronized into clk_core, since a stopped forwarded clock leaves its own chain unknown, and into fclk_b by the lane's reset chain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_lane_align/rst_state"]
+to     = ["u_lane_capture_a/core_reset_sync/stage1", "u_lane_capture_b/core_reset_sync/stage1"]
 reason = "the core reset state holds both write sides in reset through their own synchronizers"
 
 # ============================================================================

@@ -3,7 +3,7 @@
 # Sign-off configuration of the flat block
 # ============================================================================
 
-include  = "signoff/alvinella_lnc.common.toml"
+include  = "signoff/alvinella_lnc.modes.toml"
 design   = "design.json"
 
 # The final views are read from build/flow/final unless -D final=FOLDER

@@ -3,7 +3,7 @@
 # Sign-off configuration of release 1.4, hold on rail
 # ============================================================================
 
-include  = "signoff/alvinella_lnc.common.toml"
+include  = "signoff/alvinella_lnc.modes.toml"
 design   = "build/eco/hold_on_rail/design.json"
 
 # The final views are read from build/eco/hold_on_rail/final unless

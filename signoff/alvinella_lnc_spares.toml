@@ -3,7 +3,7 @@
 # Sign-off configuration of release 1.3, the spare cell groups
 # ============================================================================
 
-include  = "signoff/alvinella_lnc.common.toml"
+include  = "signoff/alvinella_lnc.modes.toml"
 design   = "build/eco/rail_flags/design.json"
 
 # The final views are read from build/eco/spares/final unless -D final=FOLDER
