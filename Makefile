@@ -563,6 +563,38 @@ $(HOR_STAGES)/11_edits.odb: $(HOR_HASHES)/edits.sha256
 	  $(OPENROAD) flow/eco_metal.tcl 2>&1 | tee $(HOR_REPORTS)/11_edits.log
 	mv $@.tmp $@
 
+define metal_rounds
+	python3 flow/def_patches.py $(1)/$(3)_edits.def $(1)/$(3)_held_patches.txt
+	rm -f $(1)/$(3)_keepouts.txt $(2)/$(3)_metal.txt
+	touch $(1)/$(3)_keepouts.txt
+	@clean=0; for round in 1 2 3 4 5 6; do \
+	  echo "metal stage round $$round"; \
+	  LEF_FILES='$(HOR_LEFS)' STAGE_DEF=$(1)/$(3)_edits.def CHANGED_NETS=$(1)/$(3)_changed.txt \
+	    PATCHES=$(1)/$(3)_held_patches.txt KEEPOUTS=$(1)/$(3)_keepouts.txt \
+	    ROUTED_DEF=$(1)/$(3)_scratch.def ROUTE_ITERATIONS=20 \
+	    ROUTE_OUT=$(1)/$(3)_route.txt STAGE_REPORT=$(2)/$(3)_route_$$round.txt \
+	    /usr/bin/time -f "$(3)_route round $$round: %e s, %M kB" $(OPENROAD) flow/eco_metal_route.tcl > $(2)/$(3)_route_$$round.log 2>&1 || exit 1; \
+	  python3 flow/def_patches.py $(1)/$(3)_scratch.def $(1)/$(3)_route_patches.txt || exit 1; \
+	  STAGE_IN=$(1)/$(3)_edits.odb ROUTE_IN=$(1)/$(3)_route.txt STAGE_OUT=$@.tmp \
+	    PATCHES=$(1)/$(3)_route_patches.txt CHANGED_NETS=$(1)/$(3)_changed.txt \
+	    STAGE_REPORT=$(2)/$(3)_metal_$$round.txt \
+	    $(OPENROAD) flow/eco_metal_splice.tcl > $(2)/$(3)_metal_$$round.log 2>&1 || exit 1; \
+	  check=0; STAGE_IN=$@.tmp CHANGED_NETS=$(1)/$(3)_changed.txt KEEPOUTS=$(1)/$(3)_keepouts.txt \
+	    STAGE_REPORT=$(2)/$(3)_metal_$$round.txt $(OPENROAD) flow/eco_metal_check.tcl > $(2)/$(3)_check_$$round.log 2>&1 \
+	    || check=$$?; tail -n 1 $(2)/$(3)_check_$$round.log; \
+	  if test $$check -eq 0; then clean=1; break; fi; \
+	  test $$check -eq 3 || exit 1; \
+	done; \
+	test $$clean -eq 1 || echo "eco_metal: violations left after six rounds"; \
+	cat $(2)/$(3)_route_$$round.txt $(2)/$(3)_metal_$$round.txt > $(2)/$(3)_metal.txt; \
+	echo "rounds                  $$round" >> $(2)/$(3)_metal.txt
+	$(STAGE_ENV) $(if $(4),FLOW_SDC=$(4)) STAGE_IN=$@.tmp SPEF=$(2)/$(3)_metal.txt.spef $(OPENROAD) flow/eco_metal_extract.tcl 2>&1 \
+	  | tee $(2)/$(3)_metal_extract.log
+	$(STAGE_ENV) $(if $(4),FLOW_SDC=$(4)) STAGE_IN=$@.tmp SPEF=$(2)/$(3)_metal.txt.spef CHANGED_NETS=$(1)/$(3)_changed.txt STAGE_REPORT=$(2)/$(3)_metal.txt \
+	  /usr/bin/time -f '$(3)_metal timing: %e s, %M kB' $(OPENROAD) flow/eco_metal_timing.tcl 2>&1 | tee $(2)/$(3)_metal_timing.log
+	mv $@.tmp $@
+endef
+
 # The scratch route, the splice and a design rule check of the spliced
 # database around the changed nets repeat, each round's violations that
 # name a changed net becoming blockages for the next, for at most six
@@ -572,35 +604,7 @@ $(HOR_STAGES)/11_edits.odb: $(HOR_HASHES)/edits.sha256
 # access leaves a violation with the blockage itself that no iteration
 # clears.
 $(HOR_STAGES)/11_metal.odb: $(HOR_HASHES)/metal.sha256
-	python3 flow/def_patches.py $(HOR_STAGES)/11_edits.def $(HOR_STAGES)/11_held_patches.txt
-	rm -f $(HOR_STAGES)/11_keepouts.txt $(HOR_REPORTS)/11_metal.txt
-	touch $(HOR_STAGES)/11_keepouts.txt
-	@clean=0; for round in 1 2 3 4 5 6; do \
-	  echo "metal stage round $$round"; \
-	  LEF_FILES='$(HOR_LEFS)' STAGE_DEF=$(HOR_STAGES)/11_edits.def CHANGED_NETS=$(HOR_STAGES)/11_changed.txt \
-	    PATCHES=$(HOR_STAGES)/11_held_patches.txt KEEPOUTS=$(HOR_STAGES)/11_keepouts.txt \
-	    ROUTED_DEF=$(HOR_STAGES)/11_scratch.def ROUTE_ITERATIONS=20 \
-	    ROUTE_OUT=$(HOR_STAGES)/11_route.txt STAGE_REPORT=$(HOR_REPORTS)/11_route_$$round.txt \
-	    /usr/bin/time -f "11_route round $$round: %e s, %M kB" $(OPENROAD) flow/eco_metal_route.tcl > $(HOR_REPORTS)/11_route_$$round.log 2>&1 || exit 1; \
-	  python3 flow/def_patches.py $(HOR_STAGES)/11_scratch.def $(HOR_STAGES)/11_route_patches.txt || exit 1; \
-	  STAGE_IN=$(HOR_STAGES)/11_edits.odb ROUTE_IN=$(HOR_STAGES)/11_route.txt STAGE_OUT=$@.tmp \
-	    PATCHES=$(HOR_STAGES)/11_route_patches.txt CHANGED_NETS=$(HOR_STAGES)/11_changed.txt \
-	    STAGE_REPORT=$(HOR_REPORTS)/11_metal_$$round.txt \
-	    $(OPENROAD) flow/eco_metal_splice.tcl > $(HOR_REPORTS)/11_metal_$$round.log 2>&1 || exit 1; \
-	  check=0; STAGE_IN=$@.tmp CHANGED_NETS=$(HOR_STAGES)/11_changed.txt KEEPOUTS=$(HOR_STAGES)/11_keepouts.txt \
-	    STAGE_REPORT=$(HOR_REPORTS)/11_metal_$$round.txt $(OPENROAD) flow/eco_metal_check.tcl > $(HOR_REPORTS)/11_check_$$round.log 2>&1 \
-	    || check=$$?; tail -n 1 $(HOR_REPORTS)/11_check_$$round.log; \
-	  if test $$check -eq 0; then clean=1; break; fi; \
-	  test $$check -eq 3 || exit 1; \
-	done; \
-	test $$clean -eq 1 || echo "eco_metal: violations left after six rounds"; \
-	cat $(HOR_REPORTS)/11_route_$$round.txt $(HOR_REPORTS)/11_metal_$$round.txt > $(HOR_REPORTS)/11_metal.txt; \
-	echo "rounds                  $$round" >> $(HOR_REPORTS)/11_metal.txt
-	$(STAGE_ENV) STAGE_IN=$@.tmp SPEF=$(HOR_REPORTS)/11_metal.txt.spef $(OPENROAD) flow/eco_metal_extract.tcl 2>&1 \
-	  | tee $(HOR_REPORTS)/11_metal_extract.log
-	$(STAGE_ENV) STAGE_IN=$@.tmp SPEF=$(HOR_REPORTS)/11_metal.txt.spef CHANGED_NETS=$(HOR_STAGES)/11_changed.txt STAGE_REPORT=$(HOR_REPORTS)/11_metal.txt \
-	  /usr/bin/time -f '11_metal timing: %e s, %M kB' $(OPENROAD) flow/eco_metal_timing.tcl 2>&1 | tee $(HOR_REPORTS)/11_metal_timing.log
-	mv $@.tmp $@
+	$(call metal_rounds,$(HOR_STAGES),$(HOR_REPORTS),11)
 
 $(HOR_FINAL)/alvinella_lnc.gds: $(HOR_HASHES)/final.sha256
 	@mkdir -p $(HOR_FINAL) $(BUILD)/results/asap7/alvinella_lnc/$(HOR_VARIANT) $(BUILD)/logs/asap7/alvinella_lnc/$(HOR_VARIANT)
@@ -611,17 +615,26 @@ $(HOR_FINAL)/alvinella_lnc.gds: $(HOR_HASHES)/final.sha256
 	cp $(BUILD)/results/asap7/alvinella_lnc/$(HOR_VARIANT)/6_1_merged.gds $@
 
 
-# ---------------------------------------------------------------- own checks of release 1.4
-# The spare map of 1.4 must list the spares taken. The edit check must pass
-# on 1.4 and fail on an edit list with one net changed. The mask report
-# lists the GDS layers that differ from 1.3's and judges nothing.
+# ---------------------------------------------------------------- own checks of a metal-only release
+# The spare map of a metal-only release must list the spares taken. The edit
+# check must pass on it and fail on an edit list with one net changed. The
+# mask report lists the GDS layers that differ from the start's and judges
+# nothing. The METAL_ variables name 1.4 and its start, 1.3, unless a
+# release's variables (RM_METAL for 1.5) name another.
 
-HOR_CHECKS = build/hold_on_rail_checks
+METAL_TAG           ?= 1_4
+METAL_START         ?= $(SPARE_FINAL)
+METAL_FINAL         ?= $(HOR_FINAL)
+METAL_EDITS         ?= $(HOR_EDITS)
+METAL_BAD_EDIT      ?= /^u_lms\/_12425_ /s/hold_on_rail_freeze /hold_on_rail_held_b /
+METAL_START_SIGNOFF ?= $(SPARE_SIGNOFF)
+METAL_SIGNOFF       ?= $(HOR_SIGNOFF)
+METAL_CHECKS        ?= build/hold_on_rail_checks
 
-spare-map-metal: $(HOR_FINAL)/alvinella_lnc.gds
+spare-map-metal: $(METAL_FINAL)/alvinella_lnc.gds
 	@mkdir -p $(SPARE_MAP)
-	DB=$(HOR_FINAL)/alvinella_lnc.odb OUT=$(SPARE_MAP)/release_1_4.rst $(OPENROAD) scripts/spare_map.tcl | tee $(SPARE_MAP)/release_1_4.txt
-	! grep -q '^  no spare taken' $(SPARE_MAP)/release_1_4.txt
+	DB=$(METAL_FINAL)/alvinella_lnc.odb OUT=$(SPARE_MAP)/release_$(METAL_TAG).rst $(OPENROAD) scripts/spare_map.tcl | tee $(SPARE_MAP)/release_$(METAL_TAG).txt
+	! grep -q '^  no spare taken' $(SPARE_MAP)/release_$(METAL_TAG).txt
 
 # The spare map must pass on copies of 1.3 with spares taken and fail on
 # copies with a spare input left open, a tie net removed or undriven, or a
@@ -645,38 +658,39 @@ spare-map-cases:
 	grep -q '^  spares taken    13$$' $(SPARE_CASES)/taken_group.txt
 	rm -f $(SPARE_CASES)/*.odb
 
-check-edits: $(HOR_FINAL)/alvinella_lnc.gds
-	@mkdir -p $(HOR_CHECKS)
-	START_DB=$(SPARE_FINAL)/alvinella_lnc.odb DB=$(HOR_FINAL)/alvinella_lnc.odb EDITS=$(HOR_EDITS) \
-	  $(OPENROAD) scripts/check_edits.tcl | tee $(HOR_CHECKS)/check_edits.txt
-	grep -q '^check_edits: PASS' $(HOR_CHECKS)/check_edits.txt
-	sed '/^u_lms\/_12425_ /s/hold_on_rail_freeze /hold_on_rail_held_b /' $(HOR_EDITS) > $(HOR_CHECKS)/bad_edits.tsv
-	! cmp -s $(HOR_EDITS) $(HOR_CHECKS)/bad_edits.tsv
-	! START_DB=$(SPARE_FINAL)/alvinella_lnc.odb DB=$(HOR_FINAL)/alvinella_lnc.odb EDITS=$(HOR_CHECKS)/bad_edits.tsv \
-	  $(OPENROAD) scripts/check_edits.tcl > $(HOR_CHECKS)/bad_edits.txt
-	grep -q '^check_edits: FAIL' $(HOR_CHECKS)/bad_edits.txt
+check-edits: $(METAL_FINAL)/alvinella_lnc.gds
+	@mkdir -p $(METAL_CHECKS)
+	START_DB=$(METAL_START)/alvinella_lnc.odb DB=$(METAL_FINAL)/alvinella_lnc.odb EDITS=$(METAL_EDITS) \
+	  $(OPENROAD) scripts/check_edits.tcl | tee $(METAL_CHECKS)/check_edits.txt
+	grep -q '^check_edits: PASS' $(METAL_CHECKS)/check_edits.txt
+	sed '$(METAL_BAD_EDIT)' $(METAL_EDITS) > $(METAL_CHECKS)/bad_edits.tsv
+	! cmp -s $(METAL_EDITS) $(METAL_CHECKS)/bad_edits.tsv
+	! START_DB=$(METAL_START)/alvinella_lnc.odb DB=$(METAL_FINAL)/alvinella_lnc.odb EDITS=$(METAL_CHECKS)/bad_edits.tsv \
+	  $(OPENROAD) scripts/check_edits.tcl > $(METAL_CHECKS)/bad_edits.txt
+	grep -q '^check_edits: FAIL' $(METAL_CHECKS)/bad_edits.txt
 
-# No clock net of 1.4 may carry more than 1.3 fF above 1.3's, on sign-off's
-# parasitics at FF: 1.3's worst hold of +2.2 ps at about 1.7 ps per fF of
-# leaf load. The check must fail on release 1.2 against 1.1, whose ECO added
-# 1.64 fF beside clknet_2_1_0_clk_core_regs.
-clock-load: $(HOR_FINAL)/alvinella_lnc.gds
-	@mkdir -p $(HOR_CHECKS)
-	echo 'read_db $(HOR_FINAL)/alvinella_lnc.odb; set f [open $(HOR_CHECKS)/clock_nets.txt w]; foreach n [[ord::get_db_block] getNets] { if {[$$n getSigType] eq "CLOCK"} { puts $$f [$$n getName] } }; close $$f' \
-	  > $(HOR_CHECKS)/clock_nets.tcl
-	$(OPENROAD) $(HOR_CHECKS)/clock_nets.tcl > /dev/null
-	python3 scripts/clock_load.py --nets $(HOR_CHECKS)/clock_nets.txt --limit 1.3 \
-	  $(SPARE_SIGNOFF)/parasitics/FF.spef $(HOR_SIGNOFF)/parasitics/FF.spef | tee $(HOR_CHECKS)/clock_load.txt
-	! python3 scripts/clock_load.py --nets $(HOR_CHECKS)/clock_nets.txt --limit 1.3 \
-	  build/signoff/alvinella_lnc/parasitics/FF.spef $(ECO_SIGNOFF)/parasitics/FF.spef > $(HOR_CHECKS)/clock_load_1_2.txt
-	grep -q '^clock_load: FAIL' $(HOR_CHECKS)/clock_load_1_2.txt
+# No clock net of a metal-only release may carry more than 1.3 fF above its
+# start's, on sign-off's parasitics at FF: the worst hold of +2.2 ps of 1.3
+# and 1.4 at about 1.7 ps per fF of leaf load. The check must fail on
+# release 1.2 against 1.1, whose ECO added 1.64 fF beside
+# clknet_2_1_0_clk_core_regs.
+clock-load: $(METAL_FINAL)/alvinella_lnc.gds
+	@mkdir -p $(METAL_CHECKS)
+	echo 'read_db $(METAL_FINAL)/alvinella_lnc.odb; set f [open $(METAL_CHECKS)/clock_nets.txt w]; foreach n [[ord::get_db_block] getNets] { if {[$$n getSigType] eq "CLOCK"} { puts $$f [$$n getName] } }; close $$f' \
+	  > $(METAL_CHECKS)/clock_nets.tcl
+	$(OPENROAD) $(METAL_CHECKS)/clock_nets.tcl > /dev/null
+	python3 scripts/clock_load.py --nets $(METAL_CHECKS)/clock_nets.txt --limit 1.3 \
+	  $(METAL_START_SIGNOFF)/parasitics/FF.spef $(METAL_SIGNOFF)/parasitics/FF.spef | tee $(METAL_CHECKS)/clock_load.txt
+	! python3 scripts/clock_load.py --nets $(METAL_CHECKS)/clock_nets.txt --limit 1.3 \
+	  build/signoff/alvinella_lnc/parasitics/FF.spef $(ECO_SIGNOFF)/parasitics/FF.spef > $(METAL_CHECKS)/clock_load_1_2.txt
+	grep -q '^clock_load: FAIL' $(METAL_CHECKS)/clock_load_1_2.txt
 
 PYTHON_EXE ?= python3
 
-mask-diff: $(HOR_FINAL)/alvinella_lnc.gds
-	@mkdir -p $(HOR_CHECKS)
-	$(PYTHON_EXE) scripts/mask_diff.py $(SPARE_FINAL)/alvinella_lnc.gds $(HOR_FINAL)/alvinella_lnc.gds --out $(HOR_CHECKS)/masks.rst \
-	  | tee $(HOR_CHECKS)/masks.txt
+mask-diff: $(METAL_FINAL)/alvinella_lnc.gds
+	@mkdir -p $(METAL_CHECKS)
+	$(PYTHON_EXE) scripts/mask_diff.py $(METAL_START)/alvinella_lnc.gds $(METAL_FINAL)/alvinella_lnc.gds --out $(METAL_CHECKS)/masks.rst \
+	  | tee $(METAL_CHECKS)/masks.txt
 
 # Pictures for the documents: the routed block and the change's nets and
 # spares.
@@ -690,16 +704,107 @@ hor-pictures: $(HOR_FINAL)/alvinella_lnc.gds
 
 .PHONY: spare-map-metal spare-map-cases check-edits clock-load mask-diff hor-pictures
 
+# ---------------------------------------------------------------- restart mask (release 1.5)
+# The patch set in eco/restart_mask is applied after those of 1.2 and 1.4 to
+# one copy of the sources, whose synthesis is the reference of 1.5's
+# equivalence check. The change is made in the metal layers of 1.4's final
+# database by the metal stage of 1.4 with its own edit list. Its timing reads
+# func.sdc with the restart crossing of 1.5 added.
+
+RM_DIR       := build/eco/restart_mask
+RM_BUILD     := $(RM_DIR)/flow
+RM_SYNTH     := $(RM_BUILD)/results/asap7/alvinella_lnc/base
+RM_STAGES    := $(RM_DIR)/stages
+RM_REPORTS   := $(RM_STAGES)/reports
+RM_HASHES    := $(RM_STAGES)/hashes
+RM_FINAL     := $(RM_DIR)/final
+RM_SIGNOFF   := build/signoff/alvinella_lnc_restart_mask
+RM_VARIANT   := restart_mask
+RM_EDITS     := eco/restart_mask/edits.tsv
+RM_SDC       := $(RM_STAGES)/func.sdc
+RM_ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(RM_BUILD) \
+                NUM_CORES=$(THREADS) DESIGN_JSON=$(RM_DIR)/design.json FLOW_SDC=$(FLOW_SDC) DONT_USE_CELLS='$(DONT_USE)'
+RM_RELEASE   := RELEASE_TAG=_restart_mask RELEASE_FINAL=$(RM_FINAL) RELEASE_SIGNOFF=$(RM_SIGNOFF) \
+                RELEASE_SYNTH_STAT=$(RM_BUILD)/reports/asap7/alvinella_lnc/base/synth_stat.txt \
+                RELEASE_PLACED=$(SPARE_STAGES)/10_spares_repair.odb RELEASE_DESIGN=$(RM_DIR)/design.json \
+                RELEASE_RESET_BENCH=$(RM_DIR)/tests/reset_sim/reset_sim_tb.sv
+RM_METAL     := METAL_TAG=1_5 METAL_START=$(HOR_FINAL) METAL_FINAL=$(RM_FINAL) METAL_EDITS=$(RM_EDITS) \
+                METAL_START_SIGNOFF=$(HOR_SIGNOFF) METAL_SIGNOFF=$(RM_SIGNOFF) METAL_CHECKS=build/restart_mask_checks \
+                METAL_BAD_EDIT='$(RM_BAD_EDIT)'
+RM_SOURCES    = scripts/eco_copy.sh $(wildcard eco/rail_flags/*.patch eco/hold_on_rail/*.patch eco/restart_mask/*.patch) \
+                design.json $(RTL) tb/alvinella_lnc_tb.sv $(wildcard model/*.py) $(shell find tests/cases tests/reset_sim -type f | sort)
+
+# make signoff runs the metal stage of 1.5 beside the own checks of 1.4,
+# with RM_AFTER empty.
+RM_AFTER     ?= $(HOR_FINAL)/alvinella_lnc.gds
+
+define rm_hash
+$(RM_HASHES)/$(1).sha256: FORCE | $(3)
+	@mkdir -p $(RM_HASHES)
+	@{ sha256sum $(2); echo '$(THREADS)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call rm_hash,copy,$(RM_SOURCES)))
+$(eval $(call rm_hash,synth,flow/config.mk flow/synth_canonicalize.tcl flow/adder_map.v $(FLOW_SDC) $$$$(find $(RM_DIR)/rtl -type f | sort) $(RM_DIR)/design.json,$(RM_DIR)/design.json))
+$(eval $(call rm_hash,edits,flow/eco_metal.tcl $(RM_EDITS) $(HOR_FINAL)/alvinella_lnc.odb,$(RM_AFTER)))
+$(eval $(call rm_hash,metal,flow/eco_metal_route.tcl flow/def_patches.py flow/eco_metal_splice.tcl flow/eco_metal_check.tcl flow/eco_metal_extract.tcl flow/eco_metal_timing.tcl flow/corners.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) constraints/func_restart_mask.sdc constraints/shift.sdc $(RM_STAGES)/12_edits.odb $(RM_STAGES)/12_edits.def $(RM_STAGES)/12_changed.txt,$(RM_STAGES)/12_edits.odb))
+$(eval $(call rm_hash,final,flow/final.tcl $(RM_STAGES)/12_metal.odb,$(RM_STAGES)/12_metal.odb))
+
+.PHONY: rm-copy rm-synth rm-edits rm-metal rm-final rm-pictures rm-signoff crossing
+
+rm-copy: $(RM_DIR)/design.json
+rm-synth: $(RM_SYNTH)/1_synth.odb
+rm-edits: $(RM_STAGES)/12_edits.odb
+rm-metal: $(RM_STAGES)/12_metal.odb
+rm-final: $(RM_FINAL)/alvinella_lnc.gds
+
+$(RM_DIR)/design.json: $(RM_HASHES)/copy.sha256
+	scripts/eco_copy.sh eco/rail_flags eco/hold_on_rail eco/restart_mask $(RM_DIR)
+
+$(RM_SYNTH)/1_synth.odb: $(RM_HASHES)/synth.sha256
+	$(RM_ORFS) clean_synth
+	$(RM_ORFS) synth
+
+$(RM_STAGES)/12_edits.odb: $(RM_HASHES)/edits.sha256
+	@mkdir -p $(RM_REPORTS)
+	STAGE_IN=$(HOR_FINAL)/alvinella_lnc.odb ECO_EDITS=$(RM_EDITS) STAGE_OUT=$@.tmp STAGE_DEF=$(RM_STAGES)/12_edits.def \
+	  CHANGED_NETS=$(RM_STAGES)/12_changed.txt STAGE_REPORT=$(RM_REPORTS)/12_edits.txt \
+	  $(OPENROAD) flow/eco_metal.tcl 2>&1 | tee $(RM_REPORTS)/12_edits.log
+	mv $@.tmp $@
+
+# The rounds are those of 1.4's metal stage.
+$(RM_STAGES)/12_metal.odb: $(RM_HASHES)/metal.sha256
+	cat $(FLOW_SDC) constraints/func_restart_mask.sdc > $(RM_SDC)
+	$(call metal_rounds,$(RM_STAGES),$(RM_REPORTS),12,$(RM_SDC))
+
+$(RM_FINAL)/alvinella_lnc.gds: $(RM_HASHES)/final.sha256
+	@mkdir -p $(RM_FINAL) $(BUILD)/results/asap7/alvinella_lnc/$(RM_VARIANT) $(BUILD)/logs/asap7/alvinella_lnc/$(RM_VARIANT)
+	FINAL_ODB=$(RM_FINAL)/alvinella_lnc.odb.tmp FINAL_DEF=$(BUILD)/results/asap7/alvinella_lnc/$(RM_VARIANT)/6_final.def \
+	  FINAL_NETLIST=$(RM_FINAL)/alvinella_lnc.v STAGE_IN=$(RM_STAGES)/12_metal.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(RM_REPORTS)/12_final.log
+	mv $(RM_FINAL)/alvinella_lnc.odb.tmp $(RM_FINAL)/alvinella_lnc.odb
+	$(ORFS) FLOW_VARIANT=$(RM_VARIANT) GDS_ALLOW_EMPTY='fakeram.*' do-klayout_tech do-klayout do-gds-merged
+	cp $(BUILD)/results/asap7/alvinella_lnc/$(RM_VARIANT)/6_1_merged.gds $@
+
+rm-pictures: $(RM_FINAL)/alvinella_lnc.gds
+	sed -n 's/^edit  *\(spare_[^ ]*\) .*/\1/p' $(RM_REPORTS)/12_edits.txt | sort -u > $(RM_REPORTS)/spares_taken.txt
+	test -s $(RM_REPORTS)/spares_taken.txt
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$(RM_FINAL)/alvinella_lnc.odb STAGE_REPORT=$(RM_REPORTS)/routed.png \
+	  $(OPENROAD) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$(RM_FINAL)/alvinella_lnc.odb ECO_CELLS=$(RM_REPORTS)/spares_taken.txt \
+	  ECO_NETS=$(RM_STAGES)/12_changed.txt STAGE_REPORT=$(RM_REPORTS)/metal_change.png $(OPENROAD) flow/metal_picture.tcl
+
 # ---------------------------------------------------------------- sign-off
-# The four releases are signed off: 1.1 from its own build, 1.2 from the
-# ECO on 1.1's final database, 1.3 from the spare stage on 1.2's and 1.4
-# from the metal stage on 1.3's. The project's own scripts then run on each
-# for what sign-off does not measure. Each script runs even when an earlier
-# one fails, and the target fails if any did. The generated tables in doc/
-# are 1.4's, the released block's.
+# The five releases are signed off: 1.1 from its own build, 1.2 from the
+# ECO on 1.1's final database, 1.3 from the spare stage on 1.2's, 1.4 from
+# the metal stage on 1.3's and 1.5 from the metal stage on 1.4's. The
+# project's own scripts then run on each for what sign-off does not measure.
+# Each script runs even when an earlier one fails, and the target fails if
+# any did. The generated tables in doc/ are 1.5's, the released block's.
 # RECORD=1 renews runs/signoff.csv from these runs (signoff run --record),
-# after a change that moves the figures; RECORD=rail_flags, RECORD=spares or
-# RECORD=hold_on_rail renews one release's figures alone.
+# after a change that moves the figures; RECORD=rail_flags, RECORD=spares,
+# RECORD=hold_on_rail or RECORD=restart_mask renews one release's figures
+# alone.
 
 define own_steps
 failed=0; for step in $(if $(3),$(3),$(OWN_STEPS)); do \
@@ -730,11 +835,16 @@ signoff: power-sources eco-frozen
 	{ $(call own_steps,1.3,$(SPARE_RELEASE) DOC_COPIES=0,$(OWN_STEPS) spare-map); } || status=1; \
 	wait $$metal || true; \
 	tail -n 20 build/hold_on_rail.log; cat build/signoff_hold_on_rail.txt || status=1; \
-	{ $(call own_steps,1.4,$(HOR_RELEASE),$(OWN_STEPS) spare-map-metal spare-map-cases check-edits clock-load mask-diff); } || status=1; \
+	{ $(MAKE) --no-print-directory rm-signoff RM_AFTER=; } & restart=$$!; \
+	{ $(call own_steps,1.4,$(HOR_RELEASE) DOC_COPIES=0,$(OWN_STEPS) spare-map-metal spare-map-cases check-edits clock-load mask-diff); } || status=1; \
+	wait $$restart || true; \
+	tail -n 20 build/restart_mask.log; cat build/signoff_restart_mask.txt || status=1; \
+	{ $(call own_steps,1.5,$(RM_RELEASE) $(RM_METAL),$(OWN_STEPS) spare-map-metal check-edits clock-load mask-diff crossing); } || status=1; \
 	grep -q '^SIGNOFF PASS' build/signoff.txt || status=1; \
 	grep -q '^SIGNOFF PASS' build/signoff_rail_flags.txt || status=1; \
 	grep -q '^SIGNOFF PASS' build/signoff_spares.txt || status=1; \
 	grep -q '^SIGNOFF PASS' build/signoff_hold_on_rail.txt || status=1; \
+	grep -q '^SIGNOFF PASS' build/signoff_restart_mask.txt || status=1; \
 	exit $$status
 
 # Release 1.4's sign-off reads the synthesized netlist of its patched copy,
@@ -745,13 +855,21 @@ hor-signoff:
 	  && signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc_hold_on_rail.toml $(if $(filter 1 hold_on_rail,$(RECORD)),--record) --out $(HOR_SIGNOFF) \
 	  > build/signoff_hold_on_rail.txt 2>&1; }
 
+# Release 1.5's sign-off reads the synthesized netlist of its patched copy
+# in the same way.
+
+rm-signoff:
+	{ $(MAKE) --no-print-directory rm-synth rm-final rm-pictures > build/restart_mask.log 2>&1 \
+	  && signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc_restart_mask.toml $(if $(filter 1 restart_mask,$(RECORD)),--record) --out $(RM_SIGNOFF) \
+	  > build/signoff_restart_mask.txt 2>&1; }
+
 .PHONY: hor-signoff
 
 # ---------------------------------------------------------------- continuous integration
 
-CI_STEPS := check-cases check-eco-cases check-hor-cases reset-sim ci-bench ci-eco-bench ci-spares ci-hor-bench place ci-early check-floorplan scan-shift-placed reset-sim-placed
+CI_STEPS := check-cases check-eco-cases check-hor-cases reset-sim ci-bench ci-eco-bench ci-spares ci-hor-bench ci-rm-bench crossing place ci-early check-floorplan scan-shift-placed reset-sim-placed
 
-.PHONY: ci-bench ci-eco-bench ci-spares ci-hor-bench ci-early check-cases check-eco-cases reset-sim reset-sim-netlist reset-sim-placed cases scan-shift scan-shift-placed survivor-proofs
+.PHONY: ci-bench ci-eco-bench ci-spares ci-hor-bench ci-rm-bench ci-early check-cases check-eco-cases reset-sim reset-sim-netlist reset-sim-placed cases scan-shift scan-shift-placed survivor-proofs
 
 # ---------------------------------------------------------------- model cases and four-state simulation
 # The committed cases must equal what the model generates now.
@@ -838,6 +956,24 @@ ci-spares: $(ECO_DIR)/design.json
 
 ci-hor-bench: $(HOR_DIR)/design.json
 	signoff run -j $(THREADS) signoff/alvinella_lnc_hold_on_rail.toml --only lock,design,bench --out build/signoff-ci-hor
+
+# Release 1.5's patch set must apply after 1.4's, and its bench pass on the
+# patched sources.
+
+ci-rm-bench: $(RM_DIR)/design.json
+	signoff run -j $(THREADS) signoff/alvinella_lnc_restart_mask.toml --only lock,design,bench --out build/signoff-ci-rm
+
+# The lane crossing simulation must pass on the sources of 1.5 and find
+# false overflows on those of 1.1 to 1.4 (tests/crossing/README.txt).
+
+CROSSING = build/crossing
+
+crossing: $(RM_DIR)/design.json
+	@mkdir -p $(CROSSING)
+	tests/crossing/crossing.sh $(RM_DIR) $(CROSSING)/restart_mask | tee $(CROSSING)/restart_mask.txt
+	! tests/crossing/crossing.sh . $(CROSSING)/base > $(CROSSING)/base.txt
+	cat $(CROSSING)/base.txt
+	grep -Eq '^crossing: FAIL \(.* [1-9][0-9]* false overflows' $(CROSSING)/base.txt
 
 ci-early: $(STAGES)/5_place.odb
 	signoff run -j $(THREADS) signoff/alvinella_lnc.toml --early $(STAGES)/5_place.odb

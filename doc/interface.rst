@@ -157,8 +157,9 @@ more.
 STICKY holds [0] lane A lock lost, [1] lane B lock lost, [2] skew error, [3]
 lane A FIFO overflow or underflow, [4] lane B FIFO overflow or underflow.
 Bits [0] and [1] are set only by a wrong marker word of their own lane while
-it is locked. The restart that it causes sets no lock-lost bit of the other
-lane. From release 1.2 it also holds [5] gain railed and [6] delay railed,
+it is locked. The restart that it causes sets no bit of the other lane. In
+releases 1.1 to 1.4 it can set bit [3] or [4], when the write side takes the
+moving read pointer as full (alvinella_lnc specification, section 6). From release 1.2 it also holds [5] gain railed and [6] delay railed,
 which read 0 in release 1.1. Bit 5 is set by an LMS update whose gain sum
 left the range 0 to 2^24 - 1, so that the saturation acted, and bit 6 by an
 update whose delay difference left the range 0 to DMAX, so that the clamp

@@ -319,7 +319,9 @@ every cycle. After a lane reset, the first word written is the one sampled at
 the third fclk edge with the reset port high (the capture register behind the
 three reset stages), and the read side of that lane pops from that word on.
 An empty FIFO at a pop (underflow) or a full FIFO at a write (overflow)
-restarts both read sides.
+restarts both read sides. A restart clears both overflow flags, so the next
+real overflow of either lane is reported again (section 19.1; in releases
+1.1 to 1.4 a flag stays set until its write side is reset).
 
 Marker lock is per lane. A lane searches for a rising marker edge, then
 checks every word against the pattern. A rising edge is a marker word popped
@@ -593,19 +595,41 @@ core reset drops it.
 6 Crossings
 ===========
 
-The crossings are listed below. Every one carries a maximum delay of one
-clk_core period without clock latency and no hold check.
+The crossings are listed below as built in release 1.5. Every one carries
+a maximum delay of one clk_core period without clock latency and no hold
+check.
 
-======================  ==============  ==================================
+======================  ==============  ==========================================
 Signal                  From, to        Scheme
-======================  ==============  ==================================
+======================  ==============  ==========================================
 write pointer (Gray)    fclk, core      two-flop synchronizer
-read pointer (Gray)     core, fclk      two-flop synchronizer
+read pointer (Gray)     core, fclk      two-flop synchronizer, full compare
+                                        registered and masked by the restart
+                                        indication
+restart indication      core, fclk      two-flop synchronizer (release 1.5)
 FIFO words              fclk, core      qualified by the write pointer
 rst_fclk port level     port, core      two-flop synchronizer
 write side idle flag    fclk, core      two-flop synchronizer
+FIFO overflow flag      fclk, core      two-flop synchronizer, a level that the
+                                        next restart clears
 core reset state        core, fclk      two-flop synchronizer
-======================  ==============  ==================================
+======================  ==============  ==========================================
+
+In traffic each pointer moves by one code per cycle, so a synchronizer takes
+either the old or the new code. A restart moves the read pointer to the
+synchronized write pointer, several codes at once (section 4.2), and a
+reset of a write side moves its write pointer to zero. A first stage can
+then take a mix of old and new bits. The write pointer's move reaches
+clk_core only while the read sides are held by the synchronized reset port
+level or the idle wait, where the read pointers follow it. Every move of the
+read pointer falls inside the restart indication, which is high from the
+edge of a restart to three edges after the last one, and the write side
+ignores its registered full compare and clears the overflow flag while the
+synchronized indication is high (section 19.1). In releases 1.1 to 1.4 the
+write side compares the synchronized read pointer directly and keeps the
+overflow flag until its own reset, so a mixed sample after a restart can set
+a false overflow, and the flag can stay set after a reset of the other
+lane.
 
 clk_cfg and clk_core are synchronous and their paths are timed. A request
 from cfg to core is a toggle, so that it is seen once. While either domain's
