@@ -638,6 +638,73 @@ named by their ``+test=`` argument.
      - trial R31b (``make hor-signoff`` with 1.4's build folder emptied);
        release run R32 (``make signoff`` of a clean checkout: SIGNOFF PASS
        on release 1.4's configuration, 29 checks)
+   * - DR-55
+     - Both lanes run at their steady fill, and at core edge n a wrong
+       marker word, an underflow or a reset of one lane alone restarts the
+       read sides. Lane A's read pointer moves from 31 to 5 (Gray 10000 to
+       00111) in one cycle. With fclk_a 300 ps after clk_core, bits 2 and 0
+       reach ``read_pointer_sync`` 100 ps after edge n and the other bits
+       500 ps after it, inside the one-period bound, so the first stage takes
+       10101 (25). With the write pointer at 9 the full compare matches, and
+       ``overflow`` is set though the FIFO never held more than 9 words.
+       STICKY [3] is set and the read sides restart again. After a reset of
+       the other lane alone the flag stays set, so a later real overflow of
+       the lane is never reported.
+     - serious
+     - Release 1.5: ``read_restart`` from lane_align, high from a restart to
+       three edges after the last one, crosses through a two-flop
+       synchronizer into each lane, which registers its full compare once
+       more and clears ``overflow`` while the synchronized restart is high
+       (specification, sections 6 and 19.1). The restart crossing is bounded
+       at 700 ps, since clock skew between the pointer and restart registers
+       comes off the mask's margin (DR-57).
+     - ``make crossing`` (every crossing wire skewed inside its bound at
+       nine phase pairs: fails on the RTL of 1.1 to 1.4 with false
+       overflows, passes on 1.5); testbench run registers of release 1.5
+       (a second overflow and an overflow after the other lane's reset are
+       reported)
+   * - DR-56
+     - The crossing declaration of the read pointer names
+       ``u_lane_align/rd_bin*``, every binary pointer bit of both lanes,
+       because synthesis keeps one Gray bit in a binary register. A later
+       merge or edit that fed a binary pointer bit into
+       ``read_pointer_sync`` would pass sign-off's crossing check, though
+       that is the fault the check exists to find.
+     - moderate
+     - Each crossing is declared per lane, from the registers that reach
+       its first stage in the netlists (bit 4 of each lane's Gray pointer is
+       ``rd_bin[lane][4]``) to that first stage.
+     - ``signoff run --only crossings`` of every release's configuration on
+       its final database
+   * - DR-57
+     - With the restart crossing bounded at one core period like the
+       others, fclk_a reaches lane A's ``read_pointer_sync`` 60 ps after its
+       ``restart_sync``, ``full_seen`` and ``overflow`` flops, the restart
+       wire takes 870 ps and three pointer bits 10 ps. A wrong marker word on
+       lane B moves lane A's pointer from 31 to 5. The first stage takes the
+       mix 10101 20 ps after the edge, the restart is taken one fclk edge too
+       late, and ``overflow`` is set falsely at 842 to 866 ps of fclk phase.
+     - moderate
+     - The restart crossing is bounded at 700 ps without clock latency, which
+       leaves 188.9 ps for the skew at both ends against 80 ps for each
+       clock.
+     - sign-off's timing of release 1.5 (the bound in
+       ``func_restart_mask.sdc``); crossing simulation without skew in
+       ``make crossing``
+   * - DR-58
+     - A wrong marker word on lane B restarts the read sides while lane A's
+       forwarded clock runs at twice the rate. The full compare of the first
+       fclk cycle after the restart still uses the old pointer, and it is a
+       real full, but the synchronized restart masks it, or sets and clears
+       the flag within one fclk cycle, and STICKY [3] is not set. Release 1.4
+       reports it.
+     - moderate
+     - None in the RTL. The restart has emptied the FIFO already and the
+       overwritten words lie behind the new read pointer, so no word is
+       popped out of order. The case is stated in the specification, section
+       19.1.
+     - scratch simulation of the reader (3 of 150 real full compares within
+       two fclk cycles of another restart were not reported)
 
 DR-16 to DR-18 come from a reading of the changed floorplan (section 9 of
 the specification: coefficient row from the west core edge, both lane
@@ -719,6 +786,29 @@ three bench runs (registers, collisions, resets_alone) on the netlist with
 logs equal to the RTL's; release 1.3's worst hold path, whose capture
 branch has no wire near the change. DRC, LVS, power and the remaining bench
 runs were not run by the reader.
+
+DR-55 comes from a four-state simulation of the project's lane_capture,
+sync_2ff and clock_gate with a delay on each read pointer bit, in which 64 of
+3,840 restarts at the 300 ps phase set ``overflow``, and from a count over
+every mix of old and new bits, which gives false full compares for jumps of 5
+to 9 codes at write leads of 9 to 12. A zero-delay simulation cannot show it,
+since every bit changes together there. The write pointer was worked through
+the same way. It moves by several codes only at a reset of its write side,
+which reaches clk_core while the read sides are held, and the crossing
+simulation of ``tests/crossing`` skews its bits too without a fault. DR-56
+comes from a reading of the crossing declarations against the placed netlist
+of release 1.1, in which both lanes, not lane A alone, keep the Gray bit 4 in
+the binary pointer. DR-57 and DR-58 come from a reading of the change
+(specification sections 3.2, 4.2, 6 and 19.1, the patch set and its RTL) by a
+reader with no part in it, who worked cases in a scratch Icarus simulation
+of the patched RTL with clock skew and bursts added to the crossing bench.
+Cases worked without a fault: back-to-back restarts and resets of either
+lane 0 to 7 cycles apart, a core reset of 16 cycles at a random point of
+traffic, phases near 0 and near one period with pointer bits at 0.5 ps and
+the restart at 888.8 ps (no skew), mixed write pointer samples at lane
+resets, 400-word bursts at twice the rate, and the four-state reset
+simulation of the patched copy. The edit list, the gate-level netlist and
+the testbench patch were not read by the reader.
 
 At commit 51ea703 every bench run named above passes. DR-3 was not met
 after the clock tree of run R05. It is met on the routed design from run

@@ -257,6 +257,12 @@ halfband), and the window, which meets zero coefficients through edge 17,
 has 15. A core reset of 15 cycles therefore still flushes every unit, and
 one of 14 cycles need not.
 
+The restart indication of release 1.5 (``restart_last``, ``read_restart``),
+its synchronizers and ``full_seen`` have no reset. Every reset of clk_core or
+of a lane restarts the read sides, which sets ``read_restart`` within one
+edge, and the write side's reset leaf holds the overflow flag clear until the
+synchronized indication and ``full_seen`` are known.
+
 In the lane capture, coefficient bank and snapshot units only the control
 state is reset: the write pointers and overflow flag, the set select and
 swap flags, the read-in-flight flags, the snapshot trigger and sample
@@ -597,7 +603,8 @@ core reset drops it.
 
 The crossings are listed below as built in release 1.5. Every one carries
 a maximum delay of one clk_core period without clock latency and no hold
-check.
+check, except the restart indication, whose bound is 700 ps (section
+19.1).
 
 ======================  ==============  ==========================================
 Signal                  From, to        Scheme
@@ -621,9 +628,10 @@ synchronized write pointer, several codes at once (section 4.2), and a
 reset of a write side moves its write pointer to zero. A first stage can
 then take a mix of old and new bits. The write pointer's move reaches
 clk_core only while the read sides are held by the synchronized reset port
-level or the idle wait, where the read pointers follow it. Every move of the
-read pointer falls inside the restart indication, which is high from the
-edge of a restart to three edges after the last one, and the write side
+level or the idle wait, where the read pointers follow it. Every jump of the
+read pointer by several codes falls inside the restart indication, which is
+high from the edge of a restart to three edges after the last one, and the
+write side
 ignores its registered full compare and clears the overflow flag while the
 synchronized indication is high (section 19.1). In releases 1.1 to 1.4 the
 write side compares the synchronized read pointer directly and keeps the
@@ -2673,3 +2681,70 @@ group at the nearest. The change puts no wire on M6 or M7, where the trace of
 release 1.2 found its coupling. On the routed extraction (run R30c) that path
 keeps +2.21 ps at FF, as in release 1.3, and the worst setup at SS stays
 +6.0 ps.
+
+19 Release 1.5 restart mask
+===========================
+
+19.1 Function and edges
+-----------------------
+
+Release 1.4 (commit 412304e, run R32) is frozen, and its base layers are
+taken as fixed. Release 1.5 masks the full compare of each write side while
+the read pointers move by several codes, in the metal layers alone on the
+spare cells of release 1.3 (section 17.8). Ports, pins, pin order, outline,
+macros, clocks, modes and register map are those of release 1.4, and every
+target of the requirements stays. PARAMS reads revision 2 as in release
+1.4, so firmware cannot tell the two releases apart by a register.
+
+A restart moves each read pointer to its synchronized write pointer at core
+edge n (section 4.2), and its Gray copy takes the jump at the same edge.
+lane_align drives ``read_restart``, a register that is high from edge n to
+three edges after the last restart:
+
+::
+
+    restart_last <= {restart_last[0], restart};
+    read_restart <= restart | restart_last[0] | restart_last[1];
+
+Each lane_capture synchronizes it into its forwarded clock through two
+flops (``restart_sync``), registers its full compare once more
+(``full_seen``), and updates its overflow flag as follows:
+
+::
+
+    if (rst_leaf)               overflow <= 0;
+    else if (read_restart_sync) overflow <= 0;
+    else if (full_seen)         overflow <= 1;
+
+The pointer bits and ``read_restart`` leave their registers at the same
+edge and cross with the same bound of one core period. Only the fclk edge
+that follows edge n within that bound can take a mixed pointer sample, and
+``read_restart`` is taken at that edge or at the next, so the synchronized
+restart is high by the second fclk edge after it. The mixed sample reaches
+the compare after the first of these edges and ``full_seen`` after the
+second, so the flag update that reads it sees the synchronized restart,
+which stays high for two fclk cycles or more, where the mask needs one.
+Every later jump of the same restart falls inside the indication, and a write pointer that moves by
+several codes at a reset of its write side reaches clk_core only while the
+read sides are held (section 6).
+
+The argument allows for clock skew only through the bound of the restart
+crossing. A mixed sample escapes the mask when the restart wire's delay, less
+the delay of the fastest pointer bit, exceeds one core period less the skew
+between the pointer and restart registers at either end. The restart
+crossing is therefore bounded at 700 ps without clock latency
+(``constraints/func_restart_mask.sdc``), which leaves 188.9 ps for the skew
+of clk_core at the launch and of the forwarded clock at the capture, against
+80 ps for each in the requirements.
+
+The flag is clear after every restart, and the next real overflow of either
+lane sets it again and is reported in STICKY [3] or [4], after a reset of
+the other lane alone too. A real overflow is reported one fclk cycle later
+than in release 1.4, through ``full_seen``. A real overflow whose full
+compare falls within about two fclk cycles of a restart for another cause
+is not reported: the compare is masked, or the flag is set for one fclk
+cycle and cleared before clk_core takes it. The restart has then emptied the
+FIFO already, and the words that the overflow overwrote lie behind the new
+read pointer, so no word is popped out of order. Apart from this case, a
+restart sets no FIFO bit of either lane unless a FIFO really ran empty or
+full.

@@ -41,18 +41,19 @@ high:
     else if (read_restart_sync) overflow <= 0;
     else if (full_seen)         overflow <= 1;
 
-The read pointer and ``read_restart`` are registered at the same core edge
-and cross with the same bound, so the fclk edge that can take a mixed
-pointer sample is the one after the jump, or the one at which
-``read_restart`` is first taken, and the synchronized restart is high by
-the second edge after it. A mixed sample reaches ``full_seen`` one edge
-later than it reaches the compare, so the flag update that would use it
-always meets the synchronized restart, with one fclk cycle to spare for
-the three cycles of ``read_restart``. No real overflow falls under the mask:
-while ``read_restart`` is high the read pointer was set to the synchronized
-write pointer at most three cycles before, so the FIFO holds at most a few
-words. The flag is clear after every restart, and the next real overflow
-sets it again and is reported.
+The read pointer and ``read_restart`` are registered at the same core edge.
+Only the fclk edge that follows the jump within the crossing's bound can
+take a mixed pointer sample, and ``read_restart`` is taken at that edge or
+at the next, so the synchronized restart is high by the second edge after
+it. A mixed sample reaches ``full_seen`` one edge later than it reaches the
+compare, so the flag update that would use it meets the synchronized
+restart. Clock skew between the pointer and restart registers comes off
+this margin, so the restart crossing is bounded at 700 ps
+(``constraints/func_restart_mask.sdc``, specification section 19.1). The
+flag is clear after every restart, and the next real overflow sets it again
+and is reported. A real overflow within about two fclk cycles of a restart
+for another cause is not reported, since the restart has emptied the FIFO
+already.
 
 The write pointer moves by more than one code in a cycle only at a reset of
 its write side, to zero. The reset port level reaches clk_core through
