@@ -839,7 +839,7 @@ signoff: power-sources eco-frozen
 	{ $(call own_steps,1.4,$(HOR_RELEASE) DOC_COPIES=0,$(OWN_STEPS) spare-map-metal spare-map-cases check-edits clock-load mask-diff); } || status=1; \
 	wait $$restart || true; \
 	tail -n 20 build/restart_mask.log; cat build/signoff_restart_mask.txt || status=1; \
-	{ $(call own_steps,1.5,$(RM_RELEASE) $(RM_METAL),$(OWN_STEPS) spare-map-metal check-edits clock-load mask-diff crossing); } || status=1; \
+	$(MAKE) --no-print-directory rm-own || status=1; \
 	grep -q '^SIGNOFF PASS' build/signoff.txt || status=1; \
 	grep -q '^SIGNOFF PASS' build/signoff_rail_flags.txt || status=1; \
 	grep -q '^SIGNOFF PASS' build/signoff_spares.txt || status=1; \
@@ -863,7 +863,11 @@ rm-signoff:
 	  && signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc_restart_mask.toml $(if $(filter 1 restart_mask,$(RECORD)),--record) --out $(RM_SIGNOFF) \
 	  > build/signoff_restart_mask.txt 2>&1; }
 
-.PHONY: hor-signoff
+# The own scripts of release 1.5, each run even when an earlier one fails.
+rm-own:
+	$(call own_steps,1.5,$(RM_RELEASE) $(RM_METAL),$(OWN_STEPS) spare-map-metal check-edits clock-load mask-diff crossing)
+
+.PHONY: hor-signoff rm-own
 
 # ---------------------------------------------------------------- continuous integration
 
