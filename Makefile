@@ -722,6 +722,7 @@ RM_SIGNOFF   := build/signoff/alvinella_lnc_restart_mask
 RM_VARIANT   := restart_mask
 RM_EDITS     := eco/restart_mask/edits.tsv
 RM_SDC       := $(RM_STAGES)/func.sdc
+RM_BAD_EDIT  := /^u_lane_capture_a\/_1768_ *B /s/restart_mask_keep_a /restart_mask_clear_a /
 RM_ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(RM_BUILD) \
                 NUM_CORES=$(THREADS) DESIGN_JSON=$(RM_DIR)/design.json FLOW_SDC=$(FLOW_SDC) DONT_USE_CELLS='$(DONT_USE)'
 RM_RELEASE   := RELEASE_TAG=_restart_mask RELEASE_FINAL=$(RM_FINAL) RELEASE_SIGNOFF=$(RM_SIGNOFF) \

@@ -32,6 +32,25 @@ name = "shift"
 sdc  = ["constraints/shift.sdc", "constraints/shift_restart_mask.sdc"]
 
 # ============================================================================
+# Restart crossing
+# ============================================================================
+# read_restart is spare_g29_sdfh_0, and each lane's restart_sync is the flop
+# pair of the fence group nearest its overflow flag (specification, section
+# 19.2).
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spare_g29_sdfh_0"]
+to     = ["spare_g00_sdfh_0", "spare_g02_sdfh_0"]
+reason = "restart indication of release 1.5 into each forwarded clock through two spare flops, so that the write side masks its full compare while the read pointers jump"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_lane_capture_a/storage", "u_lane_capture_b/storage"]
+to     = ["spare_g70_sdfh_0", "spare_g29_sdfh_0"]
+reason = "restart_last[0] and read_restart of lane_align stand in spare flops, and take the FIFO words through the restart term as lane_align's own registers do, read only behind the synchronized write pointer"
+
+# ============================================================================
 # Second testbench
 # ============================================================================
 
@@ -39,3 +58,31 @@ sdc  = ["constraints/shift.sdc", "constraints/shift_restart_mask.sdc"]
 top      = "alvinella_lnc_extra_tb"
 files    = ["tests/extra/alvinella_lnc_extra_tb.sv"]
 plusargs = ["+test=core_reset +seed=1", "+test=lane_reset +seed=2", "+test=cfg_reset_clear +seed=3"]
+
+# ============================================================================
+# Frozen against release 1.4
+# ============================================================================
+# A metal-only change: every cell of release 1.4, fill and decap included,
+# keeps its master, place and orientation.
+
+[frozen]
+start  = "build/eco/hold_on_rail/final/alvinella_lnc.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["M6", "M7", "V5", "V6"]
+
+# The bounds are the specification's (section 19).
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
