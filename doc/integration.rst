@@ -182,6 +182,55 @@ V3 and V4, and no other of the 40 layers of the GDS. Any layer outside these
 would mean a base mask or a held layer changed, which the frozen check of
 release 1.4 does not allow.
 
+1.4 Release 1.5
+---------------
+
+Release 1.5 is release 1.4 with the restart mask, made in the metal layers
+alone on 1.3's spare cells (alvinella_lnc specification, section 19). A
+restart of the read sides no longer sets a false FIFO overflow, and every
+restart clears both overflow flags, so STICKY [3] and [4] report each real
+overflow, after a reset of the other lane alone too. The register map,
+ports and constraints of the block's boundary are those of release 1.4, and
+PARAMS still reads revision 2. Release 1.5 is in work: its edit list is
+fixed, but its layout has not been made or signed off, so no view of it
+exists yet. What the change is to alter and to keep for chip integration is
+given in the following table.
+
+=====================================  ==============================================
+Item                                   Release 1.5 against 1.4
+=====================================  ==============================================
+STICKY (0x024)                         [3] and [4] set by real FIFO overflows and
+                                       underflows alone (a real overflow within
+                                       about two fclk cycles of another restart is
+                                       not reported)
+PARAMS (0x004)                         [23:16] reads 2, as in release 1.4
+every other register                   unchanged
+metal and via masks                    M2 to M5 and V1 to V4 with the wiring of the
+                                       29 nets whose pins change, and M1 where V1
+                                       lands on their pins, as in release 1.4
+gate netlist                           pin connections change on spare cells of the
+                                       lane fences and two clk_core groups and on two
+                                       cells of each lane; no instance is added,
+                                       removed or renamed
+GDS, netlists, SPEF                    new files, written from 1.5's final database
+                                       (``build/eco/restart_mask/final``)
+internal constraints                   the restart crossing from clk_core into each
+                                       forwarded clock is bounded at 700 ps
+                                       (``constraints/func_restart_mask.sdc`` and
+                                       ``shift_restart_mask.sdc``, read after
+                                       ``func.sdc`` and ``shift.sdc``)
+base masks, M6, M7, V5, V6 and above   unchanged (frozen check)
+ports, pins, pin order, outline        unchanged (frozen check)
+clocks, resets, modes, port budgets    unchanged
+clock tree                             unchanged, with the sinks of release 1.3
+scan chains                            order, lengths and polarity of release 1.3
+=====================================  ==============================================
+
+The spare flops that the change uses keep their places in their chains, so
+scan shift is that of release 1.3. Their D pins now come from logic, so
+chip-level scan patterns that capture must be generated from the netlist of
+release 1.5.
+
 2 Pins and layers
 =================
 

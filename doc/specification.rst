@@ -2748,3 +2748,122 @@ FIFO already, and the words that the overflow overwrote lie behind the new
 read pointer, so no word is popped out of order. Apart from this case, a
 restart sets no FIFO bit of either lane unless a FIFO really ran empty or
 full.
+
+19.2 Spares taken
+-----------------
+
+The change takes 16 spares of six groups: both groups of each lane fence
+(section 17.2) and two clk_core groups west of ``u_lane_align``. The groups
+and the cells that they serve are given in the following table as centres
+on the placed spares of release 1.3, which release 1.4 leaves in place.
+
+=========================================  ====================================  ====================
+Object                                     Role                                  Position (um)
+=========================================  ====================================  ====================
+``u_lane_align/_1060_`` (AND3)             drives ``!restart`` (``_0622_``)      (33.3, 106.8)
+``u_lane_align/rd_gray[0][0]``             a Gray read pointer register          (18.7, 107.6)
+``u_lane_capture_a/_1768_`` (OA21)         next state of lane A's flag           (11.2, 124.3)
+``u_lane_capture_b/_1768_`` (OA21)         next state of lane B's flag           (11.2, 91.1)
+g29                                        clk_core, ``read_restart``            (28.0, 96.3)
+g70                                        clk_core, ``restart_last``            (22.1, 113.8)
+g00                                        fclk_a, lane A ``restart_sync``       (8.8, 127.3)
+g01                                        fclk_a, lane A ``full_seen``          (8.5, 141.1)
+g02                                        fclk_b, lane B ``restart_sync``       (9.0, 93.8)
+g03                                        fclk_b, lane B ``full_seen``          (10.2, 107.9)
+=========================================  ====================================  ====================
+
+The spares taken and what they hold are given in the following table. An
+SDFH drives only QN, so each flop stores the value whose inverse the logic
+needs.
+
+==========================  ======================================================
+Spare                       Holds or forms
+==========================  ======================================================
+``spare_g70_sdfh_0``        ``!restart_last[0]``, QN ``restart_last[0]``
+``spare_g70_sdfh_1``        ``restart_last[1]``, QN ``!restart_last[1]``
+``spare_g70_inv_0``         ``restart_last[1]``
+``spare_g70_nor2_0``        ``!(restart_last[0] || restart_last[1])``
+``spare_g29_nand2_0``       ``read_restart`` next state
+``spare_g29_sdfh_0``        ``read_restart``, QN ``!read_restart`` to both lanes
+``spare_g00_sdfh_0``,       lane A ``restart_sync`` stage 1 (stored inverted) and
+``spare_g00_sdfh_1``        stage 2, QN ``!read_restart_sync``
+``spare_g00_nand2_0``,      ``!rst_leaf && !read_restart_sync`` for B of the
+``spare_g00_inv_0``         flag's OA21
+``spare_g01_inv_0``,        ``!full`` and lane A ``full_seen`` (QN) for A2 of the
+``spare_g01_sdfh_0``        flag's OA21
+``spare_g02_*``,            the same for lane B
+``spare_g03_*``
+==========================  ======================================================
+
+Each restart synchronizer is the pair ``sdfh_0`` and ``sdfh_1`` of one fence
+group, whose scan hop from QN of ``sdfh_0`` to SI of ``sdfh_1`` is already in
+place, so the first stage feeds the second flop and nothing else, as the
+synchronizer scheme of sign-off's crossing check requires. ``spare_g70`` sits
+on ``clknet_leaf_21_clk_core_regs``, the leaf of ``rd_gray[0][0]``.
+
+19.3 Edit list
+--------------
+
+The change is a list of 35 connection edits on the final database of
+release 1.4, kept in ``eco/restart_mask/edits.tsv`` in the form of section
+18.3. The terms that it relies on were found by query on the placed spares
+of release 1.3 and are the following.
+
+- ``u_lane_align/_0622_`` is ``!restart``, the output of the AND3
+  ``_1060_`` and the B input of the OA21 that forms ``popping``. At SS it
+  arrives at 898 ps on release 1.1's sign-off parasitics with 75.0 ps of
+  setup slack, so the restart path gains one NAND2 and no inverter.
+- ``u_lane_capture_x/_0527_`` is ``full``, the AND5 of the pointer compare,
+  and ``u_lane_capture_x/_1768_`` is the OA21 that forms the overflow flag's
+  next state, ``(overflow | full) & !rst_leaf``, with ``!rst_leaf`` on B
+  (``u_lane_capture_x/_0000_``, the QN of ``rst_leaf``). Its A2 moves from
+  ``full`` to ``full_seen`` and its B to ``!rst_leaf && !read_restart_sync``.
+
+The edits change the pins of 29 nets: 9 new nets, 14 existing nets that
+gain pins (the scan nets of the taken flops among them) and 6 tie nets that
+only lose pins.
+
+19.4 Route and bounds
+---------------------
+
+The changed nets are routed by the metal stage of release 1.4 (section
+18.5) with the edit list of 1.5, from 1.4's final database, on M2 to M5 in a
+scratch session with every other net held as special wiring, and the
+stage's timing reads ``func.sdc`` with ``func_restart_mask.sdc`` added.
+Release 1.5 has its own sign-off configuration,
+``alvinella_lnc_restart_mask``, with the locked limits, the synthesized
+netlist of the patched copy as the reference of the equivalence check, its
+modes with the restart crossing's constraints added, the restart crossing
+and the FIFO words into the two spare registers among its crossings, a frozen
+table against the final database of release 1.4, and the bounds of the
+following table as goals.
+
+======================================  ==============================================
+Target                                  Release 1.5
+======================================  ==============================================
+Cells added, removed, moved, resized    0
+Nets rerouted                           at most 29, the nets whose pins the edit
+                                        list changes
+Ports, pins, pin order and outline      unchanged
+Placement, clock tree, base layers      those of release 1.4
+Layers M6, M7, V5 and V6                unchanged
+Targets of the requirements             each unchanged
+======================================  ==============================================
+
+Every flop that the change uses was a clock sink of release 1.3 already, so
+the clock tree needs no exception. The new paths and their budgets are the
+following. The restart crossing from ``spare_g29_sdfh_0`` to
+``spare_g00_sdfh_0`` and ``spare_g02_sdfh_0`` has 700 ps and about 22 and
+50 um of wire. The restart path from ``u_lane_align/_0622_`` through
+``spare_g29_nand2_0`` to ``spare_g29_sdfh_0`` starts at 898 ps at SS, where
+the existing loads keep 75.0 ps of setup slack, and adds one NAND2 and
+about 16 um of wire. The paths inside each lane fence run from flop to flop
+through at most three gates within one fclk period. The synchronizer hop
+from QN of ``sdfh_0`` to D of ``sdfh_1`` has no gate, as the scan hop of
+the same pair, so its hold margin is the clock to QN of the spare flop
+(section 17.1).
+
+At commit 0940a92 the edit list has been checked on the placed spares of
+release 1.3 with 1.4's edits (record R33), and the metal stage, the final
+database and the sign-off of release 1.5 have not been run, so no figure of
+the routed change is given here.

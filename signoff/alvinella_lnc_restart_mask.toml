@@ -86,3 +86,7 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 29

@@ -1,0 +1,128 @@
+.. ===========================================================================
+.. r33_restart_mask.rst
+.. Rebuild R33 and the edits of release 1.5
+.. ===========================================================================
+
+R33 rebuild and the restart mask edits
+======================================
+
+Release 1.5 masks the full compare of each lane's write side while the read
+pointers jump, in the metal layers alone on release 1.3's spare cells
+(specification, section 19). R33 rebuilt releases 1.1 to 1.4 from a fresh
+clean checkout, on which the edit list of release 1.5 was checked before any
+route.
+Figures are at the slow corner in mode ``func`` unless stated.
+
+Fault
+-----
+
+A restart of the read sides moves each read pointer to its synchronized
+write pointer in one cycle, and its Gray copy takes the jump at the same
+edge. The copy crosses into the forwarded clock with a bound of one core
+period, so the first synchronizer stage can take a mix of old and new bits.
+In releases 1.1 to 1.4 the write side compared that sample for full and kept
+``overflow`` set until its own reset. A four-state simulation of the lane
+units with a delay on each read pointer bit set ``overflow`` in 64 of 3,840
+restarts at the 300 ps phase, and a zero-delay simulation, in which every
+bit changes together, showed nothing. The project's crossing simulation
+(``make crossing``), written for the change, gives on the RTL of 1.1 to 1.4:
+
+::
+
+    crossing: FAIL (1800 restarts at 9 phase pairs, 46 false overflows, 24 false FIFO
+    errors, 102 restarts with a flag left set, real overflows 683 reported and 37 missed,
+    51 mid-jump full compares, 500 mixed write pointer samples in a reset, no read_restart ports)
+
+and on the patched copy of release 1.5:
+
+::
+
+    crossing: PASS (1800 restarts at 9 phase pairs, 0 false overflows, 0 false FIFO
+    errors, 0 restarts with a flag left set, real overflows 720 reported and 0 missed,
+    75 mid-jump full compares, 525 mixed write pointer samples in a reset, read_restart connected)
+
+The fix is the patch set ``eco/restart_mask``. Its bench (18 of 18), line and
+branch coverage (777 of 777, 279 of 279) and mutants (29 of 30, control 19 of
+20, the two reset survivors of every release) pass on the patched copy
+(``signoff run --only lock,design,bench,coverage,mutants``). A reading of the
+change found that clock skew comes off the mask's margin, so the restart
+crossing is bounded at 700 ps (design review DR-57), and that a real
+overflow within about two fclk cycles of another restart is not reported
+(DR-58).
+
+Rebuild R33
+-----------
+
+R33 is ``make hor-final THREADS=8`` from a fresh clean checkout of 6dadc29
+(release 1.4's documents) with an empty home, on a machine whose build
+folders were empty, started at 10:17 UTC. It rebuilt release 1.1 through
+every stage (the ECO stage again fell back to the whole detailed route, as
+in every run since R14), release 1.2's ECO, the spare stage of 1.3 and the
+metal stage of 1.4. Its checkout was brought to later commits during the
+run, none of which changes a flow script or a stage's input, so no stage
+was redone.
+
+Sign-off of release 1.1 on R33's database with the narrowed crossing
+declarations and the modes moved to ``alvinella_lnc.modes.toml`` (commit
+2bbc8fb) repeated R25's record:
+
+::
+
+    PASS  crossings    14 of 14 items passed, 187 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS alvinella_lnc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The crossing check alone (``--only crossings``) on the final databases of
+the other releases gave the following results.
+
+=====================================  ============================  ======================
+Configuration                          Database                      Crossings
+=====================================  ============================  ======================
+alvinella_lnc (placed, before R33's    ``5_place.odb`` of R33        14 of 14
+route)
+alvinella_lnc                          R33 final                     14 of 14 (whole run)
+alvinella_lnc_rail_flags               R33 final                     14 of 14
+=====================================  ============================  ======================
+
+Edit list on the placed spares
+------------------------------
+
+The edit list was applied by ``flow/eco_metal.tcl`` to release 1.3's
+database after its spare placement (``10_spares_repair.odb`` of R33), after
+the edits of release 1.4, without a route: 35 edits, 9 nets created, 29
+nets changed. Sign-off's logic checks of ``alvinella_lnc_restart_mask`` on
+that netlist gave:
+
+::
+
+    PASS  size         2 of 2 items passed, 24 s
+    PASS  structure    7 of 7 items passed, 26 s
+    PASS  crossings    16 of 16 items passed, 80 s
+    PASS  rtl          7 of 7 items passed, 284 s
+    ERROR equiv        5 of 6 items passed, 356 s
+            error registers: 8 of 7422 registers' next states are undecided:
+            u_halfband.channel[0].group[0][21] to [25], u_halfband.channel[1].group[1][19] to [21]
+
+A first crossing run found the FIFO words reaching the two spare registers
+of ``read_restart`` and ``restart_last[0]`` through the restart term, which
+the qualified declaration of ``u_lane_align`` does not name, and release
+1.5's configuration now declares them. Every register of the change is
+proved. The undecided registers lie in the first halfband group, whose
+adder trees the prover could not decide within its conflict limit. Their
+netlist is the frozen one of every release, so the cause is the reference:
+the halfband module of the patched copy's synthesis differs from the one
+that the syntheses of releases 1.1, 1.2 and 1.4 give (9,324 cells against
+9,333), though its RTL is the same. The synthesis of 1.5's copy gives the
+same module in two build folders and with lane_capture and lane_align
+listed last, so the difference does not come from the path or the file
+order. The same edited netlist with 1.4's edits alone passes equivalence
+against 1.4's synthesis (6 of 6, 43 s).
+
+What was not done
+-----------------
+
+Release 1.5's metal stage, its final database and its sign-off were not
+run, so the release has no route, timing or DRC figure and is not signed
+off. Equivalence against the patched copy's synthesis is open (above).
+The whole sign-off of releases 1.2 to 1.4 after the change of the crossing
+declarations was not run; the crossing check alone was.
