@@ -55,12 +55,15 @@ Rebuild R33
 
 R33 is ``make hor-final THREADS=8`` from a fresh clean checkout of 6dadc29
 (release 1.4's documents) with an empty home, on a machine whose build
-folders were empty, started at 10:17 UTC. It rebuilt release 1.1 through
+folders were empty, started at 10:17 UTC and ended at 15:14 UTC with make
+exit 0. It rebuilt release 1.1 through
 every stage (the ECO stage again fell back to the whole detailed route, as
 in every run since R14), release 1.2's ECO, the spare stage of 1.3 and the
-metal stage of 1.4. Its checkout was brought to later commits during the
-run, none of which changes a flow script or a stage's input, so no stage
-was redone.
+metal stage of 1.4, which ran through the same check rounds as R32 (8,
+3, 1, 1 and 0 violations naming a changed net) to R32's database byte for
+byte (``11_metal.odb`` sha256 08c35e47eaed). Its checkout was brought to
+later commits during the run, none of which changes a flow script or a
+stage's input, so no stage was redone.
 
 Sign-off of release 1.1 on R33's database with the narrowed crossing
 declarations and the modes moved to ``alvinella_lnc.modes.toml`` (commit
@@ -82,6 +85,8 @@ alvinella_lnc (placed, before R33's    ``5_place.odb`` of R33        14 of 14
 route)
 alvinella_lnc                          R33 final                     14 of 14 (whole run)
 alvinella_lnc_rail_flags               R33 final                     14 of 14
+alvinella_lnc_spares                   R33 final                     14 of 14
+alvinella_lnc_hold_on_rail             R33 final                     14 of 14
 =====================================  ============================  ======================
 
 Edit list on the placed spares
