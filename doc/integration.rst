@@ -192,8 +192,8 @@ restart clears both overflow flags, so STICKY [3] and [4] report each real
 overflow, after a reset of the other lane alone too. The register map,
 ports and constraints of the block's boundary are those of release 1.4, and
 PARAMS still reads revision 2. Release 1.5 is in work: its edit list is
-fixed, but its layout has not been made or signed off, so no view of it
-exists yet. What the change is to alter and to keep for chip integration is
+fixed, but its first layout (run R34) is not clean and it is not signed
+off, so no view of it is handed over yet. What the change is to alter and to keep for chip integration is
 given in the following table.
 
 =====================================  ==============================================

@@ -2863,7 +2863,10 @@ from QN of ``sdfh_0`` to D of ``sdfh_1`` has no gate, as the scan hop of
 the same pair, so its hold margin is the clock to QN of the spare flop
 (section 17.1).
 
-At commit 0940a92 the edit list has been checked on the placed spares of
-release 1.3 with 1.4's edits (record R33), and the metal stage, the final
-database and the sign-off of release 1.5 have not been run, so no figure of
-the routed change is given here.
+The edit list has been checked on the placed spares of release 1.3 with
+1.4's edits (record R33). The first metal stage of release 1.5 (run R34)
+left 11 violations naming a changed net after five check rounds, all
+between the tie nets of the fence groups, which are wired up to M5 and were
+pruned rather than routed again, and the new nets at the pins that the edits
+freed. Release 1.5 is therefore not signed off, and no figure of its routed
+change is given here.

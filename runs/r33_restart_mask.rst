@@ -1,16 +1,16 @@
 .. ===========================================================================
 .. r33_restart_mask.rst
-.. Rebuild R33 and the edits of release 1.5
+.. Rebuild R33 and the first metal stage of release 1.5, R34
 .. ===========================================================================
 
-R33 rebuild and the restart mask edits
-======================================
+R33 rebuild and R34 restart mask in metal
+=========================================
 
 Release 1.5 masks the full compare of each lane's write side while the read
 pointers jump, in the metal layers alone on release 1.3's spare cells
 (specification, section 19). R33 rebuilt releases 1.1 to 1.4 from a fresh
 clean checkout, on which the edit list of release 1.5 was checked before any
-route.
+route, and R34 is the first metal stage of release 1.5 on R33's build.
 Figures are at the slow corner in mode ``func`` unless stated.
 
 Fault
@@ -123,11 +123,52 @@ listed last, so the difference does not come from the path or the file
 order. The same edited netlist with 1.4's edits alone passes equivalence
 against 1.4's synthesis (6 of 6, 43 s).
 
+Metal stage R34
+---------------
+
+R34 is ``make rm-final rm-pictures RM_AFTER= THREADS=8`` in R33's checkout
+brought to 4784678, on R33's final database of release 1.4, started at
+15:14 UTC. The edit stage applied the 35 edits (29 nets changed, 9 created,
+2 pruned, 18 wires destroyed), and the check rounds of the metal stage gave
+the following counts of violations naming a changed net.
+
+=====  ==========
+Round  Violations
+=====  ==========
+1      14
+2      11
+3      11
+4      11
+5      11
+=====  ==========
+
+The rounds do not converge. The 11 violations left are shorts, end-of-line
+keep-outs and corner spacing between the tie nets of the fence groups
+(``spare_g00_tie``, ``spare_g01_tie``, ``spare_g02_tie``) and the new nets at
+the pins that the edits freed, on M1 to M3:
+
+::
+
+    violation  Short            M1     spare_g00_tie, u_lane_capture_a/_0000_
+    violation  Short            M2     spare_g00_tie, spare_g29_scan_0
+    violation  Short            M2     spare_g01_tie, restart_mask_full_b_a
+    violation  Short            M3     spare_g02_tie, VDD
+    violation  Corner Spacing   M2     spare_g02_tie, u_lane_capture_b/_0475_
+
+The tie nets of the fence groups are wired up to M5, so the edit stage keeps
+their wiring and prunes only the branches that led to the freed pins, and a
+shape joined to a via that climbs above M4 stays. The shapes left at the
+freed pins then touch the new nets' pin access, and a blockage there cannot
+move them. The tie nets of release 1.4 were wired on M4 and below and were
+routed whole, which is why its rounds converged. The fix is to route a tie
+net of a metal-only change whole wherever it is wired, since M5 is among
+the layers that the change may alter (specification, section 19.4).
+
 What was not done
 -----------------
 
-Release 1.5's metal stage, its final database and its sign-off were not
-run, so the release has no route, timing or DRC figure and is not signed
-off. Equivalence against the patched copy's synthesis is open (above).
+Release 1.5's metal stage ran (R34) but left 11 violations, and its
+sign-off was not run, so the release is not signed off and its figures are
+the stage's own. Equivalence against the patched copy's synthesis is open (above).
 The whole sign-off of releases 1.2 to 1.4 after the change of the crossing
 declarations was not run; the crossing check alone was.
