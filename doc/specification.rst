@@ -2865,8 +2865,8 @@ the same pair, so its hold margin is the clock to QN of the spare flop
 
 The edit list has been checked on the placed spares of release 1.3 with
 1.4's edits (record R33). The first metal stage of release 1.5 (run R34)
-left 11 violations naming a changed net after five check rounds, all
-between the tie nets of the fence groups, which are wired up to M5 and were
-pruned rather than routed again, and the new nets at the pins that the edits
-freed. Release 1.5 is therefore not signed off, and no figure of its routed
+left 13 violations naming a changed net after six check rounds, 12 of them
+at the tie nets of the fence groups, two of which are wired up to M5 and
+were pruned rather than routed again, next to the new nets at the pins that
+the edits freed. Release 1.5 is therefore not signed off, and no figure of its routed
 change is given here.

@@ -140,34 +140,61 @@ Round  Violations
 3      11
 4      11
 5      11
+6      13
 =====  ==========
 
-The rounds do not converge. The 11 violations left are shorts, end-of-line
-keep-outs and corner spacing between the tie nets of the fence groups
-(``spare_g00_tie``, ``spare_g01_tie``, ``spare_g02_tie``) and the new nets at
-the pins that the edits freed, on M1 to M3:
+The rounds do not converge, and the stage went on after the sixth with 13
+violations listed, wrote the final database and GDS and ended at 15:50 UTC
+with make exit 0. Of the 13 violations of the sixth round, 12 name a tie
+net of a fence group and one is a corner spacing between lane B's
+``_0000_``, routed again, and a held net:
 
 ::
 
     violation  Short            M1     spare_g00_tie, u_lane_capture_a/_0000_
     violation  Short            M2     spare_g00_tie, spare_g29_scan_0
     violation  Short            M2     spare_g01_tie, restart_mask_full_b_a
-    violation  Short            M3     spare_g02_tie, VDD
+    violation  Lef58EolKeepOut  M2     spare_g02_tie, u_lane_capture_b/_0288_
     violation  Corner Spacing   M2     spare_g02_tie, u_lane_capture_b/_0475_
+    violation  Corner Spacing   M3     u_lane_capture_b/_0000_, u_lane_capture_b/_1026_
 
-The tie nets of the fence groups are wired up to M5, so the edit stage keeps
-their wiring and prunes only the branches that led to the freed pins, and a
-shape joined to a via that climbs above M4 stays. The shapes left at the
+The tie nets of groups g00 and g01 are wired up to M5, so the edit stage
+keeps their wiring and prunes only the branches that led to the freed pins,
+and a shape joined to a via that climbs above M4 stays. The shapes left at the
 freed pins then touch the new nets' pin access, and a blockage there cannot
-move them. The tie nets of release 1.4 were wired on M4 and below and were
-routed whole, which is why its rounds converged. The fix is to route a tie
-net of a metal-only change whole wherever it is wired, since M5 is among
-the layers that the change may alter (specification, section 19.4).
+move them. The tie net of g02 was routed again, and its misses against held
+nets at the crowded fence pins did not clear with blockages either. The tie
+nets of release 1.4 lay among the cfg cells, were wired on M4 and below and
+were routed whole, and its rounds converged. The next attempt is to route
+these tie nets whole wherever they are wired, since M5 is among the layers
+that the change may alter (specification, section 19.4), and to look again
+at the fence pins where the routed tie net of g02 still misses.
+
+The stage's timing on its own extraction of the spliced database (not
+sign-off's) keeps release 1.4's figures, and the new nets keep the
+following slack at their drivers:
+
+::
+
+    setup wns               6.0 ps
+    hold wns                2.2 ps
+    shift hold wns          2.2 ps
+    slew misses             0
+    net      restart_mask_next            setup     95.8 ps  hold     31.8 ps
+    net      u_lane_align/_0622_          setup     64.8 ps  hold     97.1 ps
+    net      spare_g29_scan_0             setup    520.0 ps  hold     39.2 ps
+    net      spare_g00_scan_0             setup    769.5 ps  hold     15.2 ps
+    net      spare_g02_scan_0             setup    770.1 ps  hold     15.9 ps
+
+``spare_g29_scan_0`` is the restart crossing, whose slack is against its
+700 ps bound, and ``spare_g00_scan_0`` and ``spare_g02_scan_0`` are the
+synchronizer hops, whose hold is the spare flop's clock to QN. The restart
+term ``_0622_`` loses 10.2 ps of its 75.0 ps.
 
 What was not done
 -----------------
 
-Release 1.5's metal stage ran (R34) but left 11 violations, and its
+Release 1.5's metal stage ran (R34) but left 13 violations, and its
 sign-off was not run, so the release is not signed off and its figures are
 the stage's own. Equivalence against the patched copy's synthesis is open (above).
 The whole sign-off of releases 1.2 to 1.4 after the change of the crossing

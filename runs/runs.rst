@@ -40,7 +40,9 @@ R32 is ``make signoff`` from a clean checkout of a907bb1, and its row is
 release 1.4. R33 is ``make hor-final`` from a clean checkout of 6dadc29 on
 a new machine, which rebuilt releases 1.1 to 1.4, and its row is sign-off's
 whole run of release 1.1 on it after the crossing declarations were
-narrowed (R25's record matched). R13's DRC figure is the
+narrowed (R25's record matched). R34 is release 1.5's first metal stage
+on R33's build, whose figures are the stage's own and whose DRC figure is
+the count of violations naming a changed net after the sixth check round. R13's DRC figure is the
 router's own count after the ECO's whole reroute, while sign-off's routing
 and drc checks passed on it. The DRC count is the
 detailed router's after its last finished pass (for R06 to R09 the fourth,
@@ -92,6 +94,7 @@ R31    5b0e4e7     metal  +6.0       0         2.2       0         0      9,327 
 R31b   e0dfe6a     final  +6.0       0         2.2       0         0      9,327       r30_hold_on_rail
 R32    a907bb1     final  +6.0       0         2.2       0         0      9,327       r30_hold_on_rail
 R33    6dadc29     final  +2.9       0         6.3       0         0      9,162       r33_restart_mask
+R34    4784678     metal  +6.0       0         2.2       0         13     9,327       r33_restart_mask
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
 
 Releases
