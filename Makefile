@@ -767,9 +767,12 @@ $(RM_SYNTH)/1_synth.odb: $(RM_HASHES)/synth.sha256
 	$(RM_ORFS) clean_synth
 	$(RM_ORFS) synth
 
+# Every net that only loses pins keeps its wiring but for the branches to
+# the freed pins (PRUNE=all), so the fence groups' tie nets are not routed
+# again among the crowded pins of the fences.
 $(RM_STAGES)/12_edits.odb: $(RM_HASHES)/edits.sha256
 	@mkdir -p $(RM_REPORTS)
-	STAGE_IN=$(HOR_FINAL)/alvinella_lnc.odb ECO_EDITS=$(RM_EDITS) STAGE_OUT=$@.tmp STAGE_DEF=$(RM_STAGES)/12_edits.def \
+	PRUNE=all STAGE_IN=$(HOR_FINAL)/alvinella_lnc.odb ECO_EDITS=$(RM_EDITS) STAGE_OUT=$@.tmp STAGE_DEF=$(RM_STAGES)/12_edits.def \
 	  CHANGED_NETS=$(RM_STAGES)/12_changed.txt STAGE_REPORT=$(RM_REPORTS)/12_edits.txt \
 	  $(OPENROAD) flow/eco_metal.tcl 2>&1 | tee $(RM_REPORTS)/12_edits.log
 	mv $@.tmp $@

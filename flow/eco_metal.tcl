@@ -94,12 +94,16 @@ foreach net [dict keys $changed] {
 }
 
 # ---------------------------------------------------------------- wires
-# A net wired above M4 that only loses pins keeps its wiring but for the
-# branches that led to them, so masks above M4 stay as they were: leaf
-# shapes that touch no remaining pin are taken off while they lie on M1 to
-# M4 and do not touch the wiring above. Every other changed net is routed
-# again whole. The decoder gives no patch rectangles in Tcl,
-# so a pruned net's patches are read from the start database's DEF.
+# A net that only loses pins keeps its wiring but for the branches that led
+# to them, so masks above M4 stay as they were: leaf shapes that touch no
+# remaining pin are taken off while they lie on M1 to M4 and do not touch
+# the wiring above. A via is a leaf too where one of its two landings
+# touches nothing, as where a wire runs on over a freed pin and dropped to
+# it. Which nets are pruned is PRUNE: "above_m4" (the default) prunes only
+# nets wired above M4 and routes every other changed net again whole;
+# "all" prunes every net that only loses pins. The decoder gives no patch
+# rectangles in Tcl, so a pruned net's patches are read from the start
+# database's DEF.
 
 set tech [[ord::get_db] getTech]
 set low_layers {M1 M2 M3 M4}
@@ -245,14 +249,17 @@ proc prune_net {net patches low_layers} {
       set kind [lindex $element 0]
       set degree 0
       set anchored 0
-      for {set j 0} {$j < [llength $elements]} {incr j} {
-        if {$j == $i || ![lindex $alive $j] || [lindex [lindex $elements $j] 0] eq "rect"} {
-          continue
-        }
-        foreach shape [lindex $element 1] {
+      set landings {}
+      foreach shape [lindex $element 1] {
+        set touched 0
+        for {set j 0} {$j < [llength $elements]} {incr j} {
+          if {$j == $i || ![lindex $alive $j] || [lindex [lindex $elements $j] 0] eq "rect"} {
+            continue
+          }
           foreach other [lindex [lindex $elements $j] 1] {
             if {[lindex $shape 0] eq [lindex $other 0] && [touches [lindex $shape 1] [lindex $other 1]]} {
               incr degree
+              incr touched
               if {![element_low [lindex $elements $j] $low_layers]} {
                 set anchored 1
               }
@@ -260,13 +267,15 @@ proc prune_net {net patches low_layers} {
             }
           }
         }
+        lappend landings $touched
       }
       # A shape joined to the wiring above M4 stays, so that the kept
       # vias keep their landing metal.
       if {$anchored} {
         continue
       }
-      if {($kind eq "rect" && $degree == 0) || ($kind ne "rect" && $degree <= 1)} {
+      if {($kind eq "rect" && $degree == 0) || ($kind ne "rect" && $degree <= 1)
+          || ($kind eq "via" && [lsearch -exact $landings 0] >= 0)} {
         lset alive $i 0
         incr dropped
       }
@@ -326,17 +335,19 @@ proc wired_above {net low_layers} {
   }
 }
 
-# Only nets wired above M4 are pruned. A tie net or any other net on M1 to
-# M4 is routed again whole: in a first trial its pruned wiring stayed over
-# the freed spare pins, and the router left shorts there.
+set prune [expr {[info exists ::env(PRUNE)] ? $::env(PRUNE) : "above_m4"}]
+if {$prune ni {above_m4 all}} {
+  fail "PRUNE is $prune, not above_m4 or all"
+}
 set pruned {}
 set losing_only {}
 foreach name [dict keys $losing] {
   set net [$block findNet $name]
-  if {![dict exists $gaining $name] && [$net getWire] ne "NULL" && [wired_above $net $low_layers]} {
+  if {![dict exists $gaining $name] && [$net getWire] ne "NULL" && ($prune eq "all" || [wired_above $net $low_layers])} {
     lappend losing_only $name
   }
 }
+puts $report [format "prune                   %s" $prune]
 if {[llength $losing_only] > 0} {
   write_def $::env(STAGE_DEF).start
   exec python3 flow/def_patches.py $::env(STAGE_DEF).start $::env(STAGE_DEF).start_patches
