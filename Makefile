@@ -859,11 +859,25 @@ hor-signoff:
 	  && signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc_hold_on_rail.toml $(if $(filter 1 hold_on_rail,$(RECORD)),--record) --out $(HOR_SIGNOFF) \
 	  > build/signoff_hold_on_rail.txt 2>&1; }
 
-# Release 1.5's sign-off reads the synthesized netlist of its patched copy
-# in the same way.
+# Release 1.5's sign-off reads a reference netlist built from the
+# synthesized netlists of its patched copy and of 1.4's: the top and the
+# lane units whose RTL the patch changes come from its own, every other
+# unit from 1.4's, from which the layout's units were built. Synthesis of
+# unchanged RTL is not repeatable from one copy to the next (its internal
+# names, and with them the order of mapping, depend on the whole design),
+# and against 1.5's own netlist equivalence left registers of the first
+# halfband group undecided.
+
+RM_REFERENCE := $(RM_DIR)/reference.v
+
+$(RM_REFERENCE): $(HOR_SYNTH)/1_synth.odb $(RM_SYNTH)/1_synth.odb scripts/splice_reference.py
+	python3 scripts/splice_reference.py $(HOR_SYNTH)/1_2_yosys.v $(RM_SYNTH)/1_2_yosys.v $@.tmp u_lane_align u_lane_capture_a u_lane_capture_b
+	mv $@.tmp $@
+
+rm-reference: $(RM_REFERENCE)
 
 rm-signoff:
-	{ $(MAKE) --no-print-directory rm-synth rm-final rm-pictures > build/restart_mask.log 2>&1 \
+	{ $(MAKE) --no-print-directory rm-reference rm-final rm-pictures > build/restart_mask.log 2>&1 \
 	  && signoff run -j $(SIGNOFF_JOBS) signoff/alvinella_lnc_restart_mask.toml $(if $(filter 1 restart_mask,$(RECORD)),--record) --out $(RM_SIGNOFF) \
 	  > build/signoff_restart_mask.txt 2>&1; }
 
@@ -871,7 +885,7 @@ rm-signoff:
 rm-own:
 	$(call own_steps,1.5,$(RM_RELEASE) $(RM_METAL),$(OWN_STEPS) spare-map-metal check-edits clock-load mask-diff crossing)
 
-.PHONY: hor-signoff rm-own
+.PHONY: hor-signoff rm-own rm-reference
 
 # ---------------------------------------------------------------- continuous integration
 

@@ -11,10 +11,12 @@ design   = "build/eco/restart_mask/design.json"
 [vars]
 final = "build/eco/restart_mask/final"
 
-# The synthesized netlist of the patched copy is the reference of the
-# equivalence check.
+# The reference of the equivalence check is the synthesized netlist of the
+# patched copy for the top and the changed lane units, and that of release
+# 1.4's copy for every other unit, whose RTL is the same
+# (scripts/splice_reference.py, built by make rm-reference).
 [files]
-synth = "build/eco/restart_mask/flow/results/asap7/alvinella_lnc/base/1_2_yosys.v"
+synth = "build/eco/restart_mask/reference.v"
 odb   = "$final/alvinella_lnc.odb"
 gds   = "$final/alvinella_lnc.gds"
 
