@@ -8,6 +8,7 @@
 set restart_bound 700
 
 foreach first_stage {spare_g00_sdfh_0 spare_g02_sdfh_0} {
+  # Restart indication from clk_core into the lane's first synchronizer stage
   set_max_delay -ignore_clock_latency $restart_bound -from [get_clocks clk_core] -to [get_pins $first_stage/D]
   set_false_path -hold -from [get_clocks clk_core] -to [get_pins $first_stage/D]
 }

@@ -207,20 +207,95 @@ proc element_low {element low_layers} {
   return 1
 }
 
+proc root {parent i} {
+  while {[lindex $parent $i] != $i} {
+    set i [lindex $parent $i]
+  }
+  return $i
+}
+
+# The group of each pin or port: the wiring's live shapes and the pins
+# that they touch on a layer joined into groups.
+proc pin_groups {elements alive terminals count} {
+  set n [llength $elements]
+  set parent {}
+  for {set i 0} {$i < $n + $count} {incr i} {
+    lappend parent $i
+  }
+  set nodes {}
+  for {set i 0} {$i < $n} {incr i} {
+    if {[lindex $alive $i]} {
+      lappend nodes [list $i [lindex [lindex $elements $i] 1]]
+    }
+  }
+  foreach terminal $terminals {
+    lassign $terminal layer box index
+    lappend nodes [list [expr {$n + $index}] [list [list $layer $box]]]
+  }
+  for {set a 0} {$a < [llength $nodes]} {incr a} {
+    lassign [lindex $nodes $a] ia shapes_a
+    for {set b [expr {$a + 1}]} {$b < [llength $nodes]} {incr b} {
+      lassign [lindex $nodes $b] ib shapes_b
+      set joined 0
+      foreach sa $shapes_a {
+        foreach sb $shapes_b {
+          if {[lindex $sa 0] eq [lindex $sb 0] && [touches [lindex $sa 1] [lindex $sb 1]]} {
+            set joined 1
+            break
+          }
+        }
+        if {$joined} {
+          break
+        }
+      }
+      if {$joined} {
+        set ra [root $parent $ia]
+        set rb [root $parent $ib]
+        if {$ra != $rb} {
+          lset parent $ra $rb
+        }
+      }
+    }
+  }
+  set groups {}
+  for {set t 0} {$t < $count} {incr t} {
+    lappend groups [root $parent [expr {$n + $t}]]
+  }
+  return $groups
+}
+
 proc prune_net {net patches low_layers} {
   set elements [wire_elements $net $patches]
+  # A pin is its box on each layer that its shapes use (M1, and M2 for
+  # some flops' pins), a port each of its shapes. The third field numbers
+  # the pin or port.
   set terminals {}
+  set count 0
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
-    lappend terminals [list M1 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    set layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [lsearch $layers [$layer getName]] < 0} {
+          lappend layers [$layer getName]
+        }
+      }
+    }
+    foreach layer $layers {
+      lappend terminals [list $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $count]
+    }
+    incr count
   }
   foreach bterm [$net getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        lappend terminals [list [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        lappend terminals [list [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $count]
       }
     }
+    incr count
   }
+  set before [pin_groups $elements [lrepeat [llength $elements] 1] $terminals $count]
   set alive [lrepeat [llength $elements] 1]
   set removed 0
   while {1} {
@@ -283,6 +358,16 @@ proc prune_net {net patches low_layers} {
     incr removed $dropped
     if {$dropped == 0} {
       break
+    }
+  }
+
+  # No two pins that the wiring joined before may be apart after.
+  set after [pin_groups $elements $alive $terminals $count]
+  for {set a 0} {$a < $count} {incr a} {
+    for {set b [expr {$a + 1}]} {$b < $count} {incr b} {
+      if {[lindex $before $a] == [lindex $before $b] && [lindex $after $a] != [lindex $after $b]} {
+        fail "pruning [$net getName] would part pins $a and $b"
+      }
     }
   }
 
