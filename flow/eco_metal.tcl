@@ -49,6 +49,7 @@ set changed {}
 set created {}
 set losing {}
 set gaining {}
+set gained_pins {}
 foreach edit $edits {
   lassign $edit name pin from to
   set inst [find_inst $name]
@@ -81,6 +82,7 @@ foreach edit $edits {
   $inst setDoNotTouch $kept
   dict set changed $to 1
   dict set gaining $to 1
+  dict lappend gained_pins $to [list $name $pin]
   puts $report [format "edit  %-36s %-3s %-22s -> %s" $name $pin $from $to]
 }
 
@@ -455,9 +457,22 @@ foreach name $losing_only {
   dict set pruned $name 1
 }
 
+# A net that only gains pins and is wired above M5, on layers that a
+# metal-only change keeps, keeps its wiring whole, and the scratch route adds
+# a branch from its driver to each pin gained (eco_metal_route.tcl). Such
+# nets are listed with those pins in the file named like CHANGED_NETS with
+# _extended for _changed.
+set extended {}
+foreach name [dict keys $gaining] {
+  set net [$block findNet $name]
+  if {![dict exists $losing $name] && [$net getWire] ne "NULL" && [wired_above $net {M1 M2 M3 M4 M5}]} {
+    dict set extended $name [dict get $gained_pins $name]
+  }
+}
+
 set wires 0
 foreach name [dict keys $changed] {
-  if {[dict exists $pruned $name]} {
+  if {[dict exists $pruned $name] || [dict exists $extended $name]} {
     continue
   }
   set net [$block findNet $name]
@@ -469,6 +484,19 @@ foreach name [dict keys $changed] {
     incr wires
   }
 }
+
+set extended_file [regsub {_changed\.txt$} $::env(CHANGED_NETS) _extended.txt]
+if {$extended_file eq $::env(CHANGED_NETS)} {
+  fail "CHANGED_NETS $::env(CHANGED_NETS) does not end in _changed.txt"
+}
+set file [open $extended_file w]
+foreach name [lsort [dict keys $extended]] {
+  foreach gained [dict get $extended $name] {
+    puts $file "$name [join $gained { }]"
+  }
+  puts $report [format "extended  %-26s %s" $name [join [lmap gained [dict get $extended $name] {join $gained /}] { }]]
+}
+close $file
 
 set file [open $::env(CHANGED_NETS) w]
 foreach name [lsort [dict keys $changed]] {

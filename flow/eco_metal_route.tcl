@@ -67,7 +67,7 @@ proc rule_width {rule layer} {
   return [$layer getWidth]
 }
 
-proc hold_net {net} {
+proc hold_net {net {special 1}} {
   global patches
   set tech [[ord::get_db] getTech]
   set wire [$net getWire]
@@ -158,7 +158,9 @@ proc hold_net {net} {
     }
     odb::dbWire_destroy $wire
   }
-  $net setSpecial
+  if {$special} {
+    $net setSpecial
+  }
   return $shapes
 }
 
@@ -172,6 +174,41 @@ foreach net [$block getNets] {
   incr held
 }
 puts $report [format "held nets               %d (%d shapes)" $held $held_shapes]
+
+# A changed net that keeps its wiring (eco_metal.tcl) holds it here as
+# special wiring of its own, and keeps only its driver and the pins gained,
+# so that the route adds a branch from the driver to each pin gained.
+set extended {}
+set extended_file [regsub {_changed\.txt$} $::env(CHANGED_NETS) _extended.txt]
+if {$extended_file eq $::env(CHANGED_NETS) || ![file exists $extended_file]} {
+  error "eco_metal_route: no list of extended nets beside $::env(CHANGED_NETS)"
+}
+set file [open $extended_file r]
+while {[gets $file line] >= 0} {
+  lassign [regexp -inline -all {\S+} $line] name inst pin
+  if {![dict exists $changed $name]} {
+    error "eco_metal_route: extended net $name is not a changed net"
+  }
+  dict lappend extended $name "$inst/$pin"
+}
+close $file
+foreach name [dict keys $extended] {
+  set net [$block findNet $name]
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    } elseif {[lsearch -exact [dict get $extended $name] $pin] < 0} {
+      $iterm disconnect
+    }
+  }
+  if {$drivers != 1 || [llength [$net getBTerms]] > 0} {
+    error "eco_metal_route: extended net $name has $drivers drivers and [llength [$net getBTerms]] ports"
+  }
+  set shapes [hold_net $net 0]
+  puts $report [format "extended  %-26s %d shapes held, %d pins gained" $name $shapes [llength [dict get $extended $name]]]
+}
 
 # ---------------------------------------------------------------- changed nets
 

@@ -33,6 +33,18 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
+# Nets that keep their wiring and gain branches (eco_metal.tcl).
+set extended {}
+set extended_file [regsub {_changed\.txt$} $::env(CHANGED_NETS) _extended.txt]
+if {$extended_file eq $::env(CHANGED_NETS) || ![file exists $extended_file]} {
+  fail "no list of extended nets beside $::env(CHANGED_NETS)"
+}
+set file [open $extended_file r]
+while {[gets $file line] >= 0} {
+  dict set extended [lindex [regexp -inline -all {\S+} $line] 0] 1
+}
+close $file
+
 set encoder [odb::dbWireEncoder]
 set nets {}
 set file [open $::env(ROUTE_IN) r]
@@ -46,11 +58,19 @@ while {[gets $file line] >= 0} {
       if {$net eq "NULL"} {
         fail "no net $name"
       }
-      if {[$net getWire] ne "NULL"} {
-        fail "net $name still has a wire"
+      if {[dict exists $extended $name]} {
+        # A net that keeps its wiring takes the branches after it.
+        if {[$net getWire] eq "NULL"} {
+          fail "extended net $name has no wire"
+        }
+        $encoder append [$net getWire]
+      } else {
+        if {[$net getWire] ne "NULL"} {
+          fail "net $name still has a wire"
+        }
+        set wire [odb::dbWire_create $net]
+        $encoder begin $wire
       }
-      set wire [odb::dbWire_create $net]
-      $encoder begin $wire
       set ids {}
       set layers {}
       set point {}
