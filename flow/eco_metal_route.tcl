@@ -67,13 +67,13 @@ proc rule_width {rule layer} {
   return [$layer getWidth]
 }
 
-proc hold_net {net {special 1}} {
+proc hold_net {net {holder ""}} {
   global patches
   set tech [[ord::get_db] getTech]
   set wire [$net getWire]
   set shapes 0
   if {$wire ne "NULL"} {
-    set swire [odb::dbSWire_create $net ROUTED]
+    set swire [odb::dbSWire_create [expr {$holder eq "" ? $net : $holder}] ROUTED]
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set points {}
@@ -158,7 +158,7 @@ proc hold_net {net {special 1}} {
     }
     odb::dbWire_destroy $wire
   }
-  if {$special} {
+  if {$holder eq ""} {
     $net setSpecial
   }
   return $shapes
@@ -175,9 +175,11 @@ foreach net [$block getNets] {
 }
 puts $report [format "held nets               %d (%d shapes)" $held $held_shapes]
 
-# A changed net that keeps its wiring (eco_metal.tcl) holds it here as
-# special wiring of its own, and keeps only its driver and the pins gained,
-# so that the route adds a branch from the driver to each pin gained.
+# A changed net that keeps its wiring (eco_metal.tcl) keeps only its driver
+# and the pins gained here, and its wiring is held as the special wiring of
+# a net of the scratch session alone, so that the route adds a branch from
+# the driver to each pin gained and keeps clear of the wiring kept. (Held
+# as the net's own special wiring, it was neither routed nor avoided.)
 set extended {}
 set extended_file [regsub {_changed\.txt$} $::env(CHANGED_NETS) _extended.txt]
 if {$extended_file eq $::env(CHANGED_NETS) || ![file exists $extended_file]} {
@@ -206,7 +208,9 @@ foreach name [dict keys $extended] {
   if {$drivers != 1 || [llength [$net getBTerms]] > 0} {
     error "eco_metal_route: extended net $name has $drivers drivers and [llength [$net getBTerms]] ports"
   }
-  set shapes [hold_net $net 0]
+  set holder [odb::dbNet_create $block "eco_kept_[llength [$block getNets]]"]
+  set shapes [hold_net $net $holder]
+  $holder setSpecial
   puts $report [format "extended  %-26s %d shapes held, %d pins gained" $name $shapes [llength [dict get $extended $name]]]
 }
 
