@@ -705,6 +705,59 @@ named by their ``+test=`` argument.
        19.1.
      - scratch simulation of the reader (3 of 150 real full compares within
        two fclk cycles of another restart were not reported)
+   * - DR-59
+     - The metal stage prunes a net that only loses pins by taking off leaf
+       shapes. Where a wire runs on over a freed pin and drops to it with a
+       via, the via touches two wire segments and is no leaf, so it stays on
+       the pin that the edit gave to another net. The tie nets of release
+       1.5's fence groups g00 and g01 kept such vias and left shorts on M1
+       and M2 with the new nets (run R34), and a tie net routed again whole
+       among the crowded fence pins did not converge in six check rounds.
+       A pin counted on M1 alone, so a via landing on a scan flop's D pin
+       on M2 looked unused: with a rule for such vias added, five tie nets
+       were left open (sign-off's routing and LVS checks, run R35).
+     - serious
+     - A via is taken off where one of its two landings touches no other
+       shape and no pin; a pin counts on every layer of its shapes; the
+       stage stops if pruning would part two pins that the wiring joined
+       (seen to stop on a copy that takes off every via). Release 1.5
+       prunes every net that only loses pins (``PRUNE=all``), so the six
+       tie nets keep their wiring. Release 1.4's edit stage gives its
+       database byte for byte with these rules.
+     - the check rounds of release 1.5's metal stage (7, 1, 2, 0, run R35c);
+       sign-off's routing and LVS checks of release 1.5
+   * - DR-60
+     - The metal stage routes again whole every net that gains pins. Three
+       scan-out nets that gain a pin in release 1.5
+       (``spare_g00_scan_1``, ``spare_g02_scan_1``, ``spare_g70_scan_1``)
+       are wired on M6 and M7, which a metal-only change keeps, and lost
+       their V5 and V6 vias; sign-off's frozen check failed on M6, M7, V5
+       and V6 (run R35).
+     - serious
+     - A net that only gains pins and is wired above M5 keeps its wiring
+       whole. The scratch route holds that wiring as the special wiring of
+       a scratch-only net, keeps the net's driver and the pins gained, and
+       routes a branch from the driver to each of them, which the splice
+       appends to the kept wiring. (Held as the net's own special wiring,
+       the wiring was neither routed to nor avoided, and a neighbour was
+       routed across it.)
+     - sign-off's frozen check of release 1.5 (M6, M7, V5, V6)
+   * - DR-61
+     - Release 1.5's equivalence check read the synthesis of its patched
+       copy, whose units with unchanged RTL came out differently from those
+       that the layout was built from (the first halfband group, among
+       others), and left 8 of 7,422 registers undecided, which fails.
+       Synthesis of the same RTL is not repeatable from one copy of the
+       design to the next, since its internal names, and with them the
+       order of mapping, depend on the whole design.
+     - moderate
+     - The reference is spliced from two syntheses (``make
+       rm-reference``): the top and the lane units whose RTL the patch
+       changes from 1.5's copy, every other unit from 1.4's. The script
+       stops on an instance that no module holds and on a unit whose ports
+       differ between the two (both seen).
+     - sign-off's equivalence check of release 1.5 (6 of 6, 37 s on R34's
+       database)
 
 DR-16 to DR-18 come from a reading of the changed floorplan (section 9 of
 the specification: coefficient row from the west core edge, both lane
@@ -809,6 +862,9 @@ the restart at 888.8 ps (no skew), mixed write pointer samples at lane
 resets, 400-word bursts at twice the rate, and the four-state reset
 simulation of the patched copy. The edit list, the gate-level netlist and
 the testbench patch were not read by the reader.
+
+DR-59 to DR-61 come from the metal stage and sign-off runs of release 1.5
+(runs R34 and R35, record ``runs/r35_restart_mask.rst``).
 
 At commit 51ea703 every bench run named above passes. DR-3 was not met
 after the clock tree of run R05. It is met on the routed design from run
