@@ -25,7 +25,9 @@ specification, and its ports and registers in the alvinella_lnc interface.
 Figures measured on a routed database come from one run and are collected in
 section 9. They are from run R29, whose final database of release 1.3 signs
 off. Those of release 1.4 come from its release run R32, whose final
-database signs off and repeats that of trial run R30c byte for byte.
+database signs off and repeats that of trial run R30c byte for byte, and
+those of release 1.5 from its release run R36, whose final database signs
+off and repeats that of run R35c byte for byte.
 
 1.1 Release 1.2
 ---------------
@@ -191,10 +193,9 @@ restart of the read sides no longer sets a false FIFO overflow, and every
 restart clears both overflow flags, so STICKY [3] and [4] report each real
 overflow, after a reset of the other lane alone too. The register map,
 ports and constraints of the block's boundary are those of release 1.4, and
-PARAMS still reads revision 2. Release 1.5 is in work: its edit list is
-fixed, but its first layout (run R34) is not clean and it is not signed
-off, so no view of it is handed over yet. What the change is to alter and to keep for chip integration is
-given in the following table.
+PARAMS still reads revision 2. Release 1.5 signs off in release run R36,
+and its views are handed over from its final database. What the change
+alters and keeps for chip integration is given in the following table.
 
 =====================================  ==============================================
 Item                                   Release 1.5 against 1.4
@@ -205,9 +206,12 @@ STICKY (0x024)                         [3] and [4] set by real FIFO overflows an
                                        not reported)
 PARAMS (0x004)                         [23:16] reads 2, as in release 1.4
 every other register                   unchanged
-metal and via masks                    M2 to M5 and V1 to V4 with the wiring of the
-                                       29 nets whose pins change, and M1 where V1
-                                       lands on their pins, as in release 1.4
+metal and via masks                    M1 to M5 and V1 to V4 (mask difference
+                                       report, run R36): the wiring of the 29
+                                       nets whose pins change, M1 where V1 lands
+                                       on their pins; six tie nets and three
+                                       scan-out nets keep their wiring but for
+                                       the branches taken off or added
 gate netlist                           pin connections change on spare cells of the
                                        lane fences and two clk_core groups and on two
                                        cells of each lane; no instance is added,
@@ -479,8 +483,10 @@ registered once at the pins.
 ================
 
 The views that the block hands to chip integration are listed below. Those
-of release 1.4 are written into ``build/eco/hold_on_rail/final`` by
-``make hor-final``, and those of release 1.3 into
+of release 1.5 are written into ``build/eco/restart_mask/final`` by
+``make rm-final`` and its own steps (``make rm-own``), those of release
+1.4 into ``build/eco/hold_on_rail/final`` by ``make hor-final``, and those
+of release 1.3 into
 ``build/eco/spares/final``, with its pin map in ``build/pin_map_spares``.
 Release 1.2's stay in ``build/eco/rail_flags/final`` and release 1.1's in
 ``build/flow/final``.
@@ -534,22 +540,21 @@ of which the six SRAM macros       45.0 mW               R29
 Mean clk_cfg insertion, SS / FF    190.7 / 116.6 ps      R29
 =================================  ====================  =====
 
-The figures of release 1.4 are given in the following table beside those of
-release 1.3.
+The figures of releases 1.4 and 1.5 are given in the following table
+beside those of release 1.3.
 
-=================================  ====================  ====================
-Figure                             Release 1.3 (R29)     Release 1.4
-=================================  ====================  ====================
-Static IR drop, VDD / VSS          0.97 / 0.81%          0.97 / 0.81% (R32)
-Power at TT, workload activity     63.55 mW              63.55 mW (R32)
-Power outside the macros           18.58 mW              18.58 mW (R32)
-Standard-cell area                 9,327.2 um2           9,327.2 um2, no cell
-                                                         changes
-Mean clk_cfg insertion, SS / FF    190.7 / 116.6 ps      190.7 / 116.6 ps
-                                                         (R32)
-Masks that differ from 1.3         -                     M1 to M5, V1 to V4
-                                                         (R32)
-=================================  ====================  ====================
+=================================  ==================  ==================  ==================
+Figure                             Release 1.3 (R29)   Release 1.4 (R32)   Release 1.5 (R36)
+=================================  ==================  ==================  ==================
+Static IR drop, VDD / VSS          0.97 / 0.81%        0.97 / 0.81%        0.97 / 0.81%
+Power at TT, workload activity     63.55 mW            63.55 mW            63.55 mW
+Power outside the macros           18.58 mW            18.58 mW            18.58 mW
+Standard-cell area                 9,327.2 um2         9,327.2 um2, no     9,327.2 um2, no
+                                                       cell changes        cell changes
+Mean clk_cfg insertion, SS / FF    190.7 / 116.6 ps    190.7 / 116.6 ps
+Masks that differ from the         -                   M1 to M5, V1 to V4  M1 to M5, V1 to V4
+release before
+=================================  ==================  ==================  ==================
 
 10 Estimates
 ============

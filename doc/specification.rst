@@ -2864,9 +2864,47 @@ the same pair, so its hold margin is the clock to QN of the spare flop
 (section 17.1).
 
 The edit list has been checked on the placed spares of release 1.3 with
-1.4's edits (record R33). The first metal stage of release 1.5 (run R34)
-left 13 violations naming a changed net after six check rounds, 12 of them
-at the tie nets of the fence groups, two of which are wired up to M5 and
-were pruned rather than routed again, next to the new nets at the pins that
-the edits freed. Release 1.5 is therefore not signed off, and no figure of its routed
-change is given here.
+1.4's edits (record R33).
+
+Release 1.5's metal stage differs from 1.4's in which nets keep their
+wiring. Every net that only loses pins is pruned (``PRUNE=all``), so the six
+tie nets of the groups taken keep their wiring but for the branches to the
+freed pins. A via is taken off where one of its landings touches no other
+shape and no pin, as where a tie net's wire runs on over a freed pin and
+drops to it; a pin counts on every layer of its shapes (the D pins of the
+scan flops lie on M2); and the stage stops if pruning would part two pins
+that the wiring joined. A net that only gains pins and is wired above M5
+keeps its wiring whole, and the scratch route adds a branch from its driver
+to each pin gained: the scan-out nets ``spare_g00_scan_1``,
+``spare_g02_scan_1`` and ``spare_g70_scan_1``, which run on M6 and M7. The
+other 20 changed nets are routed whole on M2 to M5. These rules leave
+release 1.4's edited database as it was, byte for byte (design review
+DR-59 and DR-60).
+
+The equivalence check's reference is spliced from two syntheses: the top
+and the lane units whose RTL the patch changes (``u_lane_align``,
+``u_lane_capture_a``, ``u_lane_capture_b`` and what they hold) from 1.5's
+patched copy, every other unit from 1.4's, from which the layout's units
+were built. Synthesis of unchanged RTL is not repeatable from one copy to
+the next, and against 1.5's own synthesis 8 registers of the first
+halfband group were left undecided (DR-61).
+
+The figures of the route are given in the following table.
+
+======================================================  ===========================================
+Figure                                                  Value (run R35c)
+======================================================  ===========================================
+pruned tie nets, shapes taken off                       g70 5 of 78, g29 3 of 82, g00 13 of 120,
+                                                        g01 4 of 108, g02 23 of 113, g03 6 of 101
+nets routed whole, branches added                       20, 3
+check rounds, violations naming a changed net           7, 1, 2, 0 (10 blockages)
+length of the routed wiring                             312 um
+setup WNS at SS, hold WNS at FF, shift hold at FF       +6.0, +2.2 and +2.2 ps (as release 1.4)
+``restart_mask_next``, ``u_lane_align/_0622_``          +95.8 and +64.9 ps of setup
+restart crossing ``spare_g29_scan_0``                   +518.9 ps against its 700 ps bound
+synchronizer hops ``spare_g00_scan_0``,                 +15.1 and +15.8 ps of hold
+``spare_g02_scan_0``
+======================================================  ===========================================
+
+The figures are the stage's own, on its extraction (record R35). The
+restart term ``_0622_`` loses 10.1 ps of its 75.0 ps.

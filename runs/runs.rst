@@ -42,7 +42,13 @@ a new machine, which rebuilt releases 1.1 to 1.4, and its row is sign-off's
 whole run of release 1.1 on it after the crossing declarations were
 narrowed (R25's record matched). R34 is release 1.5's first metal stage
 on R33's build, whose figures are the stage's own and whose DRC figure is
-the count of violations naming a changed net after the sixth check round. R13's DRC figure is the
+the count of violations naming a changed net after the sixth check round.
+R35 and R35c are release 1.5's metal stage with the pruning rules of
+record R35, on R33's build (R35's sign-off failed on five open tie nets and
+the frozen layers; R35b was stopped in its second round and has no row),
+and R35c's row is its sign-off's, which failed only the record. R36 is
+``make signoff`` of a fresh clean checkout on a copy of R33's build without
+release 1.5's folders, and its row is release 1.5. R13's DRC figure is the
 router's own count after the ECO's whole reroute, while sign-off's routing
 and drc checks passed on it. The DRC count is the
 detailed router's after its last finished pass (for R06 to R09 the fourth,
@@ -95,6 +101,9 @@ R31b   e0dfe6a     final  +6.0       0         2.2       0         0      9,327 
 R32    a907bb1     final  +6.0       0         2.2       0         0      9,327       r30_hold_on_rail
 R33    6dadc29     final  +2.9       0         6.3       0         0      9,162       r33_restart_mask
 R34    4784678     metal  +6.0       0         2.2       0         13     9,327       r33_restart_mask
+R35    fc4994f     metal  +6.0       0         2.2       0         0      9,327       r35_restart_mask
+R35c   1eb6697     final  +6.0       0         2.2       0         0      9,327       r35_restart_mask
+R36    cc61119     final  +6.0       0         2.2       0         0      9,327       r35_restart_mask
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
 
 Releases
