@@ -724,8 +724,9 @@ named by their ``+test=`` argument.
        prunes every net that only loses pins (``PRUNE=all``), so the six
        tie nets keep their wiring. Release 1.4's edit stage gives its
        database byte for byte with these rules.
-     - the check rounds of release 1.5's metal stage (7, 1, 2, 0, run R35c);
-       sign-off's routing and LVS checks of release 1.5
+     - the check rounds of release 1.5's metal stage (7, 1, 2, 0, runs R35c
+       and R36); sign-off's routing and LVS checks of release 1.5 (R36);
+       release 1.4's metal stage again to R32's database byte for byte (R36)
    * - DR-60
      - The metal stage routes again whole every net that gains pins. Three
        scan-out nets that gain a pin in release 1.5
@@ -741,7 +742,8 @@ named by their ``+test=`` argument.
        appends to the kept wiring. (Held as the net's own special wiring,
        the wiring was neither routed to nor avoided, and a neighbour was
        routed across it.)
-     - sign-off's frozen check of release 1.5 (M6, M7, V5, V6)
+     - sign-off's frozen check of release 1.5 (11 of 11, M6, M7, V5 and V6
+       included, runs R35c and R36)
    * - DR-61
      - Release 1.5's equivalence check read the synthesis of its patched
        copy, whose units with unchanged RTL came out differently from those
@@ -757,7 +759,7 @@ named by their ``+test=`` argument.
        stops on an instance that no module holds and on a unit whose ports
        differ between the two (both seen).
      - sign-off's equivalence check of release 1.5 (6 of 6, 37 s on R34's
-       database)
+       database; 6 of 6 in release run R36)
 
 DR-16 to DR-18 come from a reading of the changed floorplan (section 9 of
 the specification: coefficient row from the west core edge, both lane

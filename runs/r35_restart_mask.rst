@@ -131,3 +131,83 @@ timing on its own extraction:
 
 ``spare_g29_scan_0`` is the restart crossing, against its 700 ps bound;
 ``spare_g00_scan_0`` and ``spare_g02_scan_0`` are the synchronizer hops.
+
+Sign-off of R35c (``signoff run -j 6`` of ``alvinella_lnc_restart_mask``,
+about 17:15 to 17:30 UTC) passed 29 checks, frozen against 1.4 (11 of 11: ports,
+pins, pin order, outline, placement, clock tree, base layers, M6, M7, V5,
+V6), goals (8 of 8, 29 nets rerouted), equivalence against the spliced
+reference (6 of 6), crossings (16 of 16), routing, DRC and LVS included, and
+failed only the record, since ``runs/signoff.csv`` had no row of release
+1.5 yet. Release 1.4's whole sign-off on R33's database with the narrowed
+crossing declarations (``make hor-signoff``, 16:26 to 17:00 UTC)
+gave ``SIGNOFF PASS`` with 30 checks and its record matched (20 of 20).
+Every own script of release 1.5 (``make rm-own`` at cc61119) passed on
+R35c's database; that run also ran release 1.4's edit and metal stages
+again with the changed scripts, through R32's check rounds (8, 3, 1, 1, 0)
+to R32's ``11_metal.odb`` byte for byte (sha256 08c35e47eaed).
+
+Release run R36
+---------------
+
+R36 is ``make signoff THREADS=8 RECORD=restart_mask`` from a fresh clean
+checkout of cc61119 with an empty home, started at 17:31:16 UTC and ended
+at 19:19:19 UTC with make exit 0. Its build folder was a copy of R33's
+(``make hor-final`` of a clean checkout of 6dadc29 on an empty build
+folder) without release 1.5's folders and without any sign-off output. No
+file of the checkout was changed during the run.
+
+- Releases 1.1 to 1.3: every stage kept its input hashes and did not run.
+  Sign-off gave ``SIGNOFF PASS`` on ``alvinella_lnc`` (29 checks),
+  ``alvinella_lnc_rail_flags`` (30) and ``alvinella_lnc_spares`` (30), each
+  with its record matched (20 of 20).
+- Release 1.4: the edit stage ran again (its script changed) and gave the
+  same edited database; the metal stage ran again through the check rounds
+  8, 3, 1, 1 and 0 to R32's database byte for byte (sha256 08c35e47eaed).
+  ``alvinella_lnc_hold_on_rail`` gave ``SIGNOFF PASS`` with 30 checks, its
+  record matched.
+- Release 1.5: the copy, its synthesis, the spliced reference, the edit
+  stage, the metal stage (check rounds 7, 1, 2 and 0) and the final stage
+  ran, to R35c's metal database byte for byte (sha256 452392060b1f; GDS
+  sha256 f0546f1c7742). ``alvinella_lnc_restart_mask`` gave ``SIGNOFF
+  PASS`` with 29 checks and wrote release 1.5's 18 rows of
+  ``runs/signoff.csv``.
+- Every own script passed on each database (9 on 1.1 and 1.2, 10 on 1.3,
+  14 on 1.4, 15 on 1.5). On 1.5: spare map with 30 spares taken in all (18
+  by 1.5), the edit check and its failure on a bad edit, the clock load
+  check (largest rise +0.067 fF at FF, on
+  ``clknet_0_u_lane_capture_a/entry_clock[8]``), the mask difference report
+  (M1 to M5 and V1 to V4 differ from 1.4's GDS, M6 and above do not) and the
+  lane crossing simulation (passes on 1.5, finds false overflows on 1.1 to
+  1.4).
+
+Release 1.5's sign-off figures beside release 1.4's (R32):
+
+=====================================  ==================  ==================
+Figure                                 1.4 (R32)           1.5 (R36)
+=====================================  ==================  ==================
+setup WNS, func, SS                    +6.0 ps             +6.0 ps
+hold WNS, func, FF                     +2.2 ps             +2.2 ps
+shift setup, SS                        +263.2 ps           +253.7 ps
+shift hold, FF                         +2.2 ps             +2.2 ps
+clock pin slew, TT                     54.9 ps             54.9 ps
+static IR drop, VDD                    0.97%               0.97%
+power, TT, workload                    63.554 mW           63.554 mW
+wire length                            391,595 um          391,814 um
+exceptions, excepted endpoints         22, 994             26, 1,018
+rtl: compare points on random runs     108                 107 of 23,089
+=====================================  ==================  ==================
+
+Shift setup loses 9.5 ps on the FIFO word path of lane B into
+``u_lane_align/good_count[1][1]``, which runs through the AND3
+``u_lane_align/_1060_`` that drives the restart term ``_0622_`` (36 loads,
+31.3 fF at SS), to which the change adds a NAND2 and about 75 um of wire.
+The four added exceptions are the restart crossing's bound and false hold
+path into each lane.
+
+What was not done
+-----------------
+
+R36 is not a build from an empty folder: releases 1.1 to 1.3 come from
+R33's build, which was made from committed files at 6dadc29 with an empty
+build folder. A release run from an empty folder takes over six hours with
+release 1.5.

@@ -53,6 +53,24 @@ alvinella_lnc_rail_flags,setup_slack_ns,0.000592
 alvinella_lnc_rail_flags,synth_cells,66681
 alvinella_lnc_rail_flags,timed_endpoints,38000
 alvinella_lnc_rail_flags,wire_length_um,386427
+alvinella_lnc_restart_mask,bench_cycles,37211
+alvinella_lnc_restart_mask,bench_in_samples_per_cycle,2
+alvinella_lnc_restart_mask,bench_out_samples_per_cycle,1
+alvinella_lnc_restart_mask,bench_workload_from_ns,27786.1
+alvinella_lnc_restart_mask,bench_workload_to_ns,33019.9
+alvinella_lnc_restart_mask,cell_area_um2,9327.19
+alvinella_lnc_restart_mask,core_area_um2,32190.3
+alvinella_lnc_restart_mask,die_area_um2,33790.8
+alvinella_lnc_restart_mask,excepted_endpoints,1018
+alvinella_lnc_restart_mask,exceptions,26
+alvinella_lnc_restart_mask,hold_slack_ns,0.002207
+alvinella_lnc_restart_mask,max_delays_ns,7.4778
+alvinella_lnc_restart_mask,period_ns,0.8889
+alvinella_lnc_restart_mask,power_mw,63.554
+alvinella_lnc_restart_mask,setup_slack_ns,0.006036
+alvinella_lnc_restart_mask,synth_cells,66550
+alvinella_lnc_restart_mask,timed_endpoints,38530
+alvinella_lnc_restart_mask,wire_length_um,391814
 alvinella_lnc_spares,bench_cycles,37211
 alvinella_lnc_spares,bench_in_samples_per_cycle,2
 alvinella_lnc_spares,bench_out_samples_per_cycle,1
