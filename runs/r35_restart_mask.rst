@@ -204,6 +204,12 @@ Shift setup loses 9.5 ps on the FIFO word path of lane B into
 The four added exceptions are the restart crossing's bound and false hold
 path into each lane.
 
+``signoff run --release`` of ``alvinella_lnc_restart_mask`` on R36's
+database, in R36's checkout brought to the release commit b821425 (19:22:15
+to 19:37:19 UTC, ``--out build/signoff/release_restart_mask``), gave
+``SIGNOFF PASS`` with 30 checks, lock (2 of 2), frozen (11 of 11), goals
+(8 of 8) and record (20 of 20) included, and marked the run as a release.
+
 What was not done
 -----------------
 

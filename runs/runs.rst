@@ -150,4 +150,15 @@ Release  Commit      Run    Verdict
                             signoff`` of a fresh clean checkout; every own
                             script passes on each; 30 checks with --release, lock, frozen, goals
                             and record included
+1.5      b821425     R36    SIGNOFF PASS on alvinella_lnc_restart_mask, 29
+                            checks (record written in the run), lock,
+                            frozen (11 of 11, against 1.4), goals and
+                            equivalence against the spliced reference
+                            included, beside SIGNOFF PASS on the four
+                            earlier configurations (their records matched)
+                            from the same ``make signoff`` of a fresh clean
+                            checkout on a copy of R33's build; every own
+                            script passes on each; 30 checks with
+                            --release, lock, frozen, goals and record
+                            included
 =======  ==========  =====  ==============================================
