@@ -2484,7 +2484,10 @@ and ``freeze`` were pruned as well (12 of 114, 32 of 116 and 10 of 32 shapes
 taken off). Their kept wiring then stayed over the freed spare pins, and
 the router left 19 violations, most of them shorts on M2 between a held tie
 net and a changed net that needed those pins. Routed whole, they leave the
-spare pins free.
+spare pins free. The cause was a via on a freed pin where the tie net's
+wire runs on over the pin, which touches two wire segments and so was no
+leaf (design review DR-59); release 1.5's pruning takes such vias off
+(section 19.4), and gives release 1.4's edited database unchanged.
 
 18.5 Route method
 -----------------
