@@ -760,6 +760,27 @@ named by their ``+test=`` argument.
        differ between the two (both seen).
      - sign-off's equivalence check of release 1.5 (6 of 6, 37 s on R34's
        database; 6 of 6 in release run R36)
+   * - DR-62
+     - A mixer whose ``iq_valid`` takes 1 at reset (``rtl/mixer.sv``, the
+       reset arm of the valid pipe) passed every CI step at commit 9ed5bc7.
+       The halfband takes the high ``iq_valid`` at edge 17 of a core reset,
+       and ``east_iq_valid`` is high for one cycle after edge 20, with
+       ``east_iq`` zero, long before any pair can align. The bench's east
+       output check only asks that ``east_iq`` read zero until the next
+       valid output, and takes that pulse for one.
+     - moderate
+     - None in the RTL. The bench is locked and cannot take a check, so the
+       second testbench watches ``east_iq_valid`` in all its runs: low
+       after edges 1 to 35 of every core reset, power-up included
+       (specification, sections 3.2 and 8.3). A run fails where no core
+       reset was followed to edge 35.
+     - second testbench, all runs (sign-off's coverage and mutants checks,
+       CI step ci-bench): passes on the RTL of releases 1.1 to 1.5 (1.3 has
+       1.2's RTL); on a copy with the fault
+       (``tests/faults/mixer_iq_valid_reset.patch``) its runs fail after
+       edge 52 of the power-up reset, the ``core_reset`` run also after
+       edge 20 of its 16-cycle reset, and both checks report an error. The
+       locked bench still passes on that copy (18 of 18).
 
 DR-16 to DR-18 come from a reading of the changed floorplan (section 9 of
 the specification: coefficient row from the west core edge, both lane
@@ -867,6 +888,10 @@ the testbench patch were not read by the reader.
 
 DR-59 to DR-61 come from the metal stage and sign-off runs of release 1.5
 (runs R34 and R35, record ``runs/r35_restart_mask.rst``).
+
+DR-62 comes from a fault planted in the mixer's RTL, worked cycle by cycle
+to the east port and run on a copy of the design with sign-off's bench,
+coverage and mutants checks.
 
 At commit 51ea703 every bench run named above passes. DR-3 was not met
 after the clock tree of run R05. It is met on the routed design from run

@@ -186,7 +186,10 @@ following registers with reset.
 - The coefficient registers of the bank and the mixer products hold zero
   after edges 1 to 16.
 - The valid pipes and ``r_valid`` are low from edge 1 until alignment, and
-  lp_enable is set only after 24 aligned cycles (section 4.4).
+  lp_enable is set only after 24 aligned cycles (section 4.4). The
+  alignment output register takes its first pair at edge 17 at the
+  earliest, and a pair reaches ``east_iq`` 19 cycles later (section 8.3),
+  so ``east_iq_valid`` is low after edges 1 to 35 at least.
 - The NCO phase, the low-pass states, the lps history and both accumulators
   hold their reset values after edges 1 to 16.
 
@@ -1590,11 +1593,20 @@ four-state reset simulation     no control output unknown after reset, with a
                                 since a chain may end on a flop without reset)
 ==============================  ===============================================
 
-CI runs the lock, design and bench checks of the command, the flow through
-global placement, the command's early check on the placed database, and a
-check of the placed design against the floorplan and scan targets of
-sections 9 and 12, the scan shift and the four-state reset simulation on the
-placed netlist.
+The bench is locked with the limits. A second testbench
+(``tests/extra/alvinella_lnc_extra_tb.sv``), which the command's coverage
+and mutants checks run beside the bench, checks the pattern checkers after
+a core reset and a lane reset and, from release 1.2 on, STICKY clears
+across a clk_cfg reset. In every run it also checks that
+``east_iq_valid`` is low after edges 1 to 35 of each core reset (section
+3.2), which the bench does not check. A failing run of it makes those two
+checks report an error.
+
+CI runs the lock, design, bench, coverage and mutants checks of the
+command, the flow through global placement, the command's early check on
+the placed database, and a check of the placed design against the floorplan
+and scan targets of sections 9 and 12, the scan shift and the four-state
+reset simulation on the placed netlist.
 
 Figures in sections 8 to 13 are estimates from this specification until the
 flow has run in full on the design.

@@ -21,6 +21,8 @@ gds   = "$final/alvinella_lnc.gds"
 # ============================================================================
 # Lane B locks with no hold after a core reset and after a lane B reset,
 # each following unlocked pops, and its checker must count from then on.
+# In every run east_iq_valid must be low after edges 1 to 35 of each core
+# reset, power-up included.
 
 [[extra_bench]]
 top      = "alvinella_lnc_extra_tb"

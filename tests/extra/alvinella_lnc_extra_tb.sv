@@ -1,6 +1,6 @@
 // ============================================================================
 // alvinella_lnc_extra_tb.sv
-// Second testbench, pattern checks and STICKY clears across resets
+// Second testbench, pattern checks, STICKY clears and east_iq_valid across resets
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -242,6 +242,52 @@ module alvinella_lnc_extra_tb;
     fail($sformatf("watchdog at %0.0f ns", watchdog_ns));
     $display("BENCH FAIL watchdog in %s", test_name);
     $finish;
+  end
+
+  // ==========================================================================
+  // East valid after core reset
+  // ==========================================================================
+
+  // The valid pipes are low from edge 1 of a core reset until the lanes align
+  // again, and the alignment output register takes its first pair at edge 17
+  // at the earliest. An aligned pair reaches east_iq 19 cycles after it is in
+  // that register (specification, sections 3.2 and 8.3), so east_iq_valid
+  // must be low after every edge from 1 to 35. Edge 1 is the fifth edge after
+  // the first edge that samples rst_core_n low (port register, three chain
+  // stages, leaf), and edge 35 is the 24th edge after the last one. Every
+  // core reset of a run is checked, the one at power-up included.
+  localparam int EAST_VALID_FROM  = 5;
+  localparam int EAST_VALID_UNTIL = 24;
+
+  longint east_valid_from    = 64'h3FFF_FFFF_FFFF_FFFF;
+  longint east_valid_until   = -1;
+  bit     east_valid_failed  = 1'b0;
+  bit     east_valid_waiting = 1'b0;
+  int     east_valid_windows = 0;
+
+  always @(posedge clk_core) begin : east_valid_monitor
+    bit port_low;
+    port_low = (rst_core_n === 1'b0);
+    #(drive_ns);
+    if (port_low) begin
+      if (core_cycle > east_valid_until) begin
+        east_valid_from = core_cycle + EAST_VALID_FROM;
+        east_valid_failed = 1'b0;
+        east_valid_waiting = 1'b1;
+      end
+      east_valid_until = core_cycle + EAST_VALID_UNTIL;
+    end
+    if (core_cycle >= east_valid_from && core_cycle <= east_valid_until) begin
+      if (east_iq_valid !== 1'b0 && !east_valid_failed) begin
+        fail($sformatf("east_iq_valid %b after edge %0d of a core reset, before any pair can align",
+                       east_iq_valid, core_cycle - east_valid_from + 1));
+        east_valid_failed = 1'b1;
+      end
+      if (core_cycle == east_valid_until) east_valid_windows++;
+    end else if (east_valid_waiting && core_cycle > east_valid_until && east_iq_valid === 1'b1) begin
+      note($sformatf("east_iq_valid first high after edge %0d of a core reset", core_cycle - east_valid_from + 1));
+      east_valid_waiting = 1'b0;
+    end
   end
 
   // ==========================================================================
@@ -726,6 +772,10 @@ module alvinella_lnc_extra_tb;
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     core_wait(20);
+    if (east_valid_windows == 0) begin
+      fail("no core reset was followed to its edge 35, so east_iq_valid was not checked after reset");
+    end
+    note($sformatf("east_iq_valid checked after edges 1 to 35 of %0d core resets", east_valid_windows));
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
