@@ -959,13 +959,13 @@ reset-sim-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory reset-sim-netlist RESET_NETLIST=$(PLACED_NETLIST) RELEASE_TAG=_placed
 
 ci-bench:
-	signoff run -j $(THREADS) signoff/alvinella_lnc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	signoff run -j $(THREADS) signoff/alvinella_lnc.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff-ci
 
 # Release 1.2's patch set must apply, and its bench pass on the patched
-# sources.
+# sources and fail on the planted fault.
 
 ci-eco-bench: $(ECO_DIR)/design.json
-	signoff run -j $(THREADS) signoff/alvinella_lnc_rail_flags.toml --only lock,design,bench --out build/signoff-ci-eco
+	signoff run -j $(THREADS) signoff/alvinella_lnc_rail_flags.toml --only lock,design,bench,faults --out build/signoff-ci-eco
 
 # Release 1.3's configuration reads 1.2's patched sources, whose design
 # ci-eco-bench checks, so it is only read here.
@@ -974,16 +974,16 @@ ci-spares: $(ECO_DIR)/design.json
 	signoff validate signoff/alvinella_lnc_spares.toml
 
 # Release 1.4's patch set must apply after 1.2's, and its bench pass on the
-# patched sources.
+# patched sources and fail on the planted fault.
 
 ci-hor-bench: $(HOR_DIR)/design.json
-	signoff run -j $(THREADS) signoff/alvinella_lnc_hold_on_rail.toml --only lock,design,bench --out build/signoff-ci-hor
+	signoff run -j $(THREADS) signoff/alvinella_lnc_hold_on_rail.toml --only lock,design,bench,faults --out build/signoff-ci-hor
 
 # Release 1.5's patch set must apply after 1.4's, and its bench pass on the
-# patched sources.
+# patched sources and fail on the planted fault.
 
 ci-rm-bench: $(RM_DIR)/design.json
-	signoff run -j $(THREADS) signoff/alvinella_lnc_restart_mask.toml --only lock,design,bench --out build/signoff-ci-rm
+	signoff run -j $(THREADS) signoff/alvinella_lnc_restart_mask.toml --only lock,design,bench,faults --out build/signoff-ci-rm
 
 # The lane crossing simulation must pass on the sources of 1.5 and find
 # false overflows on those of 1.1 to 1.4 (tests/crossing/README.txt).

@@ -769,18 +769,18 @@ named by their ``+test=`` argument.
        output check only asks that ``east_iq`` read zero until the next
        valid output, and takes that pulse for one.
      - moderate
-     - None in the RTL. The bench is locked and cannot take a check, so the
-       second testbench watches ``east_iq_valid`` in all its runs: low
-       after edges 1 to 35 of every core reset, power-up included
-       (specification, sections 3.2 and 8.3). A run fails where no core
-       reset was followed to edge 35.
-     - second testbench, all runs (sign-off's coverage and mutants checks,
-       CI step ci-bench): passes on the RTL of releases 1.1 to 1.5 (1.3 has
-       1.2's RTL); on a copy with the fault
-       (``tests/faults/mixer_iq_valid_reset.patch``) its runs fail after
-       edge 52 of the power-up reset, the ``core_reset`` run also after
-       edge 20 of its 16-cycle reset, and both checks report an error. The
-       locked bench still passes on that copy (18 of 18).
+     - None in the RTL. The bench checks in every run that
+       ``east_iq_valid`` is low after edges 1 to 35 of every core reset,
+       power-up included (specification, sections 3.2 and 8.3), and fails
+       a run in which no core reset was followed that far. The second
+       testbench keeps the same check in its own runs. The fault is
+       planted by sign-off's faults check in every release's
+       configuration.
+     - faults check, ``fails = "bench"``, with
+       ``tests/faults/mixer_iq_valid_reset.patch``: the bench fails on the
+       copy with the fault ("east_iq_valid 1 after edge 54 of a core
+       reset") in the configurations of releases 1.1 to 1.5, and passes
+       18 of 18 on the RTL of each.
 
 DR-16 to DR-18 come from a reading of the changed floorplan (section 9 of
 the specification: coefficient row from the west core edge, both lane

@@ -1593,20 +1593,37 @@ four-state reset simulation     no control output unknown after reset, with a
                                 since a chain may end on a flop without reset)
 ==============================  ===============================================
 
-The bench is locked with the limits. A second testbench
-(``tests/extra/alvinella_lnc_extra_tb.sv``), which the command's coverage
-and mutants checks run beside the bench, checks the pattern checkers after
-a core reset and a lane reset and, from release 1.2 on, STICKY clears
-across a clk_cfg reset. In every run it also checks that
+The bench is locked with the limits. In every run it checks that
 ``east_iq_valid`` is low after edges 1 to 35 of each core reset (section
-3.2), which the bench does not check. A failing run of it makes those two
-checks report an error.
+3.2). A second testbench (``tests/extra/alvinella_lnc_extra_tb.sv``), which
+the command's coverage and mutants checks run beside the bench, checks the
+pattern checkers after a core reset and a lane reset and, from release 1.2
+on, STICKY clears across a clk_cfg reset. A failing run of it makes those
+two checks report an error.
 
-CI runs the lock, design, bench, coverage and mutants checks of the
-command, the flow through global placement, the command's early check on
-the placed database, and a check of the placed design against the floorplan
-and scan targets of sections 9 and 12, the scan shift and the four-state
-reset simulation on the placed netlist.
+The faults special to the design are planted by the command's faults check
+in a copy of the project, and each must make the bench fail. They are given
+in the following table.
+
+==================================  ==========================================
+Fault                               Effect
+==================================  ==========================================
+``mixer_iq_valid_reset``            the mixer's ``iq_valid`` takes 1 while its
+                                    reset leaf is high, so ``east_iq_valid``
+                                    is high for one cycle after edge 20 of a
+                                    core reset, with ``east_iq`` zero
+==================================  ==========================================
+
+Each release's configuration plants them, and for releases 1.2 to 1.5 the
+patched copy is made again from the faulty sources.
+
+CI runs the lock, design, bench, coverage, mutants and faults checks of the
+command on the block, the lock, design, bench and faults checks on the
+patched copies of releases 1.2, 1.4 and 1.5, the flow through global
+placement, the command's early check on the placed database, and a check of
+the placed design against the floorplan and scan targets of sections 9 and
+12, the scan shift and the four-state reset simulation on the placed
+netlist.
 
 Figures in sections 8 to 13 are estimates from this specification until the
 flow has run in full on the design.

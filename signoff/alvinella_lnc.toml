@@ -21,10 +21,16 @@ gds   = "$final/alvinella_lnc.gds"
 # ============================================================================
 # Lane B locks with no hold after a core reset and after a lane B reset,
 # each following unlocked pops, and its checker must count from then on.
-# In every run east_iq_valid must be low after edges 1 to 35 of each core
-# reset, power-up included.
 
 [[extra_bench]]
 top      = "alvinella_lnc_extra_tb"
 files    = ["tests/extra/alvinella_lnc_extra_tb.sv"]
 plusargs = ["+test=core_reset +seed=1", "+test=lane_reset +seed=2"]
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+[[fault]]
+patch = "tests/faults/mixer_iq_valid_reset.patch"
+fails = "bench"

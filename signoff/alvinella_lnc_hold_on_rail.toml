@@ -28,6 +28,17 @@ files    = ["tests/extra/alvinella_lnc_extra_tb.sv"]
 plusargs = ["+test=core_reset +seed=1", "+test=lane_reset +seed=2", "+test=cfg_reset_clear +seed=3"]
 
 # ============================================================================
+# Faults
+# ============================================================================
+# The fault is planted in the project's RTL, and the patched copy is made
+# again from it.
+
+[[fault]]
+patch = "tests/faults/mixer_iq_valid_reset.patch"
+build = "make hor-copy"
+fails = "bench"
+
+# ============================================================================
 # Frozen against release 1.3
 # ============================================================================
 # A metal-only change: every cell of release 1.3, fill and decap included,

@@ -718,6 +718,36 @@ module alvinella_lnc_tb;
     end
   end
 
+  // A pair enters the alignment output register at edge 17 of a core reset
+  // at the earliest and reaches east_iq 19 cycles later, so east_iq_valid
+  // must be low after edges 1 to 35 of a reset of the minimum length, and
+  // for as many edges more as the reset is longer. Edge 1 is the fifth edge
+  // after the first that samples rst_core_n low.
+  longint east_valid_from    = NEVER;
+  longint east_valid_until   = -1;
+  int     east_valid_windows = 0;
+
+  always @(posedge clk_core) begin : east_valid_monitor
+    bit port_low;
+    port_low = (rst_core_n === 1'b0);
+    #(core_sample_ns);
+    if (port_low) begin
+      if (core_cycle > east_valid_until) begin
+        east_valid_from = core_cycle + 5;
+      end
+      east_valid_until = core_cycle + 24;
+    end
+    if (core_cycle >= east_valid_from && core_cycle <= east_valid_until) begin
+      if (east_iq_valid !== 1'b0) begin
+        fail($sformatf("east_iq_valid %b after edge %0d of a core reset", east_iq_valid,
+                       core_cycle - east_valid_from + 1));
+      end
+      if (core_cycle == east_valid_until) begin
+        east_valid_windows++;
+      end
+    end
+  end
+
   // ==========================================================================
   // East port monitor
   // ==========================================================================
@@ -765,6 +795,9 @@ module alvinella_lnc_tb;
         fail("the AXI monitor checked no response latency");
       end
       note($sformatf("%0d AXI responses came exactly 4 cfg cycles after their handshake", responses_checked));
+      if (east_valid_windows == 0) begin
+        fail("no core reset was followed to its edge 35, so east_iq_valid was not checked after reset");
+      end
       $display("FIGURE cycles %0d", core_cycle);
       if (error_count == 0) begin
         $display("BENCH PASS");
