@@ -781,6 +781,29 @@ named by their ``+test=`` argument.
        copy with the fault ("east_iq_valid 1 after edge 54 of a core
        reset") in the configurations of releases 1.1 to 1.5, and passes
        18 of 18 on the RTL of each.
+   * - DR-63
+     - The cause of DR-62, a test that reads an output's data after a reset
+       but not the value given for it, left three more rules of
+       specification section 3.2 open. Neither testbench checked
+       ``east_iq_valid`` after a lane reset until realignment, the SLVERR
+       window of core-side accesses at its edges P + 1 and Q + 4, or the
+       register file and SNAP_DATA through a core reset. An alignment
+       register cleared one edge late, a core reset state registered once
+       more in cfg, and SNAP_DATA cleared by a core reset each pass the
+       bench.
+     - moderate
+     - None in the RTL. Every run of the second testbench ends with a lane
+       reset while ``east_iq_valid`` is high and two core resets of the
+       minimum length with accesses at P, P + 1, Q + 4 and Q + 5. It checks
+       ``east_iq_valid`` low from edge 21 of a lane reset to 40 edges after
+       its release, each core-side response against the reset samples of
+       the five edges before its accept, and 12 registers before and after.
+       A run that reaches none of these fails.
+     - second testbench, every run, on the RTL of releases 1.1 to 1.5
+       (sign-off's coverage and mutants checks). With
+       ``tests/faults/lane_align_restart_late.patch``,
+       ``cfg_core_reset_late.patch`` or ``snap_data_core_reset.patch`` each
+       of its runs fails and the bench passes.
 
 DR-16 to DR-18 come from a reading of the changed floorplan (section 9 of
 the specification: coefficient row from the west core edge, both lane

@@ -150,6 +150,28 @@ A reset of one domain alone has the effects below.
   survives a restart of one lane. The LMS accumulators and low-pass states hold
   while the lanes are not aligned and for 24 cycles after alignment.
 
+The port outputs after a reset are given in the following table. P is the
+first clk_core edge that samples ``rst_core_n`` low and Q the first that
+samples it high again. A lane reset is counted from the first clk_core edge
+that samples ``rst_fclk_a_n`` or ``rst_fclk_b_n`` low.
+
+=============================  ================================================
+Output                         Value
+=============================  ================================================
+``east_iq``                    zero from 8 core edges into a core reset until
+                               the next valid output
+``east_iq_valid``              low after edges 1 to 35 of a core reset, edge 1
+                               being P + 5 (below)
+``east_iq_valid``              low from the 21st edge of a lane reset until the
+                               lanes align again, at least 40 edges after the
+                               last low sample (sections 4.2 and 8.3)
+``s_axi_bresp``,               SLVERR for a core-side access accepted at P + 1
+``s_axi_rresp``                to Q + 4, OKAY for one accepted at P or from
+                               Q + 5 on
+``s_axi_rdata``                the register file and SNAP_DATA0 and SNAP_DATA1
+                               read as before a core reset
+=============================  ================================================
+
 A forwarded clock may be stopped while its reset is held. The core then holds
 both read sides in reset from the synchronized reset level alone, so unknown
 fclk-side values never reach the datapath.
@@ -1598,8 +1620,11 @@ The bench is locked with the limits. In every run it checks that
 3.2). A second testbench (``tests/extra/alvinella_lnc_extra_tb.sv``), which
 the command's coverage and mutants checks run beside the bench, checks the
 pattern checkers after a core reset and a lane reset and, from release 1.2
-on, STICKY clears across a clk_cfg reset. A failing run of it makes those
-two checks report an error.
+on, STICKY clears across a clk_cfg reset. Every run of it ends with a lane
+reset while ``east_iq_valid`` is high and two core resets of the minimum
+length with core-side accesses at P, P + 1, Q + 4 and Q + 5, and checks the
+outputs after them as section 3.2 gives them. A failing run of it makes
+those two checks report an error.
 
 The faults special to the design are planted by the command's faults check
 in a copy of the project, and each must make the bench fail. They are given
@@ -1615,7 +1640,10 @@ Fault                               Effect
 ==================================  ==========================================
 
 Each release's configuration plants them, and for releases 1.2 to 1.5 the
-patched copy is made again from the faulty sources.
+patched copy is made again from the faulty sources. Three faults that the
+bench passes and the second testbench fails (``tests/faults/README.txt``)
+are not planted by the command, since its faults check takes a failing run
+of the second testbench for an error and not for a catch.
 
 CI runs the lock, design, bench, coverage, mutants and faults checks of the
 command on the block, the lock, design, bench and faults checks on the

@@ -1,6 +1,6 @@
 // ============================================================================
 // alvinella_lnc_extra_tb.sv
-// Second testbench, pattern checks, STICKY clears and east_iq_valid across resets
+// Second testbench, pattern checks and outputs across resets
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -13,7 +13,9 @@ module alvinella_lnc_extra_tb;
 
   localparam logic [11:0] REG_ID            = 12'h000;
   localparam logic [11:0] REG_PARAMS        = 12'h004;
+  localparam logic [11:0] REG_CONTROL       = 12'h008;
   localparam logic [11:0] REG_LMS_CFG       = 12'h00C;
+  localparam logic [11:0] REG_NCO_FCW       = 12'h010;
   localparam logic [11:0] REG_PATTERN_CFG   = 12'h014;
   localparam logic [11:0] REG_PATTERN_FIXED = 12'h018;
   localparam logic [11:0] REG_SCRATCH       = 12'h01C;
@@ -22,20 +24,29 @@ module alvinella_lnc_extra_tb;
   localparam logic [11:0] REG_COMMAND       = 12'h028;
   localparam logic [11:0] REG_GAIN          = 12'h030;
   localparam logic [11:0] REG_DELAY         = 12'h034;
+  localparam logic [11:0] REG_COEF_DATA0    = 12'h040;
+  localparam logic [11:0] REG_COEF_ACCESS   = 12'h050;
+  localparam logic [11:0] REG_SNAP_INDEX    = 12'h060;
+  localparam logic [11:0] REG_SNAP_DATA0    = 12'h064;
+  localparam logic [11:0] REG_SNAP_DATA1    = 12'h068;
   localparam logic [11:0] REG_ERRORS_A      = 12'h100;
   localparam logic [11:0] REG_ERRORS_B      = 12'h180;
 
   localparam logic [31:0] ID_VALUE        = 32'h414C4E43;
   localparam logic [31:0] LMS_CFG_RESET   = 32'h000C0C04;
   localparam logic [31:0] LMS_CFG_RAIL    = 32'h00000004;
+  localparam logic [31:0] CMD_ARM         = 32'h2;
   localparam logic [31:0] CMD_CLEAR_BOTH  = 32'hC;
+  localparam logic [31:0] CTL_FREEZE      = 32'h1;
+  localparam logic [31:0] ACC_RESET       = 32'h00400000;
   localparam logic [31:0] MODE_FIXED_BOTH = 32'h22;
 
   localparam logic [31:0] STICKY_LANES     = 32'h1F;
   localparam logic [31:0] STICKY_GAIN_RAIL = 32'h20;
   localparam logic [31:0] STICKY_RAILS     = 32'h60;
 
-  localparam int OKAY = 0;
+  localparam int OKAY   = 0;
+  localparam int SLVERR = 2;
 
   localparam int CORE_RESET_MIN = 16;
   localparam int CFG_RESET_MIN  = 8;
@@ -291,6 +302,146 @@ module alvinella_lnc_extra_tb;
   end
 
   // ==========================================================================
+  // East valid after lane reset
+  // ==========================================================================
+
+  // A lane reset restarts both read sides, which stop popping two core edges
+  // after the port. The last aligned pair is then in the alignment output
+  // register after the second edge that samples the port low and reaches
+  // east_iq 19 cycles later (specification, sections 3.2, 8.3 and 10.5), so
+  // east_iq_valid must be low after every edge from the 21st after the first
+  // low sample until the lanes align again. The first word written after the
+  // release needs 47 edges or more to become an aligned output, so the window
+  // ends 40 edges after the last low sample. A window is live when
+  // east_iq_valid was high as it opened.
+  localparam int LANE_VALID_FROM  = 21;
+  localparam int LANE_VALID_UNTIL = 40;
+
+  longint lane_valid_start   = 0;
+  longint lane_valid_until   = -1;
+  bit     lane_valid_high    = 1'b0;
+  bit     lane_valid_failed  = 1'b0;
+  int     lane_valid_windows = 0;
+  int     lane_valid_live    = 0;
+
+  always @(posedge clk_core) begin : lane_valid_monitor
+    bit port_low;
+    port_low = (rst_fclk_a_n === 1'b0) || (rst_fclk_b_n === 1'b0);
+    #(drive_ns);
+    if (port_low) begin
+      if (core_cycle > lane_valid_until) begin
+        lane_valid_start = core_cycle;
+        lane_valid_high = (east_iq_valid === 1'b1);
+        lane_valid_failed = 1'b0;
+      end
+      lane_valid_until = core_cycle + LANE_VALID_UNTIL;
+    end
+    if (core_cycle >= lane_valid_start + LANE_VALID_FROM && core_cycle <= lane_valid_until) begin
+      if (east_iq_valid !== 1'b0 && !lane_valid_failed) begin
+        fail($sformatf("east_iq_valid %b after edge %0d of a lane reset, counted from the first edge that samples it low",
+                       east_iq_valid, core_cycle - lane_valid_start));
+        lane_valid_failed = 1'b1;
+      end
+      if (core_cycle == lane_valid_until) begin
+        lane_valid_windows++;
+        if (lane_valid_high) lane_valid_live++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Core-side responses across core reset
+  // ==========================================================================
+
+  // A core-side access answers SLVERR from the first core reset stage until
+  // the leaves release, and one accepted before the first stage asserted
+  // completes (specification, section 3.2, and interface, section 3). The
+  // first stage takes the port at the edge that samples it and the leaves
+  // hold it four edges later, so an access accepted at core edge E must answer
+  // SLVERR exactly when the port was sampled low at one of the edges E - 5 to
+  // E - 1, and OKAY otherwise. Accesses at the first low sample, the edge
+  // after it, and the fourth and fifth edges after the first high sample are
+  // counted, since those four place the window. P is the first edge that
+  // samples the port low and Q the first that samples it high again.
+  localparam int CORE_HISTORY = 256;
+
+  bit          core_port_low [CORE_HISTORY];
+  bit          core_write_pending = 1'b0;
+  longint      core_write_edge    = 0;
+  logic [11:0] core_write_address = '0;
+  bit          core_read_pending  = 1'b0;
+  longint      core_read_edge     = 0;
+  logic [11:0] core_read_address  = '0;
+  int          core_edge_hits [4] = '{0, 0, 0, 0};
+
+  function automatic bit core_side(input logic [11:0] address);
+    return address inside {REG_STATUS, REG_STICKY, REG_COMMAND, REG_GAIN, REG_DELAY, REG_COEF_ACCESS, REG_SNAP_INDEX,
+                           REG_SNAP_DATA0, REG_SNAP_DATA1}
+           || (address >= REG_ERRORS_A && address <= REG_ERRORS_A + 12'd80)
+           || (address >= REG_ERRORS_B && address <= REG_ERRORS_B + 12'd80);
+  endfunction
+
+  // The port is low from time zero until the first release.
+  function automatic bit core_low_at(input longint edge_index);
+    if (edge_index < 1) return 1'b1;
+    return core_port_low[edge_index % CORE_HISTORY];
+  endfunction
+
+  // accept edge as P + n or Q + n of the nearest core reset edge before it
+  function automatic string core_edge_name(input longint accept_edge);
+    for (longint back = 0; back < 64; back++) begin
+      if (core_low_at(accept_edge - back) && !core_low_at(accept_edge - back - 1)) return $sformatf("P + %0d", back);
+      if (!core_low_at(accept_edge - back) && core_low_at(accept_edge - back - 1)) return $sformatf("Q + %0d", back);
+    end
+    return "clear of any core reset";
+  endfunction
+
+  function automatic void check_core_response(input string kind, input logic [11:0] address,
+                                              input longint accept_edge, input logic [1:0] response);
+    bit held;
+    held = 1'b0;
+    for (int back = 1; back <= 5; back++) held |= core_low_at(accept_edge - back);
+    if (core_low_at(accept_edge) && !core_low_at(accept_edge - 1)) core_edge_hits[0]++;
+    if (core_low_at(accept_edge - 1) && !core_low_at(accept_edge - 2)) core_edge_hits[1]++;
+    if (core_low_at(accept_edge - 5) && !core_low_at(accept_edge - 4)) core_edge_hits[2]++;
+    if (core_low_at(accept_edge - 6) && !core_low_at(accept_edge - 5)) core_edge_hits[3]++;
+    if (held && response != 2'(SLVERR)) begin
+      fail($sformatf("%s of 0x%03h accepted at core edge %0d (%s) answered %0d, SLVERR expected", kind, address,
+                     accept_edge, core_edge_name(accept_edge), response));
+    end else if (!held && response != 2'(OKAY)) begin
+      fail($sformatf("%s of 0x%03h accepted at core edge %0d (%s) answered %0d, OKAY expected", kind, address,
+                     accept_edge, core_edge_name(accept_edge), response));
+    end
+  endfunction
+
+  // Handshakes and responses are taken just after the core edge ahead of the
+  // cfg edge that takes them. Odd core edges are cfg edges.
+  always @(posedge clk_core) begin : core_response_monitor
+    core_port_low[core_cycle % CORE_HISTORY] = (rst_core_n === 1'b0);
+    #(drive_ns);
+    if (!clk_cfg) begin
+      if (core_write_pending && s_axi_bvalid && s_axi_bready) begin
+        check_core_response("write", core_write_address, core_write_edge, s_axi_bresp);
+        core_write_pending = 1'b0;
+      end
+      if (core_read_pending && s_axi_rvalid && s_axi_rready) begin
+        check_core_response("read", core_read_address, core_read_edge, s_axi_rresp);
+        core_read_pending = 1'b0;
+      end
+      if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) begin
+        core_write_pending = core_side(s_axi_awaddr);
+        core_write_edge = core_cycle + 1;
+        core_write_address = s_axi_awaddr;
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        core_read_pending = core_side(s_axi_araddr);
+        core_read_edge = core_cycle + 1;
+        core_read_address = s_axi_araddr;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Lane words
   // ==========================================================================
 
@@ -405,6 +556,119 @@ module alvinella_lnc_extra_tb;
       data = s_axi_rdata;
     end
     cfg_wait(1);
+  endtask
+
+  // ==========================================================================
+  // Accesses and core reset at set edges
+  // ==========================================================================
+
+  // The handshake falls on core edge target, an odd edge at least two edges
+  // ahead, with the channel idle. A response of -1 means that none came.
+  task automatic read_at(input logic [11:0] address, input longint target, output int response,
+                         output logic [31:0] data);
+    int waited;
+    response = -1;
+    data = '0;
+    while (core_cycle < target - 2) core_wait(1);
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    core_wait(1);
+    if (!s_axi_arready) fail($sformatf("bench timing: read of 0x%03h not accepted at core edge %0d", address, target));
+    core_wait(1);
+    s_axi_arvalid = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge clk_cfg);
+      waited++;
+    end while (!s_axi_rvalid && waited < 20);
+    if (s_axi_rvalid) begin
+      response = int'(s_axi_rresp);
+      data = s_axi_rdata;
+    end
+    cfg_wait(1);
+  endtask
+
+  task automatic write_at(input logic [11:0] address, input logic [31:0] data, input longint target,
+                          output int response);
+    int waited;
+    response = -1;
+    while (core_cycle < target - 2) core_wait(1);
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    core_wait(1);
+    if (!(s_axi_awready && s_axi_wready)) begin
+      fail($sformatf("bench timing: write to 0x%03h not accepted at core edge %0d", address, target));
+    end
+    core_wait(1);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge clk_cfg);
+      waited++;
+    end while (!s_axi_bvalid && waited < 20);
+    if (s_axi_bvalid) response = int'(s_axi_bresp);
+    cfg_wait(1);
+  endtask
+
+  // rst_core_n is first sampled low at core edge first_low and first
+  // sampled high length edges later.
+  task automatic core_reset_from(input longint first_low, input int length);
+    while (core_cycle < first_low - 1) core_wait(1);
+    rst_core_n = 1'b0;
+    while (core_cycle < first_low + length - 1) core_wait(1);
+    rst_core_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Scheduled core reset and accesses
+  // ==========================================================================
+
+  // The reset, the GAIN reads and the STICKY writes each run in a process of
+  // their own, so that all three can fall on set edges together. A fork here
+  // does not compile once Verilator splits the large initial block, which
+  // drops the fork's join variable. An edge of zero is skipped, and a
+  // response of -1 means that none came.
+  event        schedule_start;
+  int          schedule_running = 0;
+  longint      schedule_reset_first;
+  longint      schedule_read_edge [2];
+  longint      schedule_write_edge [2];
+  int          schedule_read_response [2];
+  logic [31:0] schedule_read_data [2];
+  int          schedule_write_response [2];
+
+  always @(schedule_start) begin : scheduled_reset
+    core_reset_from(schedule_reset_first, CORE_RESET_MIN);
+    schedule_running--;
+  end
+
+  always @(schedule_start) begin : scheduled_reads
+    for (int i = 0; i < 2; i++) begin
+      schedule_read_response[i] = -1;
+      if (schedule_read_edge[i] > 0) begin
+        read_at(REG_GAIN, schedule_read_edge[i], schedule_read_response[i], schedule_read_data[i]);
+      end
+    end
+    schedule_running--;
+  end
+
+  always @(schedule_start) begin : scheduled_writes
+    for (int i = 0; i < 2; i++) begin
+      schedule_write_response[i] = -1;
+      if (schedule_write_edge[i] > 0) begin
+        write_at(REG_STICKY, 32'h0, schedule_write_edge[i], schedule_write_response[i]);
+      end
+    end
+    schedule_running--;
+  end
+
+  task automatic run_schedule();
+    schedule_running = 3;
+    -> schedule_start;
+    wait (schedule_running == 0);
   endtask
 
   // ==========================================================================
@@ -750,6 +1014,118 @@ module alvinella_lnc_extra_tb;
   endtask
 
   // ==========================================================================
+  // Lane reset in traffic and core reset edges
+  // ==========================================================================
+
+  localparam int KEPT = 12;
+
+  function automatic logic [11:0] kept_address(input int index);
+    case (index)
+      0:       return REG_CONTROL;
+      1:       return REG_LMS_CFG;
+      2:       return REG_NCO_FCW;
+      3:       return REG_PATTERN_CFG;
+      4:       return REG_PATTERN_FIXED;
+      5:       return REG_SCRATCH;
+      6:       return REG_COEF_DATA0;
+      7:       return REG_COEF_DATA0 + 12'd4;
+      8:       return REG_COEF_DATA0 + 12'd8;
+      9:       return REG_COEF_DATA0 + 12'd12;
+      10:      return REG_SNAP_DATA0;
+      default: return REG_SNAP_DATA1;
+    endcase
+  endfunction
+
+  int kept_checks = 0;
+
+  // Every run ends with this, the lanes aligned. Lane A is reset in traffic.
+  // Two core resets of the minimum length then start on a cfg edge and one
+  // edge ahead of one, so that accesses fall on the first low sample, the
+  // edge after it and the fourth and fifth edges after the release. The
+  // register file and SNAP_DATA must come through both resets unchanged.
+  task automatic reset_edges();
+    logic [31:0] kept_before [KEPT];
+    logic [31:0] kept_after [KEPT];
+    logic [31:0] status;
+    logic [31:0] gain;
+    logic [63:0] snap_word;
+    int reads;
+    longint first;
+
+    // lane reset in traffic
+    if (east_iq_valid !== 1'b1) fail("east_iq_valid low ahead of the lane reset in traffic");
+    lane_reset(0, FCLK_RESET_MIN);
+    core_wait(20);
+    wait_aligned("after lane A reset in traffic");
+
+    // snapshot word and register file
+    axi_write(REG_COMMAND, CMD_ARM);
+    reads = 0;
+    do begin
+      axi_read(REG_STATUS, status);
+      reads++;
+    end while (!status[8] && reads < 60);
+    if (!status[8]) fail($sformatf("snapshot not complete, STATUS 0x%08h", status));
+    axi_write(REG_SNAP_INDEX, 32'd7);
+    axi_write(REG_CONTROL, CTL_FREEZE);
+    axi_write(REG_LMS_CFG, 32'($urandom) & 32'h001F1F0F | 32'h1);
+    axi_write(REG_NCO_FCW, 32'($urandom) | 32'h1);
+    axi_write(REG_PATTERN_CFG, 32'h21);
+    axi_write(REG_PATTERN_FIXED, 32'($urandom) & 32'h000FFFFF | 32'h1);
+    axi_write(REG_SCRATCH, 32'($urandom) | 32'h1);
+    for (int i = 0; i < 4; i++) axi_write(REG_COEF_DATA0 + 12'(4 * i), 32'($urandom) | 32'h1);
+    for (int i = 0; i < KEPT; i++) axi_read(kept_address(i), kept_before[i]);
+    snap_word = {kept_before[11], kept_before[10]};
+    if (snap_word == '0) fail("snapshot word 7 is zero, so SNAP_DATA proves nothing across the core resets");
+    gain = 32'h00123456;
+    axi_write(REG_GAIN, gain);
+
+    // first low sample on a cfg edge
+    cfg_wait(1);
+    first = core_cycle + 4;
+    schedule_reset_first = first;
+    schedule_read_edge = '{first, first + CORE_RESET_MIN + 6};
+    schedule_write_edge = '{first + 2, first + CORE_RESET_MIN + 4};
+    run_schedule();
+    if (schedule_read_response[0] == OKAY && schedule_read_data[0] !== gain) begin
+      fail($sformatf("GAIN read at the first low sample of rst_core_n returned 0x%08h, loaded 0x%08h",
+                     schedule_read_data[0], gain));
+    end
+    if (schedule_read_response[1] == OKAY && schedule_read_data[1] !== ACC_RESET) begin
+      fail($sformatf("GAIN read 6 edges after the release of rst_core_n returned 0x%08h", schedule_read_data[1]));
+    end
+    note($sformatf("core reset from edge %0d: responses %0d, %0d, %0d and %0d at edges P, P + 2, Q + 4 and Q + 6",
+                   first, schedule_read_response[0], schedule_write_response[0], schedule_write_response[1],
+                   schedule_read_response[1]));
+
+    // first low sample one edge ahead of a cfg edge
+    cfg_wait(1);
+    first = core_cycle + 4;
+    schedule_reset_first = first - 1;
+    schedule_read_edge = '{first, first + CORE_RESET_MIN + 4};
+    schedule_write_edge = '{first + CORE_RESET_MIN + 2, 0};
+    run_schedule();
+    if (schedule_read_response[1] == OKAY && schedule_read_data[1] !== ACC_RESET) begin
+      fail($sformatf("GAIN read 5 edges after the release of rst_core_n returned 0x%08h", schedule_read_data[1]));
+    end
+    note($sformatf("core reset from edge %0d: responses %0d, %0d and %0d at edges P + 1, Q + 3 and Q + 5",
+                   first - 1, schedule_read_response[0], schedule_write_response[0], schedule_read_response[1]));
+
+    // register file and SNAP_DATA kept
+    for (int i = 0; i < KEPT; i++) begin
+      axi_read(kept_address(i), kept_after[i]);
+      if (i < 10 && kept_before[i] == '0) fail($sformatf("register 0x%03h reads zero before the core resets",
+                                                        kept_address(i)));
+      if (kept_after[i] !== kept_before[i]) begin
+        fail($sformatf("register 0x%03h changed from 0x%08h to 0x%08h across two core resets", kept_address(i),
+                       kept_before[i], kept_after[i]));
+      end
+      kept_checks++;
+    end
+    wait_aligned("after the core resets");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -771,11 +1147,24 @@ module alvinella_lnc_extra_tb;
       "cfg_reset_clear": test_cfg_reset_clear();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
+    reset_edges();
     core_wait(20);
     if (east_valid_windows == 0) begin
       fail("no core reset was followed to its edge 35, so east_iq_valid was not checked after reset");
     end
     note($sformatf("east_iq_valid checked after edges 1 to 35 of %0d core resets", east_valid_windows));
+    if (lane_valid_live == 0) begin
+      fail("no lane reset came with east_iq_valid high, so east_iq_valid was not checked after a lane reset");
+    end
+    note($sformatf("east_iq_valid checked after %0d lane resets, %0d of them in traffic", lane_valid_windows,
+                   lane_valid_live));
+    if (core_edge_hits[0] == 0 || core_edge_hits[1] == 0 || core_edge_hits[2] == 0 || core_edge_hits[3] == 0) begin
+      fail($sformatf("core-side accesses at the edges that place SLVERR: %0d, %0d, %0d and %0d, each must be one or more",
+                     core_edge_hits[0], core_edge_hits[1], core_edge_hits[2], core_edge_hits[3]));
+    end
+    note($sformatf("core-side accesses at P, P + 1, Q + 4 and Q + 5 of a core reset: %0d, %0d, %0d and %0d",
+                   core_edge_hits[0], core_edge_hits[1], core_edge_hits[2], core_edge_hits[3]));
+    if (kept_checks == 0) fail("no register was compared across a core reset");
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
