@@ -56,6 +56,9 @@ sixth, fourth and sixth, none of which had converged; R11 and R12 routed to
 zero). R07's placement
 reached +0.3 ps of setup WNS before the clock tree.
 
+Testbench runs that change no layout have no row. They are recorded in
+``runs/reset_outputs.rst``.
+
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
 Run    Commit      Stage  WNS (ps)   TNS (ns)  Hold      Overflow  DRC    Area (um2)  Record
 =====  ==========  =====  =========  ========  ========  ========  =====  ==========  ==============
