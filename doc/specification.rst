@@ -150,18 +150,16 @@ A reset of one domain alone has the effects below.
   survives a restart of one lane. The LMS accumulators and low-pass states hold
   while the lanes are not aligned and for 24 cycles after alignment.
 
-The port outputs after a reset are given in the following table. P is the
-first clk_core edge that samples ``rst_core_n`` low and Q the first that
-samples it high again. A lane reset is counted from the first clk_core edge
-that samples ``rst_fclk_a_n`` or ``rst_fclk_b_n`` low.
+The port outputs after a lane reset and at the edges of a core reset are
+given in the following table (those of the east port after a core reset are
+given below). P is the first clk_core edge that samples ``rst_core_n`` low
+and Q the first that samples it high again. A lane reset is counted from
+the first clk_core edge that samples ``rst_fclk_a_n`` or ``rst_fclk_b_n``
+low.
 
 =============================  ================================================
 Output                         Value
 =============================  ================================================
-``east_iq``                    zero from 8 core edges into a core reset until
-                               the next valid output
-``east_iq_valid``              low after edges 1 to 35 of a core reset, edge 1
-                               being P + 5 (below)
 ``east_iq_valid``              low from the 21st edge of a lane reset until the
                                lanes align again, at least 40 edges after the
                                last low sample (sections 4.2 and 8.3)
